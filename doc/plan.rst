@@ -1,0 +1,516 @@
+================================
+npusch_rx design plan
+================================
+
+1. Design
+=========
+
+npusch_rx is a single-tone NB-IoT uplink shared-channel receiver for IHP
+SG13G2 at 125 MHz. It takes frequency-domain resource elements (REs) from
+four antennas, estimates the channel and the frequency offset of each of up
+to 24 allocations, combines the antennas, accumulates soft bits over
+repetitions and turbo-decodes each transport block of up to 448 bits.
+Decoded blocks leave on an AXI4-Stream port, and allocations are configured
+over AXI4-Lite. The behaviour at the ports and registers is specified in
+doc/interface.rst. This document specifies the architecture, the arithmetic
+that the reference model (model/npusch_model.py) implements bit for bit,
+and the physical plan.
+
+The block is implemented flat as one sign-off level, npusch_rx, of about
+103,000 cells and 13 SRAM macros. The turbo crossbar and its bank pins stay
+in one placement, and both late changes apply to one routed database.
+
+Notation used below: sra(x, n) is floor(x / 2^n), an arithmetic right shift.
+sat(x, a) clamps x to [-a, a]. wrap16(x) is x modulo 2^16. All arithmetic is
+on exact integers unless a width is stated.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The two clocks are listed in the following table.
+
+======== ======== ================= ========== ===================================================
+Clock    Port     Functional        Scan shift Domain
+======== ======== ================= ========== ===================================================
+clk      clk      8.0 ns (125 MHz)  40 ns      datapath, memories, decoder, stream output
+axil_clk axil_clk 16.0 ns (62.5 MHz) 40 ns     AXI4-Lite slave and register file
+======== ======== ================= ========== ===================================================
+
+Both come from one source, are edge-aligned and are timed together, so
+paths between them are single-cycle paths of 8 ns. A one-cycle event must
+still cross on purpose, because every second clk cycle ends on an axil_clk
+edge. A phase flag marks that cycle: a flop toggled by axil_clk is sampled
+by clk, and the flag is high in the clk cycles in which the sample equals
+the toggle flop. Strobes from axil_clk to clk act only in a cycle where
+the flag is high, so each acts exactly once. Events from clk toward
+axil_clk are avoided by design: counters, done bits and allocation states
+live in the clk domain, and the register file reads them as levels.
+
+The crossings are listed in the following table.
+
+============================= ================= =====================================================
+Signal                        Direction         Rule
+============================= ================= =====================================================
+activate and cancel strobes   axil_clk to clk   act in a phase cycle
+DROP_COUNT and DONE clears    axil_clk to clk   act in a phase cycle; a set in the same cycle wins
+descriptor and global fields  axil_clk to clk   levels, changed only while the allocation is Idle
+allocation states, counters   clk to axil_clk   levels, read by the register file
+register reset level          axil_clk to clk   level, sampled by a clk register
+core reset level              clk to axil_clk   level, sampled by an axil_clk register
+============================= ================= =====================================================
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset. Assertion and release both pass
+through a two-flop synchronizer on the domain's own clock (reset_sync),
+because logic of one domain feeds the other over timed paths and an
+asynchronous assertion would change those paths in mid-cycle. The
+synchronized resets drive the asynchronous reset pins of the domain's
+flops and are timed for recovery and removal. In scan_mode each
+synchronizer output is bypassed to its port. The behaviour under each
+reset and the minimum lengths are given in doc/interface.rst, section 5.
+
+The minimum lengths are derived as follows. The core reset takes effect
+two clk cycles after rst_n falls. The register file samples the core reset
+level on its next axil_clk edge, at most two more clk cycles later, and
+its reaction (VALID reads zero, activation refused) is complete one
+axil_clk cycle after that. Flops clear as soon as the synchronized reset
+asserts, and no handshake of the core outlives it. That is 2 + 2 + 2 = 6
+clk cycles; the specification asks 16 to leave margin for the test
+equipment's edge placement. The register reset takes effect two axil_clk
+cycles after axil_rst_n falls and is seen by the core on the next clk edge;
+8 axil_clk cycles are asked.
+
+2.3 Modes
+---------
+
+The sign-off modes are func (scan_en = 0, scan_mode = 0) and shift
+(scan_en = 1, scan_mode = 1, both clocks at 25 MHz). Capture is not a timed
+mode.
+
+3. Interfaces
+=============
+
+The port groups, their edges and their budgets are listed below. A budget
+applies to both directions of its interface and counts from the mean clock
+arrival at the registers.
+
+======== ===== ========= =============== ===============================================
+Prefix   Edge  Clock     Budget (func)   Contents
+======== ===== ========= =============== ===============================================
+re\_     west  clk       3.2 ns          RE input with carrier, tone and symbol tags
+m_axis\_ east  clk       4.0 ns          decoded-block stream
+s_axil\_ south axil_clk  8.8 ns          AXI4-Lite slave, 12-bit address, 32-bit data
+scan\_   south both      25% of period   scan_en, scan_mode, scan_in[15:0], scan_out[15:0]
+(none)   south                           clk, axil_clk, rst_n, axil_rst_n
+======== ===== ========= =============== ===============================================
+
+Every input and output of the first three groups meets a register next to
+its pin with no logic in front of it. Every port is driven by sg13g2_buf_4
+and loaded with 20 fF.
+
+4. Units and pipeline
+=====================
+
+Data flows west to east. The units, their memories and their planned sizes
+at SISO_COUNT = 4 are listed below.
+
+=================== ========================================================== ============== ======
+Unit (module)       Function                                                   Memory         Cells
+=================== ========================================================== ============== ======
+ingress             handshake, allocation lookup, slot-buffer writes,          slot buffer    4,000
+                    DMRS dispatch, allocation states
+channel_estimator   DMRS strip, derotation, averaging                          context table  6,000
+frequency_loop      correlation, CORDIC, second-order loop, NCO                context table  9,000
+combiner            MRC, derotation, pi/2 removal, descrambling, accumulation  combine banks  16,000
+turbo_decoder       load, SISOs, QPP address generators, crossbar, CRC-24A     turbo banks    52,000
+stream_output       header and payload beats, output register slice                           2,000
+register_file       AXI4-Lite slave, registers, 24 descriptors                                9,000
+(top)               clock gates, synchronizers, scan, ties                                    5,000
+=================== ========================================================== ============== ======
+
+An RE is taken by the ingress and looked up by carrier and tone. A data RE
+is written to the slot buffer; a DMRS RE goes to the channel estimator and
+frequency loop, which update the allocation's context and hand the
+combiner the slot's parameters (averaged estimates, base phase, frequency
+and scrambling bits). The combiner then combines the slot's data REs that
+arrived before the DMRS, and each later data RE as it arrives, all read
+back from the slot buffer. Completed allocations queue for the turbo
+decoder, whose load copies the soft values into the turbo banks. The
+decoder's results leave through the stream output.
+
+SRAMs, clock gates and synchronizers sit behind wrappers (sram_512x64,
+sram_256x64, sram_2p_256x32, clock_gate, reset_sync). Every SRAM's BIST
+inputs are tied inactive and its A_DLY and B_DLY pins are tied to 1. Each
+wrapper captures the macro's read data in a register at the macro's pins,
+so read data is available two cycles after the address is presented.
+
+The sizing parameter SISO_COUNT (P) is 4 and may be 1, 2 or 4: the QPP
+interleaver is contention-free for every window size that divides the
+block, and every K is a multiple of 8.
+
+5. Memories
+===========
+
+The 13 macros and their organisation are listed below.
+
+================== ================================ =================================================
+Instance           Macro                            Use
+================== ================================ =================================================
+u_slot_buffer      RM_IHPSG13_1P_512x64_c2_bm_bist  data REs of the current slot, 288 of 512 words
+u_context_table    RM_IHPSG13_1P_256x64_c2_bm_bist  eight words per allocation, 192 of 256 words
+u_combine_bank_0-6 RM_IHPSG13_1P_512x64_c2_bm_bist  soft sums, 144 words per allocation, 3,456 words
+u_turbo_bank_0-3   RM_IHPSG13_2P_256x32_c2_bm_bist  soft values and extrinsics, two blocks
+================== ================================ =================================================
+
+5.1 Slot buffer
+---------------
+
+Data RE q (0 to 5) of allocation n uses words 12n + 2q and 12n + 2q + 1.
+Each word holds two antennas (48 bits: I then Q, 12 bits each, antenna 0 or
+2 in the low half) and the RE's 16-bit tag {re_symbol, re_tone,
+re_carrier} in bits [63:48].
+
+5.2 Context table
+-----------------
+
+Allocation n uses words 8n to 8n + 7, as listed below.
+
+==== ================================================================
+Word Contents
+==== ================================================================
+0    averaged estimates of antennas 0 and 1 (I, Q, 16 bits signed each)
+1    averaged estimates of antennas 2 and 3
+2    previous derotated estimates of antennas 0 and 1
+3    previous derotated estimates of antennas 2 and 3
+4    NCO phase theta [15:0], frequency word F [31:16]
+5    DMRS sequence generator state x1 [30:0], x2 [61:31]
+6    scrambling sequence generator state x1 [30:0], x2 [61:31]
+7    unused
+==== ================================================================
+
+The words are written in full at the allocation's first DMRS (slot count
+zero) before any of them is read, so no unknown SRAM content is used.
+
+5.3 Combine banks
+-----------------
+
+The seven banks form one linear space of 3,584 words: linear address A is
+bank A[11:9], row A[8:0]. Allocation n owns words 144n to 144n + 143, three
+streams of 48 words. Soft value d (0 to K + 3) of stream t (0 systematic,
+1 parity 1, 2 parity 2) sits in word 144n + 48t + floor(d / 10), bits
+[6m + 5 : 6m] with m = d mod 10, as a 6-bit signed saturating sum. The
+region therefore holds the whole circular buffer (up to 1,440 positions for
+K = 448) in stream order. It is zeroed when the allocation is activated.
+
+A combining update is a read, an add and a write of one word. It is written
+back within 6 cycles of its read, SRAM read included, and a later read of
+the same word that is issued before the write receives the pending value
+by forwarding.
+
+5.4 Turbo banks
+---------------
+
+Bank b holds quarter b of the block in natural order: natural position i
+is bank floor(i / (K/4)), row i mod (K/4), plus 128 for the second block
+buffer. Each word holds, for natural position i, the systematic value
+[5:0], parity 1 [11:6] and extrinsic [19:12] of i, and the parity 2 value
+[25:20] of the interleaved step k with pi(k) = i. Bits [31:26] are zero.
+Each trellis step of either half-iteration then reads one word. Port A
+reads and port B writes. Rows 0 to 127 and 128 to 255 hold two blocks, so
+one block is loaded while the other is decoded.
+
+6. Channel estimation, frequency loop and combining
+===================================================
+
+6.1 Reference sequences
+-----------------------
+
+The pseudo-random sequence c(i) is the length-31 Gold sequence of 3GPP TS
+36.211, section 7.2: x1(i+31) = x1(i+3) + x1(i), x2(i+31) = x2(i+3) +
+x2(i+2) + x2(i+1) + x2(i), c(i) = x1(i+1600) + x2(i+1600), all modulo 2,
+with x1(0) = 1, x1(1..30) = 0 and x2 given by c_init. The DMRS of slot s
+(the allocation's slot count, 0 for its first slot) has the sign bit
+sigma(s) = c_35(s) xor COVER[s mod 16], where c_35 is the sequence with
+c_init = 35 (3GPP TS 36.211, section 10.1.4.1.1). Its reference value is
+(1 - 2 sigma)(1 + j)/sqrt(2).
+
+6.2 Phase and rotation
+----------------------
+
+Phases are 16-bit unsigned numbers, 65,536 being a full turn. The rotation
+table is indexed by idx = theta[15:6] and holds COS(idx) = round(2047
+cos(2 pi idx / 1024)) and SIN(idx) = round(2047 sin(2 pi idx / 1024)),
+rounded half away from zero (rtl/sincos_table.sv, generated by
+model/tables.py). Derotation of x = xr + j xi by theta is
+
+    rot(x, theta) = ( sra(xr C + xi S, 11), sra(xi C - xr S, 11) ),   C = COS(idx), S = SIN(idx).
+
+6.3 DMRS processing
+-------------------
+
+For a DMRS RE of slot s with antenna samples y_a = I_a + j Q_a, and theta
+the allocation's stored NCO phase:
+
+1. Strip: h_a = (1 - 2 sigma(s)) ((I_a + Q_a) + j (Q_a - I_a)), 13 bits.
+2. Derotate: g_a = rot(h_a, theta), at most 15 bits.
+3. For s = 0: avg_a = g_a, prev_a = g_a, F = 0, theta = 0, e = 0, and the
+   correlation is not computed.
+4. For s > 0, the correlation with the previous derotated estimates is
+   cr = sum_a (g_a.re prev_a.re + g_a.im prev_a.im) and
+   ci = sum_a (g_a.im prev_a.re - g_a.re prev_a.im), and
+   (x0, y0) = (sra(cr, 12), sra(ci, 12)).
+5. CORDIC vectoring: if x0 < 0 then (x, y, z) = (-x0, -y0, 32768), else
+   (x0, y0, 0). Then for i = 0 to 13: if y >= 0, (x, y, z) becomes
+   (x + sra(y, i), y - sra(x, i), z + A_i), else (x - sra(y, i),
+   y + sra(x, i), z - A_i), with A_i = round(32768 atan(2^-i) / pi).
+   The phase error e is z modulo 2^16 taken as signed, and
+   CORRELATION = min(1023, sra(x, 5)).
+6. Loop: F = sat(F + sra(e, KI_SHIFT), 32767), then the next DMRS phase is
+   theta' = wrap16(theta + 7 F + sra(e, KP_SHIFT)).
+7. Average: avg_a = avg_a + sra(g_a - avg_a, AVG_SHIFT) per component, and
+   prev_a = g_a.
+8. The combiner receives, for slot s: avg_a, the base phase theta (before
+   the update), F (after it), the slot number of the DMRS RE and the six
+   scrambling bits of the slot.
+
+The phase used for data symbol l of the slot is
+phi(l) = wrap16(theta + F (l - l_dmrs)), where l_dmrs is 3 for SCS = 0 and
+4 for SCS = 1. The symbols that precede the DMRS are therefore derotated
+back from the DMRS phase by the loop's frequency, and those after it
+forward.
+
+6.4 Scrambling
+--------------
+
+The scrambling sequence c(i) uses c_init = C_INIT. Data symbol q (0 to 5)
+of slot s uses c(i) with i = 6 (s mod (N_slots L)) + q, so the sequence
+starts again with each codeword repetition. The generator state is kept in
+context word 6 and advanced by six per slot.
+
+6.5 Combining and soft bits
+---------------------------
+
+For data RE q of slot s with samples y_a and the slot's parameters:
+
+1. MRC: zr = sum_a (y_a.re avg_a.re + y_a.im avg_a.im),
+   zi = sum_a (y_a.im avg_a.re - y_a.re avg_a.im), then
+   z = (sat(sra(zr, 12), 32767), sat(sra(zi, 12), 32767)).
+2. Derotate: u = rot(z, phi(l)).
+3. Remove the pi/2 rotation: t = u.re + u.im for even q, u.im - u.re for
+   odd q.
+4. Descramble: t = -t where c(i) = 1.
+5. Scale by the input shift S = INPUT_SHIFT, rounding half away from zero:
+   v = t for S = 0, else v = sign(t) floor((|t| + 2^(S-1)) / 2^S). Then
+   v6 = sat(v, 31). Plain truncation would add a mean error of half an LSB
+   to every repetition and drive the sums of a weak, highly repeated block
+   to one rail.
+6. Accumulate: the sum at the bit's position becomes sat(sum + v6, 31).
+
+A positive soft value stands for bit 0. A data RE whose tag slot number
+differs from the DMRS slot number is taken as v6 = 0; its position and its
+scrambling index still advance.
+
+7. Rate matching and decoding
+=============================
+
+7.1 Positions
+-------------
+
+The positions follow the rate matching of 3GPP TS 36.212, section 5.1.4.1.
+With D = K + 4, R = ceil(D / 32), Kpi = 32 R, ND = Kpi - D and
+Ncb = 3 Kpi, and P(c) the 5-bit bit reversal of column c (Table 5.1.4-1),
+circular-buffer index w maps to a stream and an index y:
+
+* w < Kpi: stream 0, y = 32 (w mod R) + P(floor(w / R)).
+* w >= Kpi: m = w - Kpi, k = floor(m / 2). For even m, stream 1 and
+  y = 32 (k mod R) + P(floor(k / R)); for odd m, stream 2 and
+  y = (P(floor(k / R)) + 32 (k mod R) + 1) mod Kpi.
+
+Index w is a null position if y < ND, else it holds soft value d = y - ND
+of its stream. Codeword bit j (0 to E - 1) sits at the j-th position that
+is not null in the sequence w = (k0 + t) mod Ncb, t = 0, 1, 2 ..., with
+k0 = R (24 RV + 2). Data symbol q of slot s carries codeword bit
+j = 6 (floor(s / L) mod N_slots) + q.
+
+7.2 Load
+--------
+
+The load reads the allocation's region and writes, for i = 0 to K - 1,
+turbo word i with sys(i), p1(i) and a zero extrinsic, and, for k = 0 to
+K - 1, the parity 2 field of turbo word pi(k) with p2(k), using write
+masks so that the two passes do not overwrite each other. Tail positions
+(d >= K) are not used by the decoder. During the load it forms the soft
+magnitude sum sum_i (|sys(i)| + |p1(i)| + |p2(i)|) over i < K. A block whose
+sum is below ABSENT_MIN is reported ABSENT with CRC_OK = 0: a UE that missed
+its grant leaves an all-zero region, which would decode to the all-zero
+codeword, and CRC-24A passes on all zeros. The region is free once the
+load has read it.
+
+7.3 Constituent decoder
+-----------------------
+
+The interleaver is pi(k) = (F1 k + F2 k^2) mod K (3GPP TS 36.212, section
+5.1.3.2.3). The trellis state is s = 4 s1 + 2 s2 + s3. For input u the
+feedback is a = u xor s2 xor s3, the parity c = a xor s1 xor s3, and the
+next state 4 a + 2 s1 + s2 (g0 = 1 + D^2 + D^3, g1 = 1 + D + D^3). The
+branch metric of a transition at step t is
+
+    gamma = (u = 0 ? lambda_s(t) + lambda_a(t) : 0) + (c = 0 ? lambda_p(t) : 0).
+
+In the natural half-iteration step i uses sys(i), p1(i) and ext(i). In
+the interleaved half-iteration step k uses sys(pi(k)), p2(k) and ext(pi(k)).
+The forward metric is alpha_{t+1}(s') = max over the two transitions into s'
+of alpha_t(s) + gamma, the backward metric beta_t(s) = max over the two
+transitions out of s of beta_{t+1}(s') + gamma, and
+
+    Lambda(t) = max over u = 0 of (alpha_t(s) + gamma + beta_{t+1}(s')) - max over u = 1 of the same.
+
+The extrinsic output is lambda_e = Lambda - lambda_s - lambda_a. Hardware
+keeps alpha and beta as 11-bit numbers modulo 2^11 and compares them by
+the sign of their 11-bit difference. This is exact as long as the spread
+of each metric vector stays below 1,024 (section 7.4), so Lambda equals
+the value computed with unbounded integers, and the model computes it so.
+
+Each of the P SISOs handles a segment of W = K / P steps, starting at
+step p W. It runs the forward recursion over the whole segment and the
+backward recursion over sub-windows of 32 steps (the last one shorter),
+computing Lambda during the backward pass. The boundary metrics are:
+
+* alpha at step 0 of either half: 0 for state 0 and -256 for the others.
+* alpha at a segment start p W (p > 0): the alpha reached at that step in
+  the same half of the previous iteration; all zero in iteration 1.
+* beta at step K: all zero (the trellis termination is not used).
+* beta at the end b of any other sub-window: the beta computed at step b
+  in the same half of the previous iteration; all zero in iteration 1.
+
+The extrinsic written back is sat(sra(3 lambda_e, 2), 127), formed as a
+named intermediate three_e = 3 lambda_e in extrinsic_scale. Every extrinsic
+write of a half-iteration completes before the next half-iteration reads.
+
+7.4 Metric bound
+----------------
+
+Let lambda_s and lambda_p lie in [-31, 31] and lambda_a in [-127, 127].
+The branch metrics of one step then lie within a spread of
+|lambda_s + lambda_a| + |lambda_p| <= 158 + 31 = 189. In a trellis of memory
+3 every state can be reached from every other in 3 steps, so the spread of
+a metric vector is bounded by 3 x 189 = 567 plus nothing that grows with
+the block (the spread after the initial -256 decays within 3 steps to the
+same bound). A modulo comparison of n-bit metrics is exact while the
+spread is below 2^(n-1). With 10 bits the limit is 512, which a saturated
+all-zero stretch reaches; with 11 bits it is 1,024 and the margin is 457.
+
+7.5 Iterations and CRC
+----------------------
+
+One iteration is the natural half followed by the interleaved half. The
+hard decision of position pi(k) after the interleaved half is 1 where
+Lambda(k) < 0, else 0. After each iteration the decisions c_0 to c_{K-1}
+are checked with CRC-24A, g(D) = D^24 + D^23 + D^18 + D^17 + D^14 + D^11 +
+D^10 + D^7 + D^6 + D^5 + D^4 + D^3 + D + 1 (3GPP TS 36.212, section 5.1.1),
+c_0 first into a zero register; the check passes on a zero remainder. This
+is the early-termination use of the CRC shown in "Complexity Reduction of
+Blind Decoding Schemes Using CRC Splitting" (section I). With EARLY_STOP
+set, the block ends after the first passing iteration, else after
+ITER_LIMIT iterations. ITERATIONS reports the count, CRC_OK the last check
+(forced to 0 for an ABSENT block).
+
+7.6 Delivery budget
+-------------------
+
+The delivery budget is given in the following table, for K = 448 and 8
+iterations at P = 4.
+
+====================================================== ==================
+Step                                                   Cycles per block
+====================================================== ==================
+Load (two passes of K writes, overlapped with decode)  about 1,000
+Decode (16 half-iterations of about 155 cycles)        about 2,500
+CRC check after each iteration (8 x about 60)          about 500
+Output (header and 14 payload beats)                   about 20
+====================================================== ==================
+
+The 24 blocks that end in one subframe leave within about 24 x 3,000 =
+72,000 cycles at P = 4 (0.58 ms) against 250,000 cycles (2 ms). At P = 1 the
+decode takes about four times as long and the sum is about 250,000, so a
+smaller P stands only with a measured figure. The workload testbench prints
+FIGURE drain_cycles N, the cycles from the last RE of that subframe at the
+ingress to the last beat of the 24th block.
+
+8. Timing plan
+==============
+
+The SRAM read path sets the clock. The 512x64 macro has a clock-to-output
+of 6.48 ns at the slow corner, so every macro output is captured by a
+register next to its pin edge with no logic in between. That leaves about
+0.5 ns of setup slack with OCV and uncertainty. Macro clock pins may be
+tapped up to 0.2 ns ahead of the register leaves. The 0.6 ns skew limit is
+then shared as 0.2 ns of macro offset, 0.3 ns of leaf spread and 0.1 ns of
+OCV on unshared branches. Macro inputs need up to 0.99 ns of hold at the
+slow corner (A_DIN and A_BM), so about 1,900 macro data, mask and address
+pins get delay cells, counted in the area. The eight-state
+add-compare-select loop is the one recursion that no pipelining removes.
+It is built as one adder, a modulo compare and a select, and is timed
+first. Port registers sit at the pins (section 3).
+
+9. Floorplan
+============
+
+The outline is a rectangle of 1.3:1 (width to height). Utilization is the
+area of standard cells and macros over the core area, with every flop
+counted at its scan flop's area (sg13g2_sdfrbpq_1 is 63.5 um2 against
+49.0 um2), and the outline is fixed at RTL freeze at 56%.
+
+Nine macros are 784 um wide, so a row along an edge holds at most three of
+them with their 40 um channels (2,433 um). The floorplan script derives
+every position from the outline by query and fails on a macro outside the
+core or inside another's halo. Pin edges face the logic that uses them
+(R0 on the north row, MX on the south row), and interior macros stand in
+back-to-back pairs with their pin edges outward. The ingress, estimator and
+frequency loop sit in the west third, the combiner in the middle, and the
+turbo decoder in the east third between its two facing pairs of banks. The
+stream output leaves the decoder on the east edge at the height of the
+SISO band.
+
+The power grid uses Metal5 and TopMetal1 only, with Metal5 stripes across
+each macro's Metal4 supply pins. Signals route on Metal1 to Metal5, and
+TopMetal2 stays empty. The static drop is at most 2.5% on each rail.
+
+10. Clock tree and power
+========================
+
+The clock ports sit at the middle of the south edge. Each unit has a root
+clock gate placed at its centroid, enabled only while the unit has work,
+and synthesis adds register-level gates from the enables, so that at least
+90% of the flops sit behind a gate. The tree holds insertion delay within
+3.0 ns and skew within 0.6 ns at every register and macro clock pin, with
+the axil_clk tree balanced to clk within 0.3 ns. IHP's fanout limit of 8
+binds the tree. With no allocation active, only the trunk, the AXI4-Lite
+slave and the gate enables toggle.
+
+11. Scan
+========
+
+Every flop is a mux-D scan flop, and every clock gate has its test enable
+tied to scan_en. There are 16 chains of at most 1,400 flops, balanced
+within 10%. No chain mixes clock domains or ends on a synchronizer's first
+stage. Flops are swapped after the floorplan and stitched by location
+after global placement.
+
+12. Late changes
+================
+
+For the first late change (extrinsic scaling by 11/16 with round-to-nearest,
+sat(sra(11 lambda_e + 8, 4), 127)), each SISO's extrinsic_scale instance is
+kept as a separate cone, and placement density near it is capped at 65%.
+Since 11 e + 8 = 4 (3e) - e + 8, the change needs one more subtractor on
+the named intermediate three_e. For the second (hold the integrator when
+CORRELATION falls below a 10-bit threshold), CORRELATION is already a
+status field, LOOP_CONTROL[21:12] is reserved for the threshold, and
+clock-gate leaves near the register file and the frequency loop keep room
+for ten more flops.
