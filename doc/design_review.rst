@@ -1,0 +1,79 @@
+=========================
+npusch_rx design review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work began.
+Each finding below was shown with a concrete failing case, and the plan was
+corrected before the RTL was written. The table gives the case, its
+severity, the fix and the test or run that covers it.
+
+==== ============================================ ======== ================================================ =============================================
+ID   Failing case                                 Severity Fix                                              Covered by
+==== ============================================ ======== ================================================ =============================================
+R1   K = 448, P = 4: parity 2 of step k sat in    serious  Word i holds sys, p1 and ext of i and p2 of the  Assertions in turbo_crossbar (one read and one
+     word k, so each bank took two reads and one           step k with pi(k) = i; the load places p2 with   write per bank per cycle), every bench run;
+     write per cycle and a block grew to 3,300             its own QPP generator; port A reads, port B      FIGURE drain_cycles of the workload run
+     cycles                                                writes
+R2   24 blocks end in one subframe and the same   serious  Region-free bit per allocation, SLVERR on a      tb run test=reuse (24 blocks, re-arm as each
+     descriptors are re-armed; new soft bits add           write to an active or waiting descriptor, one    region frees, 0.2 ms of stream back-pressure,
+     onto regions still waiting for the decoder;           write of VALID activates, worst-case wait        48 blocks against the model)
+     a live descriptor could be read half-written          stated (interface 4.5)
+R3   100 Hz offset at 15 kHz: the detector read   serious  Each DMRS estimate is derotated by the NCO phase tb run test=offsets (0, +100, -100, +500 Hz
+     raw estimates, the loop never settled and the         before the detector and the average; data        at 15 kHz, +100 Hz at 3.75 kHz, 64 slots);
+     average lost 12.6 dB                                  symbols are derotated by the same NCO            tests/model/test_model.py (loop settling)
+R4   One-cycle events between clk and axil_clk    serious  Phase flag; axil_clk strobes act only in the     tb run test=phases; tests/unit/register_file
+     lost or doubled (a 16 ns strobe seen on two           phase cycle; counters and done bits live in
+     clk edges)                                            the clk domain and are read as levels
+R5   Saturated all-zero stretch: two candidates   serious  11-bit modulo metrics, bound derived in plan     tests/unit/siso (64 steps at every input's
+     differ by 512, a 10-bit modulo compare picks          section 7.4                                      extremes against unbounded metrics); tb run
+     the wrong one, a clean block fails                                                                     test=saturated; tests/model/test_model.py
+R6   Unknown SRAM content after power-up, a lone  serious  Region zeroed at activation; context words       Four-state Poppy run (scripts/sim_xcheck.sh);
+     rst_n or axil_rst_n reaches the decoder and           written in full at the first DMRS before any is  tb runs test=smoke and test=resets
+     makes the CRC flag and m_axis outputs unknown         read
+R7   axil_rst_n falls 5 ns after a clk edge;      serious  Both edges of each reset pass its synchronizer;  tb run test=resets (offsets across the 16 ns
+     descriptors clear in mid-cycle and the slot           internal resets are timed; minimum lengths       period, both resets together); sign-off
+     buffer's enable and address disagree                  cover two cycles of the slower clock             recovery and removal checks (not yet run)
+R8   Four 784 um macros in one north row need     serious  Rows of at most three along an edge, the rest    Floorplan stage and scripts/check_floorplan.py
+     3,258 um, wider than the core                         as back-to-back pairs; positions derived by      (macro positions, halos, orientations)
+                                                           query, script fails on a macro outside the core
+R9   A 0.4 ns early macro tap and 0.1 ns of OCV   serious  Macro offset at most 0.2 ns, skew split written  Own skew and insertion script at both corners
+     left 0.1 ns of skew for the tree; macro               into the clock plan, delay cells on about 1,900  (clock-tree stage, not yet built); sign-off
+     inputs need 0.99 ns of hold                           macro input pins                                 setup and hold at macro pins (not yet run)
+R10  Scan flops replace plain ones after the      minor    Utilization counts every flop at its scan        scripts/check_floorplan.py at the floorplan
+     floorplan and add 4 points of utilization             flop's area                                      and after placement
+==== ============================================ ======== ================================================ =============================================
+
+2. Cases from a second reading
+==============================
+
+A second reading of the plan against the requirements found four more
+cases. Each was settled in the specification before the RTL was written.
+
+==== ============================================ ======== ================================================ =============================================
+ID   Failing case                                 Severity Fix                                              Covered by
+==== ============================================ ======== ================================================ =============================================
+S1   A UE misses its grant, its zeroed region     serious  The load sums the soft magnitudes; a block       tb run test=absent; tests/model/test_model.py
+     stays zero, the decisions are all zero and            below ABSENT_MIN is reported ABSENT with
+     CRC-24A passes on all zeros                           CRC_OK = 0 (plan 7.2)
+S2   128 repetitions of a weak UE: a truncating   serious  Input shift rounds half away from zero before    tb run test=weak128; tests/model/test_model.py
+     input shift adds -0.5 LSB per repetition and          the 6-bit saturation (plan 6.5)
+     both bit values clip at -32
+S3   3.75 kHz, 200 Hz offset: data symbols        serious  phi(l) = theta + F (l - l_dmrs), with the base   tb run test=nco375; tests/model/test_model.py
+     derotated by one stored phase are 144 or 79           phase and F kept with the slot's parameters
+     degrees off                                           until its data is combined (plan 6.3)
+S4   A lone rst_n leaves descriptors valid but    serious  A core reset makes every allocation Idle,        tb run test=resets
+     the core's state cleared; every later write           activation is refused while the core is in
+     to them gets SLVERR                                   reset, and writing VALID = 0 cancels an active
+                                                           allocation (interface 4)
+==== ============================================ ======== ================================================ =============================================
+
+3. Close to the limit
+=====================
+
+The first late change costs about 50 to 70 cells in each SISO, because the
+kit has no full-adder cell, which is 200 to 280 of the 300 instances
+allowed. The base scaler forms three_e as a named intermediate, and a trial
+synthesis of the changed scaler counts its cells before RTL freeze.

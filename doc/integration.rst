@@ -1,0 +1,67 @@
+=============================
+npusch_rx integration notes
+=============================
+
+1. Block
+========
+
+npusch_rx is delivered as a hard block for IHP SG13G2: a flat layout of
+standard cells and 13 SRAM macros with signal routing on Metal1 to Metal5
+and a power grid on Metal5 and TopMetal1. TopMetal2 is left free for the
+chip. The hand-off views are built by ``make views`` (section 5).
+
+2. Clocks and resets
+====================
+
+clk (125 MHz) and axil_clk (62.5 MHz) must come from one source with their
+rising edges aligned, because paths between the two domains are timed as
+single-cycle paths. The chip's clock tree must therefore deliver both
+clocks to the block's pins with a relative skew that the chip's own timing
+accounts for. The block's internal trees are balanced to each other.
+
+rst_n and axil_rst_n may be asserted and released at any time; each is
+synchronized inside the block. The minimum low times are 16 clk cycles for
+rst_n and 8 axil_clk cycles for axil_rst_n (doc/interface.rst, section 5).
+
+3. Port timing
+==============
+
+The port budgets below are the ones the block is signed off with. Each
+counts from the mean clock arrival at the block's registers, and the chip
+must leave at least the remaining part of the period to the other side.
+
+========= ========= ================= ====================================
+Ports     Clock     Block budget      Remaining for the chip (func)
+========= ========= ================= ====================================
+re\_      clk       3.2 ns            4.8 ns of the 8 ns period
+m_axis\_  clk       4.0 ns            4.0 ns
+s_axil\_  axil_clk  8.8 ns            7.2 ns of the 16 ns period
+scan\_    both      25% of the period 75% of the period
+========= ========= ================= ====================================
+
+Every port is timed with an sg13g2_buf_4 driver and a 20 fF load.
+
+4. Power
+========
+
+The block's supply pins are its TopMetal1 straps (VDD and VSS). The static
+drop inside the block is at most 2.5% per rail with the straps fed as the
+chip will feed them. The chip's own drop adds to this, so the chip's
+budget must leave room for it.
+
+5. Hand-off views
+=================
+
+The views are built from a clean checkout by ``make views`` and written to
+build/views/.
+
+============== ================================================
+View           Content
+============== ================================================
+GDS            npusch_rx.gds, cells and macros merged
+LEF            npusch_rx.lef, abstract with pins and blockages
+Liberty        npusch_rx_{slow,typ,fast}.lib, one per corner
+Netlist        npusch_rx.v, the final netlist
+SPEF           npusch_rx_{slow,fast}.spef
+SDC            npusch_rx.func.sdc and npusch_rx.shift.sdc
+============== ================================================
