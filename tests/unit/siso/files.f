@@ -1,0 +1,4 @@
+--timescale 1ns/1ps
+../../../rtl/siso.sv
+../../../rtl/extrinsic_scale.sv
+tb_siso.sv

@@ -1,0 +1,20 @@
+#!/bin/bash
+# ==============================================================================
+# run.sh : builds and runs the SISO bench in Verilator
+# ==============================================================================
+# Usage: run.sh [BUILD_FOLDER]
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+build=${1:-$here/../../../build/unit/siso}
+
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
+cd "$here"
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb_siso -f files.f \
+  --Mdir "$build/obj" -o tb_siso > "$build/build.log" 2>&1 \
+  || { tail -30 "$build/build.log"; exit 1; }
+
+"$build/obj/tb_siso" | tee "$build/run.log"
+grep -q "^siso: [0-9]* passed, 0 failed$" "$build/run.log"
