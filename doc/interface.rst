@@ -68,7 +68,9 @@ scan_out[15:0]               out             Scan chain outputs
 ============================ ===== ========= ========================================================
 
 Every input and output of the re\_, m_axis\_ and s_axil\_ groups meets a
-register next to its pin with no logic in front of it. In functional mode
+register next to its pin with no logic in front of it, except that
+m_axis_tready, s_axil_bready and s_axil_rready pass one gate into their
+handshake registers. In functional mode
 scan_en and scan_mode are held low and scan_out carries no meaning.
 
 2.2 Clocks
@@ -239,6 +241,8 @@ Field meanings:
 * REGION_FREE, WAITING and ACTIVE give the allocation state of section 4.
 * SLOTS_RECEIVED counts DMRS REs taken since activation. STALE counts data
   REs not combined because their slot number did not match (section 2.3).
+  CORRELATION, FREQUENCY, SLOTS_RECEIVED and STALE are cleared on
+  activation and hold their values after the allocation completes.
 
 3.3 Conflicting requests
 ------------------------

@@ -110,7 +110,10 @@ scan\_   south both      25% of period   scan_en, scan_mode, scan_in[15:0], scan
 ======== ===== ========= =============== ===============================================
 
 Every input and output of the first three groups meets a register next to
-its pin with no logic in front of it. Every port is driven by sg13g2_buf_4
+its pin with no logic in front of it. The exceptions are the three ready
+inputs of channels on which the block sends (m_axis_tready, s_axil_bready
+and s_axil_rready): each passes one gate into its handshake register,
+because the sender must know at the clock edge whether its beat was taken. Every port is driven by sg13g2_buf_4
 and loaded with 20 fF.
 
 4. Units and pipeline
@@ -399,11 +402,17 @@ Let lambda_s and lambda_p lie in [-31, 31] and lambda_a in [-127, 127].
 The branch metrics of one step then lie within a spread of
 |lambda_s + lambda_a| + |lambda_p| <= 158 + 31 = 189. In a trellis of memory
 3 every state can be reached from every other in 3 steps, so the spread of
-a metric vector is bounded by 3 x 189 = 567 plus nothing that grows with
-the block (the spread after the initial -256 decays within 3 steps to the
-same bound). A modulo comparison of n-bit metrics is exact while the
-spread is below 2^(n-1). With 10 bits the limit is 512, which a saturated
-all-zero stretch reaches; with 11 bits it is 1,024 and the margin is 457.
+a metric vector, and the difference between the two operands of any
+add-compare-select, is bounded by 3 x 189 = 567 (the initial -256 decays
+within 3 steps to the same bound). A modulo comparison of n-bit metrics is
+exact while the compared values differ by less than 2^(n-1). With 10 bits
+the limit is 512, which the operands of a saturated all-zero stretch exceed
+(the model measures 567 there, and a 10-bit compare then fails the CRC);
+with 11 bits it is 1,024 and the margin is 457. The output maximum compares
+sums alpha + gamma + beta, whose spread reaches 2 x 567 + 189 = 1,323 in
+the worst case (691 measured on the saturated block), so these sums are
+formed from the metrics' 11-bit differences to state 0 and compared in
+13-bit arithmetic, which holds values up to 4,095.
 
 7.5 Iterations and CRC
 ----------------------

@@ -1,0 +1,4 @@
+--timescale 1ns/1ps
+../../../rtl/register_file.sv
+../../../rtl/phase_flag.sv
+tb_register_file.sv
