@@ -1,0 +1,27 @@
+#!/bin/bash
+# ==============================================================================
+# run.sh : builds and runs the front-end bench in Verilator
+# ==============================================================================
+# Usage: run.sh [BUILD_FOLDER] [vectors.py options]
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+build=${1:-$here/../../../build/unit/combiner}
+shift || true
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+mkdir -p "$build"
+python3 "$here/vectors.py" "$build/vectors" "$@"
+
+cd "$here"
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb_front_end -f files.f \
+  +define+FUNCTIONAL \
+  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  --Mdir "$build/obj" -o tb_front_end > "$build/build.log" 2>&1 \
+  || { tail -30 "$build/build.log"; exit 1; }
+
+"$build/obj/tb_front_end" +vectors="$build/vectors" | tee "$build/run.log"
+grep -q "^[0-9]* passed, 0 failed$" "$build/run.log"

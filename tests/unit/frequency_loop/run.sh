@@ -1,0 +1,22 @@
+#!/bin/bash
+# ==============================================================================
+# run.sh : builds and runs the frequency-loop bench in Verilator
+# ==============================================================================
+# Usage: run.sh [BUILD_FOLDER] [vectors.py options]
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+build=${1:-$here/../../../build/unit/frequency_loop}
+shift || true
+
+mkdir -p "$build"
+python3 "$here/vectors.py" "$build/vectors" "$@"
+
+cd "$here"
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb_frequency_loop -f files.f \
+  --Mdir "$build/obj" -o tb_frequency_loop > "$build/build.log" 2>&1 \
+  || { tail -30 "$build/build.log"; exit 1; }
+
+"$build/obj/tb_frequency_loop" +vectors="$build/vectors" | tee "$build/run.log"
+grep -q "^[0-9]* passed, 0 failed$" "$build/run.log"
