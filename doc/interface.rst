@@ -301,9 +301,11 @@ reads a half-written descriptor.
 --------------
 
 On activation the core zeroes the allocation's combine region (144 words)
-and its context words before it combines any of its REs, so positions that
-are never sent read zero. REs taken during zeroing are kept and combined
-afterwards.
+before it combines any of its REs, so positions that are never sent read
+zero, and its context words are written in full at its first DMRS before
+any of them is read. Regions are zeroed one word per cycle, one allocation
+after another, so 24 activations together take 3,456 cycles; REs taken
+meanwhile are held and combined afterwards.
 
 4.4 Completion and cancel
 -------------------------

@@ -117,7 +117,7 @@ class Allocation:
 # Stimulus recorder, driving the model as it goes
 # ----------------------------------------------------------------------------
 class Case:
-    siso_count = 4
+    siso_count = 1
 
     def __init__(self, name, **options):
         self.name = name
@@ -512,7 +512,7 @@ def main():
     parser.add_argument("--output", default=CASE_ROOT)
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in the output folder instead of writing them")
-    parser.add_argument("--siso-count", type=int, default=4, choices=[1, 2, 4],
+    parser.add_argument("--siso-count", type=int, default=1, choices=[1, 2, 4],
                         help="SISO_COUNT of the design under test")
     arguments = parser.parse_args()
     Case.siso_count = arguments.siso_count

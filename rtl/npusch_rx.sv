@@ -2,7 +2,7 @@
 // npusch_rx.sv : NB-IoT uplink shared-channel receiver top level
 // ============================================================================
 module npusch_rx #(
-  parameter int SISO_COUNT = 4
+  parameter int SISO_COUNT = 1
 ) (
   input  logic        clk,
   input  logic        axil_clk,
