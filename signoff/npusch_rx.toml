@@ -1,0 +1,65 @@
+# ==============================================================================
+# npusch_rx.toml : implementation part of the sign-off configuration
+# ==============================================================================
+
+include = "signoff/npusch_rx.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The platform's Liberty of both single-port SRAMs writes the A_DOUT load
+# limit as the string "6.4e-14", which reads as 0.064 fF, where the kit's own
+# view gives 0.064 pF.
+[[timing.macro_pin]]
+name   = ["u_slot_buffer.u_macro/A_DOUT*", "u_context_table.u_macro/A_DOUT*", "u_combine_bank_*.u_macro/A_DOUT*"]
+reason = "A_DOUT max_capacitance reads 0.064 fF in the platform's Liberty, which no wire meets"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each released through a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses both synchronizers and the tester holds the resets inactive through the shift"
