@@ -10,6 +10,7 @@ PYTHON         ?= python3
 all: place
 
 include flow/flow.mk
+include tools/xcheck.mk
 
 # ------------------------------------------------------------------------------
 # Model and test cases
@@ -26,7 +27,7 @@ model-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-ci: model-test bench place check_floorplan early
+ci: model-test bench place check_floorplan early route route_check
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
