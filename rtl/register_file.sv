@@ -454,7 +454,7 @@ module register_file (
   // --------------------------------------------------------------------------
   // A write whose address and data valids part at ready is left half taken
   // on the bus and is never answered.
-  assert property (@(posedge axil_clk) disable iff (!axil_reset_n)
+  assert property (@(posedge axil_clk) disable iff (axil_reset_n !== 1'b1)
                    s_axil_awready |-> s_axil_awvalid == s_axil_wvalid);
 
   // Core status is read straight from the core, which must hold its reset
@@ -462,7 +462,7 @@ module register_file (
   // the previous edge, so the levels of that edge are checked, and not in
   // the first cycle after the register reset, when the sampler may still
   // hold its own reset value.
-  assert property (@(posedge axil_clk) disable iff (!axil_reset_n)
+  assert property (@(posedge axil_clk) disable iff (axil_reset_n !== 1'b1)
                    core_reset && $past(axil_reset_n)
                    |-> $past(alloc_active) == '0 && $past(alloc_waiting) == '0 && $past(alloc_region_free) == '1
                        && $past(drop_count) == '0 && $past(block_count) == '0 && $past(done) == '0

@@ -175,13 +175,13 @@ module turbo_crossbar #(
   /* verilator lint_off SYNCASYNCNET */
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_check
     one_read_per_bank : assert property (
-      @(posedge clk) disable iff (!reset_n) $onehot0(read_hit[bank]));
+      @(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(read_hit[bank]));
 
     one_write_per_bank : assert property (
-      @(posedge clk) disable iff (!reset_n) $onehot0(write_hit[bank]));
+      @(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(write_hit[bank]));
 
     no_read_write_collision : assert property (
-      @(posedge clk) disable iff (!reset_n)
+      @(posedge clk) disable iff (reset_n !== 1'b1)
       !(bank_read_enable[bank] && bank_write_enable[bank]
         && bank_read_address[bank] == bank_write_address[bank]));
   end

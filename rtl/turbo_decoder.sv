@@ -117,7 +117,7 @@ module turbo_decoder #(
 
   /* verilator lint_off SYNCASYNCNET */
   queue_never_overflows : assert property (
-    @(posedge gated_clk) disable iff (!reset_n)
+    @(posedge gated_clk) disable iff (reset_n !== 1'b1)
     !(block_push && queued_count == 5'd24 && !queue_pop));
   /* verilator lint_on SYNCASYNCNET */
 
@@ -396,7 +396,7 @@ module turbo_decoder #(
 
   /* verilator lint_off SYNCASYNCNET */
   sisos_in_lockstep : assert property (
-    @(posedge gated_clk) disable iff (!reset_n) siso_done == '0 || siso_done == '1);
+    @(posedge gated_clk) disable iff (reset_n !== 1'b1) siso_done == '0 || siso_done == '1);
   /* verilator lint_on SYNCASYNCNET */
 
   for (genvar siso = 0; siso < P; siso++) begin : g_siso
