@@ -22,17 +22,18 @@ R2   24 blocks end in one subframe and the same   serious  Region-free bit per a
      onto regions still waiting for the decoder;           write of VALID activates, worst-case wait        48 blocks against the model)
      a live descriptor could be read half-written          stated (interface 4.5)
 R3   100 Hz offset at 15 kHz: the detector read   serious  Each DMRS estimate is derotated by the NCO phase tb run test=offsets (0, +100, -100, +500 Hz
-     raw estimates, the loop never settled and the         before the detector and the average; data        at 15 kHz, +100 Hz at 3.75 kHz, 64 slots);
-     average lost 12.6 dB                                  symbols are derotated by the same NCO            tests/model/test_model.py (loop settling)
+     raw estimates, the loop never settled, and            before the detector and the average; data        at 15 kHz, +100 Hz at 3.75 kHz, 64 slots);
+     the average lost 12.6 dB                              symbols are derotated by the same NCO            tests/model/test_model.py (loop settling)
 R4   One-cycle events between clk and axil_clk    serious  Phase flag; axil_clk strobes act only in the     tb run test=phases; tests/unit/register_file
      lost or doubled (a 16 ns strobe seen on two           phase cycle; counters and done bits live in
      clk edges)                                            the clk domain and are read as levels
 R5   Saturated all-zero stretch: two candidates   serious  11-bit modulo metrics, bound derived in plan     tests/unit/siso (64 steps at every input's
      differ by 512, a 10-bit modulo compare picks          section 7.4                                      extremes against unbounded metrics); tb run
      the wrong one, a clean block fails                                                                     test=saturated; tests/model/test_model.py
-R6   Unknown SRAM content after power-up, a lone  serious  Region zeroed at activation; context words       Four-state Poppy run (scripts/sim_xcheck.sh);
+R6   Unknown SRAM content after power-up, a lone  serious  Region zeroed at activation; context words       Four-state run of the smoke case (make xcheck);
      rst_n or axil_rst_n reaches the decoder and           written in full at the first DMRS before any is  tb runs test=smoke and test=resets
-     makes the CRC flag and m_axis outputs unknown         read
+     makes the CRC flag and m_axis outputs                 read
+     unknown
 R7   axil_rst_n falls 5 ns after a clk edge;      serious  Both edges of each reset pass its synchronizer;  tb run test=resets (offsets across the 16 ns
      descriptors clear in mid-cycle and the slot           internal resets are timed; minimum lengths       period, both resets together); sign-off
      buffer's enable and address disagree                  cover two cycles of the slower clock             recovery and removal checks (not yet run)
@@ -40,7 +41,7 @@ R8   Four 784 um macros in one north row need     serious  Rows of at most three
      3,258 um, wider than the core                         as back-to-back pairs; positions derived by      (macro positions, halos, orientations)
                                                            query, script fails on a macro outside the core
 R9   A 0.4 ns early macro tap and 0.1 ns of OCV   serious  Macro offset at most 0.2 ns, skew split written  Own skew and insertion script at both corners
-     left 0.1 ns of skew for the tree; macro               into the clock plan, delay cells on about 1,900  (clock-tree stage, not yet built); sign-off
+     left 0.1 ns of skew for the tree; macro               into the clock plan, delay cells on about 1,900  (scripts/check_clock_tree); sign-off
      inputs need 0.99 ns of hold                           macro input pins                                 setup and hold at macro pins (not yet run)
 R10  Scan flops replace plain ones after the      minor    Utilization counts every flop at its scan        scripts/check_floorplan.py at the floorplan
      floorplan and add 4 points of utilization             flop's area                                      and after placement

@@ -32,12 +32,12 @@ on exact integers unless a width is stated.
 
 The two clocks are listed in the following table.
 
-======== ======== ================= ========== ===================================================
-Clock    Port     Functional        Scan shift Domain
-======== ======== ================= ========== ===================================================
-clk      clk      8.0 ns (125 MHz)  40 ns      datapath, memories, decoder, stream output
-axil_clk axil_clk 16.0 ns (62.5 MHz) 40 ns     AXI4-Lite slave and register file
-======== ======== ================= ========== ===================================================
+======== ======== ================== ========== ===================================================
+Clock    Port     Functional         Scan shift Domain
+======== ======== ================== ========== ===================================================
+clk      clk      8.0 ns (125 MHz)   40 ns      datapath, memories, decoder, stream output
+axil_clk axil_clk 16.0 ns (62.5 MHz) 40 ns      AXI4-Lite slave and register file
+======== ======== ================== ========== ===================================================
 
 Both come from one source, are edge-aligned and are timed together, so
 paths between them are single-cycle paths of 8 ns. A one-cycle event must
@@ -311,7 +311,7 @@ For data RE q of slot s with samples y_a and the slot's parameters:
    odd q.
 4. Descramble: t = -t where c(i) = 1.
 5. Scale by the input shift S = INPUT_SHIFT, rounding half away from zero:
-   v = t for S = 0, else v = sign(t) floor((|t| + 2^(S-1)) / 2^S). Then
+   v = t for S = 0, else v = sign(t) floor((abs(t) + 2^(S-1)) / 2^S). Then
    v6 = sat(v, 31). Plain truncation would add a mean error of half an LSB
    to every repetition and drive the sums of a weak, highly repeated block
    to one rail.
@@ -351,7 +351,7 @@ turbo word i with sys(i), p1(i) and a zero extrinsic, and, for k = 0 to
 K - 1, the parity 2 field of turbo word pi(k) with p2(k), using write
 masks so that the two passes do not overwrite each other. Tail positions
 (d >= K) are not used by the decoder. During the load it forms the soft
-magnitude sum sum_i (|sys(i)| + |p1(i)| + |p2(i)|) over i < K. A block whose
+magnitude sum sum_i (abs(sys(i)) + abs(p1(i)) + abs(p2(i))) over i < K. A block whose
 sum is below ABSENT_MIN is reported ABSENT with CRC_OK = 0: a UE that missed
 its grant leaves an all-zero region, which would decode to the all-zero
 codeword, and CRC-24A passes on all zeros. The region is free once the
@@ -403,7 +403,7 @@ write of a half-iteration completes before the next half-iteration reads.
 
 Let lambda_s and lambda_p lie in [-31, 31] and lambda_a in [-127, 127].
 The branch metrics of one step then lie within a spread of
-|lambda_s + lambda_a| + |lambda_p| <= 158 + 31 = 189. In a trellis of memory
+abs(lambda_s + lambda_a) + abs(lambda_p) <= 158 + 31 = 189. In a trellis of memory
 3 every state can be reached from every other in 3 steps, so the spread of
 a metric vector, and the difference between the two operands of any
 add-compare-select, is bounded by 3 x 189 = 567 (the initial -256 decays
