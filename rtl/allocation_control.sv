@@ -73,8 +73,8 @@ module allocation_control (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (reset_n) begin
+  always @(posedge clk) begin
+    if (reset_n === 1'b1) begin
       push_while_active : assert ((pushed & ~alloc_active) == '0);
       free_while_waiting : assert ((freed & ~alloc_waiting) == '0);
     end

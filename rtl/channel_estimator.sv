@@ -502,8 +502,8 @@ module channel_estimator
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (reset_n) begin
+  always @(posedge clk) begin
+    if (reset_n === 1'b1) begin
       start_when_ready : assert (!(dmrs_start & busy & (step != 4'd15)));
       phase_not_lost : assert (!(loop_update_valid & phase_pending & ~phase_write));
     end

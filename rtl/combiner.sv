@@ -644,6 +644,7 @@ module combiner (
   logic [63:0]       sum_word;
   logic signed [5:0] old_soft;
   logic signed [6:0] new_soft;
+  logic signed [5:0] saturated_soft;
   logic [11:0]       rmw_address;
 
   assign read_word = bank_read_data[address_at[13][11:9]];
@@ -651,13 +652,24 @@ module combiner (
   assign new_soft  = 7'(old_soft) + 7'(c13_soft);
 
   always_comb begin
-    sum_word = read_word;
     if (new_soft > 7'sd31) begin
-      sum_word[6 * field_at[13] +: 6] = 6'sd31;
+      saturated_soft = 6'sd31;
     end else if (new_soft < -7'sd31) begin
-      sum_word[6 * field_at[13] +: 6] = -6'sd31;
+      saturated_soft = -6'sd31;
     end else begin
-      sum_word[6 * field_at[13] +: 6] = 6'(new_soft);
+      saturated_soft = 6'(new_soft);
+    end
+  end
+
+  // One write per field with a constant offset, because a variable offset
+  // on the left-hand side was read as no write at all by one synthesis
+  // front end.
+  always_comb begin
+    sum_word = read_word;
+    for (int field = 0; field < 10; field++) begin
+      if (field_at[13] == 4'(field)) begin
+        sum_word[6 * field +: 6] = saturated_soft;
+      end
     end
   end
 
@@ -945,8 +957,8 @@ module combiner (
     read_log_address[2] <= read_log_address[1];
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (reset_n) begin
+  always @(posedge clk) begin
+    if (reset_n === 1'b1) begin
       jobs_four_apart : assert (!(job_start & (at[1] | at[2] | at[3])));
       write_within_six : assert (!rmw_write | (read_log_valid[2] & (read_log_address[2] == rmw_address)));
       no_read_before_write : assert (!(read_next & ((at[11] & (address_at[11] == address_at[10]))

@@ -285,8 +285,8 @@ module frequency_loop
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (reset_n) begin
+  always @(posedge clk) begin
+    if (reset_n === 1'b1) begin
       cordic_free : assert (!(correlation_done & cordic_busy));
       start_at_first_antenna : assert (!(loop_start & !loop_antenna_valid));
       estimate_range : assert (!loop_antenna_valid

@@ -580,8 +580,8 @@ module ingress (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (reset_n) begin
+  always @(posedge clk) begin
+    if (reset_n === 1'b1) begin
       hold_overrun : assert (!(transfer & ((hold_state == HOLD_LOOKUP) | (hold_state == HOLD_DECIDE))));
       done_in_flight : assert (!(dmrs_done & !dmrs_in_flight[dmrs_done_allocation]));
       pair_in_write : assert (!(pair_second & write_start));
