@@ -73,7 +73,8 @@
       "+test=nco375 +seed=1",
       "+test=backpressure +seed=1",
       "+test=resets +seed=1",
-      "+test=phases +seed=1"
+      "+test=phases +seed=1",
+      "+test=registers +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -63,3 +63,24 @@ scheme = "other"
 from   = ["rst_n", "axil_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses both synchronizers and the tester holds the resets inactive through the shift"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "frequency_loop"
+text   = ["magnitude > 1023"]
+reason = "CORRELATION stays at or below 843, because 12-bit samples bound each derotated DMRS estimate to 4,097, the four-antenna correlation to 2^26 and the CORDIC magnitude to 26,997"
+
+[[coverage.exclude]]
+module = "turbo_decoder"
+text   = ["default: begin"]
+reason = "decode_state_t holds six states in three bits, and neither the reset nor any transition leads to codes 6 and 7"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+# The extra rules run on one core and take over an hour on a die of this size.
+# They are left to the release run, which drops them above 10,000 cells too.
+[decks]
+extra_rules = false

@@ -150,7 +150,7 @@ module npusch_rx_port_checker (
                 $sampled(s_axil_awready), $sampled(s_axil_wready), $sampled(s_axil_arready),
                 $sampled(s_axil_bvalid), $sampled(s_axil_rvalid)));
 
-  // Responses only to accepted requests
+  // Responses only to accepted requests, one request at a time
   always @(posedge axil_clk) begin
     if (!register_checks_on || register_in_reset) begin
       write_pending <= 1'b0;
@@ -160,6 +160,10 @@ module npusch_rx_port_checker (
         report("write_response_unrequested");
       if (s_axil_rvalid && !read_pending)
         report("read_response_unrequested");
+      if (s_axil_awvalid && s_axil_awready && write_pending)
+        report("write_accepted_while_pending");
+      if (s_axil_arvalid && s_axil_arready && read_pending)
+        report("read_accepted_while_pending");
       if (s_axil_awvalid && s_axil_awready)
         write_pending <= 1'b1;
       else if (s_axil_bvalid && s_axil_bready)

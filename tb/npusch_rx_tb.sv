@@ -133,6 +133,7 @@ module npusch_rx_tb;
   logic [1:0]  s_axil_rresp;
   logic        s_axil_rvalid;
   logic        s_axil_rready  = 1'b0;
+  logic        scan_mode      = 1'b0;
   logic [15:0] scan_out;
 
   npusch_rx dut (
@@ -170,7 +171,7 @@ module npusch_rx_tb;
     .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (s_axil_rready),
     .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_in        (16'h0000),
     .scan_out       (scan_out)
   );
@@ -1331,6 +1332,125 @@ module npusch_rx_tb;
     replay_case(what, 1'b1);
   endtask
 
+  // Register reset with blocks behind the load. Queued blocks are dropped
+  // and a partial load is abandoned, while a block already loaded into the
+  // decoder is delivered.
+  task automatic register_reset_with_queue();
+    int              position;
+    int              queued;
+    int              loaded;
+    logic [31:0]     data;
+    longint unsigned start;
+    string           what;
+    what = "register reset with queued blocks";
+    $display("%0.1f ns: %s", $realtime, what);
+
+    settle(what);
+    if (!load_case("offsets"))
+      return;
+    survey_case();
+    lead_in(stimulus_length + re_record_count, position);
+    re_valid = 1'b0;
+
+    // Two blocks waiting
+    queued = 0;
+    start  = axil_cycle;
+    while (queued < 2 && axil_cycle - start < DRAIN_TIMEOUT) begin
+      read_value(REG_STATUS, data);
+      queued = int'(data[6:2]);
+    end
+    if (queued < 2)
+      report_error($sformatf("%s: %0d blocks queued, wanted two", what, queued));
+    read_value(REG_REGION_FREE, data);
+    loaded = $countones(data[23:0] & case_allocations);
+
+    assert_resets(RESET_REGISTER);
+    #(CORE_RESET_MIN * period_ns);
+    release_resets(RESET_REGISTER);
+    wait_register_release();
+    settle(what);
+
+    // One more load may finish before the reset reaches the core
+    $display("%0.1f ns: %0d blocks queued and %0d regions read at the reset, %0d packets",
+             $realtime, queued, loaded, packets_in_case);
+    if (packets_in_case < loaded || packets_in_case > loaded + 1)
+      report_error($sformatf("%s: %0d packets after %0d regions were read", what, packets_in_case, loaded));
+
+    if (!load_case("smoke"))
+      return;
+    survey_case();
+    replay_case(what, 1'b1);
+  endtask
+
+  // With scan_mode high both synchronizers pass their reset pins straight
+  // through, so each reset takes effect without a clock edge. The checks
+  // follow the synchronized resets and are off until a normal reset.
+  task automatic scan_mode_bypass();
+    bit    address_taken;
+    int    waited;
+    string what;
+    what = "scan_mode bypass";
+    $display("%0.1f ns: %s", $realtime, what);
+
+    settle(what);
+    core_checks_on     = 1'b0;
+    register_checks_on = 1'b0;
+    scan_mode          = 1'b1;
+
+    // Core reset
+    waited = 0;
+    while (re_ready !== 1'b1 && waited < 8) begin
+      clk_tick();
+      waited++;
+    end
+    if (re_ready !== 1'b1)
+      report_error({what, ": re_ready not high in an idle cycle"});
+    rst_n = 1'b0;
+    #(period_ns / 8.0);
+    if (re_ready !== 1'b0)
+      report_error({what, ": re_ready high after rst_n fell"});
+    repeat (CORE_RESET_MIN)
+      clk_tick();
+    rst_n = 1'b1;
+    clk_tick();
+    if (re_ready !== 1'b1)
+      report_error({what, ": re_ready not high at the first edge after the release"});
+
+    // Register reset, with a read response held open
+    axil_start();
+    s_axil_araddr  = REG_ID;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready  = 1'b0;
+    axil_drives++;
+    waited = 0;
+    while (s_axil_rvalid !== 1'b1 && waited < AXIL_TIMEOUT) begin
+      address_taken = s_axil_arvalid && s_axil_arready === 1'b1;
+      axil_tick();
+      if (address_taken)
+        s_axil_arvalid = 1'b0;
+      waited++;
+    end
+    s_axil_arvalid = 1'b0;
+    if (s_axil_rvalid !== 1'b1)
+      report_error({what, ": no read response to hold"});
+    axil_rst_n = 1'b0;
+    #(period_ns / 8.0);
+    if (s_axil_rvalid !== 1'b0)
+      report_error({what, ": rvalid high after axil_rst_n fell"});
+    repeat (CORE_RESET_MIN / 2)
+      axil_tick();
+    axil_rst_n = 1'b1;
+    repeat (4)
+      axil_tick();
+
+    scan_mode = 1'b0;
+    power_on_reset();
+    if (!load_case("smoke"))
+      return;
+    survey_case();
+    replay_case(what, 1'b1);
+  endtask
+
   task automatic test_resets();
     int position;
     int write_length;
@@ -1365,6 +1485,8 @@ module npusch_rx_tb;
       reset_inside_packet(reset_kind_t'(kind));
     long_core_reset();
     cancel_active();
+    register_reset_with_queue();
+    scan_mode_bypass();
   endtask
 
   // ==========================================================================
@@ -1441,6 +1563,168 @@ module npusch_rx_tb;
   endtask
 
   // ==========================================================================
+  // Test: registers
+  // ==========================================================================
+  localparam int RESPONSE_HOLD = 6;
+
+  // The second request is presented in the cycle after the first is taken
+  // and waits there while the first response is held off. The port checker
+  // flags it if it is taken before that response.
+  task automatic overlapping_writes(input logic [11:0] first_address, input logic [31:0] first_data,
+                                    input logic [11:0] second_address, input logic [31:0] second_data);
+    bit         address_taken;
+    bit         data_taken;
+    bit         response_taken;
+    logic [1:0] response_seen;
+    int         addresses_done;
+    int         data_done;
+    int         responses;
+    int         held;
+    int         waited;
+    axil_start();
+    s_axil_awaddr  = first_address;
+    s_axil_wdata   = first_data;
+    s_axil_wstrb   = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid  = 1'b1;
+    s_axil_bready  = 1'b0;
+    axil_drives++;
+    addresses_done = 0;
+    data_done      = 0;
+    responses      = 0;
+    held           = -1;
+    waited         = 0;
+    while (responses < 2) begin
+      address_taken  = s_axil_awvalid && s_axil_awready === 1'b1;
+      data_taken     = s_axil_wvalid && s_axil_wready === 1'b1;
+      response_taken = s_axil_bvalid === 1'b1 && s_axil_bready;
+      response_seen  = s_axil_bresp;
+      axil_tick();
+
+      if (address_taken) begin
+        addresses_done++;
+        s_axil_awvalid = 1'b0;
+      end
+      if (data_taken) begin
+        data_done++;
+        s_axil_wvalid = 1'b0;
+      end
+      if (response_taken) begin
+        responses++;
+        if (response_seen !== RESP_OKAY)
+          report_error($sformatf("overlapping write %0d answered %b", responses, response_seen));
+      end
+
+      // Second write right behind the first
+      if (held < 0 && addresses_done == 1 && data_done == 1) begin
+        s_axil_awaddr  = second_address;
+        s_axil_wdata   = second_data;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid  = 1'b1;
+        held           = 0;
+      end else if (held >= 0) begin
+        held++;
+      end
+      s_axil_bready = held >= RESPONSE_HOLD;
+
+      waited++;
+      if (waited > AXIL_TIMEOUT) begin
+        report_error($sformatf("overlapping writes: %0d of 2 answered in %0d axil_clk cycles",
+                               responses, AXIL_TIMEOUT));
+        break;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_bready  = 1'b0;
+    progress();
+  endtask
+
+  task automatic overlapping_reads(input logic [11:0] first_address, input logic [31:0] first_expected,
+                                   input logic [11:0] second_address, input logic [31:0] second_expected);
+    bit          address_taken;
+    bit          data_taken;
+    logic [31:0] data_seen;
+    logic [31:0] expected;
+    int          addresses_done;
+    int          responses;
+    int          held;
+    int          waited;
+    axil_start();
+    s_axil_araddr  = first_address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready  = 1'b0;
+    axil_drives++;
+    addresses_done = 0;
+    responses      = 0;
+    held           = -1;
+    waited         = 0;
+    while (responses < 2) begin
+      address_taken = s_axil_arvalid && s_axil_arready === 1'b1;
+      data_taken    = s_axil_rvalid === 1'b1 && s_axil_rready;
+      data_seen     = s_axil_rdata;
+      axil_tick();
+
+      if (address_taken) begin
+        addresses_done++;
+        s_axil_arvalid = 1'b0;
+      end
+      if (data_taken) begin
+        responses++;
+        expected = (responses == 1) ? first_expected : second_expected;
+        if (data_seen !== expected)
+          report_error($sformatf("overlapping read %0d: %h, expected %h", responses, data_seen, expected));
+      end
+
+      // Second read right behind the first
+      if (held < 0 && addresses_done == 1) begin
+        s_axil_araddr  = second_address;
+        s_axil_arvalid = 1'b1;
+        held           = 0;
+      end else if (held >= 0) begin
+        held++;
+      end
+      s_axil_rready = held >= RESPONSE_HOLD;
+
+      waited++;
+      if (waited > AXIL_TIMEOUT) begin
+        report_error($sformatf("overlapping reads: %0d of 2 answered in %0d axil_clk cycles",
+                               responses, AXIL_TIMEOUT));
+        break;
+      end
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready  = 1'b0;
+    progress();
+  endtask
+
+  task automatic test_registers();
+    logic [11:0] scramble_address;
+    logic [11:0] cover_address;
+    logic [31:0] scramble;
+    logic [31:0] cover_bits;
+    if (!load_case("registers"))
+      return;
+    play_case("registers");
+    settle("registers");
+
+    // Requests behind a pending response, in both phases
+    scramble_address = descriptor_address(ALLOCATIONS - 1, DESC_SCRAMB);
+    cover_address    = descriptor_address(ALLOCATIONS - 1, DESC_DMRS);
+    for (int phase = 0; phase < 2; phase++) begin
+      $display("%0.1f ns: overlapping requests, phase %0d", $realtime, phase);
+      axil_drive_phase = phase;
+      scramble   = player_random() & 32'h7FFF_FFFF;
+      cover_bits = player_random() & 32'h0000_FFFF;
+      overlapping_writes(scramble_address, scramble, cover_address, cover_bits);
+      read_expect(scramble_address, scramble, 32'hFFFF_FFFF);
+      read_expect(cover_address, cover_bits, 32'hFFFF_FFFF);
+      overlapping_reads(cover_address, cover_bits, scramble_address, scramble);
+    end
+    axil_drive_phase = 0;
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin : main
@@ -1462,6 +1746,7 @@ module npusch_rx_tb;
     case (test_name)
       "resets": test_resets();
       "phases": test_phases();
+      "registers": test_registers();
       default: begin
         if (test_name == "backpressure") begin
           tready_random = 1'b1;
