@@ -12,3 +12,15 @@ proc hook_after_tracks {} {
 proc hook_after_repair_design {} {
     repair_design -case_ports
 }
+
+# The tree builder spends skew on timing unless a limit bounds it. Its own
+# slew aim of 84 ps at the slow corner deepens the tree, and every level adds
+# to the unshared branches that OCV acts on.
+proc hook_clock_tree_options {} {
+    list -max_skew $::clock_leaf_spread_ns -max_slew $::clock_slew_aim_ns
+}
+
+# Opens, dead ends and rings of the routed wires, by metal alone
+proc hook_count_opens {} {
+    check_wiring
+}

@@ -37,3 +37,39 @@ $(FLOW_BUILD)/reports/timing.stamp: $(FLOW_BUILD)/timing.hash
 	    || { tail -20 $(FLOW_BUILD)/timing.log; exit 1; }
 	@cat $(FLOW_BUILD)/reports/summary.rpt
 	@touch $@
+
+# ------------------------------------------------------------------------------
+# Routed design
+# ------------------------------------------------------------------------------
+REPORT_SESSIONS := func_slow func_fast shift_slow shift_fast
+
+$(FLOW_BUILD)/final_slow.spef: $(FLOW_BUILD)/extract.hash | $(FLOW_BUILD)/final.odb
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_HOOKS=$(PNR_HOOKS) \
+	    $(PNR_TOOL) -exit flow/extract.tcl > $(FLOW_BUILD)/extract.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/extract.log; rm -f $(FLOW_BUILD)/final_*.spef; exit 1; }
+
+$(FLOW_BUILD)/reports/route/report.stamp: $(FLOW_BUILD)/route_report.hash $(FLOW_BUILD)/final_slow.spef
+	@mkdir -p $(@D)
+	@rm -f $(@D)/*.facts
+	@for session in $(REPORT_SESSIONS); do \
+	    echo "route report: $$session"; \
+	    FLOW_BUILD=$(FLOW_BUILD) FLOW_HOOKS=$(PNR_HOOKS) \
+	    REPORT_MODE=$${session%_*} REPORT_CORNER=$${session#*_} \
+	        $(PNR_TOOL) -exit flow/route_report.tcl > $(@D)/$$session.log 2>&1 \
+	        || { tail -20 $(@D)/$$session.log; exit 1; }; \
+	done
+	@touch $@
+
+# Clock tree figures on the extracted design, one session a corner. Both
+# corners run before the verdict.
+check_clock_tree: $(FLOW_BUILD)/final_slow.spef
+	@mkdir -p $(FLOW_BUILD)/reports/clock_tree
+	@failed=0; \
+	for corner in slow fast; do \
+	    FLOW_BUILD=$(FLOW_BUILD) CLOCK_CORNER=$$corner \
+	        $(PNR_TOOL) -exit scripts/check_clock_tree > $(FLOW_BUILD)/reports/clock_tree/$$corner.log 2>&1 \
+	        || failed=1; \
+	    grep -E "^(PASS|FAIL|NOTE) |^check_clock_tree:|Error" $(FLOW_BUILD)/reports/clock_tree/$$corner.log \
+	        || { tail -5 $(FLOW_BUILD)/reports/clock_tree/$$corner.log; failed=1; }; \
+	done; \
+	exit $$failed
