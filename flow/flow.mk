@@ -13,16 +13,24 @@ RTL_FILES     ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS   := $(wildcard constraints/*.sdc)
 FLOW_COMMON   := flow/settings.tcl flow/common.tcl
 PICTURE       := doc/layout.png
+PLACE_PICTURE := $(FLOW_BUILD)/placed.png
 
 include tools/tools.mk
 
 .PHONY: synth floorplan place timing picture check_floorplan early FORCE
+.PHONY: cts global_route route gds route_report route_check check_clock_tree placed_picture
 
 synth:           $(SYNTH_NETLIST)
 floorplan:       $(FLOW_BUILD)/grid.odb
 place:           $(FLOW_BUILD)/detail_place.odb
 timing:          $(FLOW_BUILD)/reports/timing.stamp
 picture:         $(PICTURE)
+placed_picture:  $(PLACE_PICTURE)
+cts:             $(FLOW_BUILD)/cts.odb
+global_route:    $(FLOW_BUILD)/global_route.odb
+route:           $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
+gds:             $(FLOW_BUILD)/final.gds
+route_report:    $(FLOW_BUILD)/reports/route/report.stamp
 
 # ------------------------------------------------------------------------------
 # Stamps
@@ -58,6 +66,27 @@ $(FLOW_BUILD)/timing.hash:        $(FLOW_BUILD)/detail_place.hash  flow/timing.t
 	$(write_stamp)
 $(FLOW_BUILD)/picture.hash:       $(FLOW_BUILD)/detail_place.hash  flow/picture.tcl       $(FLOW_COMMON) FORCE
 	$(write_stamp)
+$(FLOW_BUILD)/route_picture.hash: $(FLOW_BUILD)/final.hash         flow/route_picture.tcl $(FLOW_COMMON) FORCE
+	$(write_stamp)
+
+ROUTE_INPUTS := $(STAGE_INPUTS) flow/corners.tcl
+
+$(FLOW_BUILD)/cts.hash:           $(FLOW_BUILD)/detail_place.hash  flow/cts.tcl           $(ROUTE_INPUTS) FORCE
+	$(write_stamp)
+$(FLOW_BUILD)/global_route.hash:  $(FLOW_BUILD)/cts.hash           flow/global_route.tcl  $(ROUTE_INPUTS) FORCE
+	$(write_stamp)
+$(FLOW_BUILD)/detail_route.hash:  $(FLOW_BUILD)/global_route.hash  flow/detail_route.tcl  $(ROUTE_INPUTS) FORCE
+	$(write_stamp)
+$(FLOW_BUILD)/eco.hash:           $(FLOW_BUILD)/detail_route.hash  flow/eco.tcl           $(ROUTE_INPUTS) FORCE
+	$(write_stamp)
+$(FLOW_BUILD)/final.hash:         $(FLOW_BUILD)/eco.hash           flow/final.tcl         $(ROUTE_INPUTS) FORCE
+	$(write_stamp)
+$(FLOW_BUILD)/gds.hash:           $(FLOW_BUILD)/final.hash         scripts/merge_gds.py   $(FLOW_COMMON) FORCE
+	$(write_stamp)
+$(FLOW_BUILD)/extract.hash:       $(FLOW_BUILD)/final.hash         flow/extract.tcl       $(ROUTE_INPUTS) FORCE
+	$(write_stamp)
+$(FLOW_BUILD)/route_report.hash:  $(FLOW_BUILD)/extract.hash       flow/route_report.tcl  $(ROUTE_INPUTS) FORCE
+	$(write_stamp)
 
 # Each stage reads the database of the one before
 $(FLOW_BUILD)/floorplan.odb:         | $(SYNTH_NETLIST)
@@ -69,19 +98,40 @@ $(FLOW_BUILD)/global_place.odb:      | $(FLOW_BUILD)/scan_swap.odb
 $(FLOW_BUILD)/scan_stitch.odb:       | $(FLOW_BUILD)/global_place.odb
 $(FLOW_BUILD)/detail_place.odb:      | $(FLOW_BUILD)/scan_stitch.odb
 $(FLOW_BUILD)/reports/timing.stamp:  | $(FLOW_BUILD)/detail_place.odb
+$(FLOW_BUILD)/cts.odb:               | $(FLOW_BUILD)/detail_place.odb
+$(FLOW_BUILD)/global_route.odb:      | $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/detail_route.odb:      | $(FLOW_BUILD)/global_route.odb
+$(FLOW_BUILD)/eco.odb:               | $(FLOW_BUILD)/detail_route.odb
+$(FLOW_BUILD)/final.odb:             | $(FLOW_BUILD)/eco.odb
 
 # ------------------------------------------------------------------------------
 # Picture and checks
 # ------------------------------------------------------------------------------
-$(PICTURE): $(FLOW_BUILD)/picture.hash | $(FLOW_BUILD)/detail_place.odb
+$(PLACE_PICTURE): $(FLOW_BUILD)/picture.hash | $(FLOW_BUILD)/detail_place.odb
 	@mkdir -p $(@D)
 	FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/detail_place.def LAYOUT_PICTURE=$@ \
 	    openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 
+$(PICTURE): $(FLOW_BUILD)/route_picture.hash | $(FLOW_BUILD)/final.odb
+	@mkdir -p $(@D)
+	FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/final.def LAYOUT_PICTURE=$@ \
+	    openroad -exit -no_init flow/route_picture.tcl > $(FLOW_BUILD)/route_picture.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/route_picture.log; exit 1; }
+
 check_floorplan: $(FLOW_BUILD)/detail_place.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	    --floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/detail_place.def
+
+# ------------------------------------------------------------------------------
+# Final views and route checks
+# ------------------------------------------------------------------------------
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.hash | $(FLOW_BUILD)/final.odb
+	$(PYTHON) scripts/merge_gds.py --def $(FLOW_BUILD)/final.def --out $@ > $(FLOW_BUILD)/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/gds.log; rm -f $@; exit 1; }
+
+route_check: $(FLOW_BUILD)/reports/route/report.stamp
+	$(PYTHON) scripts/check_route.py --reports $(FLOW_BUILD)/reports/route --pending signoff/pending
 
 early: $(FLOW_BUILD)/detail_place.odb
 	signoff run signoff/npusch_rx.toml -j 8 --early $(FLOW_BUILD)/detail_place.def --out $(FLOW_BUILD)/signoff_early

@@ -121,6 +121,93 @@ set spare_density_pct     65
 set setup_margin_ns       0.0
 
 # ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+# Repair and the layout checks time the slow and the fast corner together. The
+# macros' fast views are characterized at -55 C, the cells' at -40 C.
+set fast_liberty          $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set corner_suffix {
+    slow _slow_1p08V_125C.lib
+    fast _fast_1p32V_m55C.lib
+}
+set extraction_rules      $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# The rules are nominal. Capacitance is spread by this factor for each corner.
+set corner_capacitance {
+    slow 1.12
+    fast 0.88
+}
+
+# Cells that repair after placement must not use. Delay cells are free from
+# here on for hold repair.
+set layout_dont_use {
+    sg13g2_sdf*
+    sg13g2_dfrbp_2
+    sg13g2_dlh*
+    sg13g2_dll*
+    sg13g2_lgcp_1
+    sg13g2_slgcp_1
+    sg13g2_sighold
+    sg13g2_ebufn_*
+    sg13g2_einvn_*
+    sg13g2_antennanp
+    sg13g2_fill_*
+    sg13g2_decap_*
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# IHP's Liberty limits every net to a fanout of 8, clock nets included.
+set clock_fanout          8
+set root_gate_name        u_root_gate.u_cell
+set root_gate_units {
+    u_allocation_control u_channel_estimator u_combiner u_frequency_loop
+    u_ingress u_stream_output u_turbo_decoder
+}
+
+# Targets at every register and macro clock pin of each clock, in ns
+set clock_insertion_ns    3.0
+set clock_skew_ns         0.6
+set clock_macro_offset_ns 0.2
+set clock_leaf_spread_ns  0.3
+set clock_ocv_ns          0.1
+set clock_balance_ns      0.3
+
+# Delay added at the root of axil_clk comes in steps of this cell
+set clock_delay_cell      sg13g2_buf_2
+
+# Slew aimed at register clock pins at the slow corner. It comes to 99 ps at
+# the typical corner, under the 150 ps that sign-off allows there.
+set clock_slew_aim_ns     0.15
+
+# SRAM inputs need up to 0.99 ns of hold at the slow corner. Repair on
+# estimated wires keeps 0.1 ns in hand for what extraction takes away.
+set hold_margin_ns        0.1
+
+# Hold repair on extracted wires needs only a small margin over the checks
+set eco_hold_margin_ns    0.03
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Signals keep to the layers of the floorplan. TopMetal1 and TopMetal2 carry
+# no signals. Capacity is cut most on Metal2, whose crowding slows the router.
+set route_adjustment {
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+set antenna_cell          sg13g2_antennanp
+set antenna_margin_pct    10
+set filler_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Global routes are judged before detailed routing starts. Any overflow
+# stops the router on its own.
+set route_setup_floor_ns  -0.05
+
+# ------------------------------------------------------------------------------
 # Timing
 # ------------------------------------------------------------------------------
 set report_path_count     50
@@ -130,3 +217,6 @@ set report_path_count     50
 # ------------------------------------------------------------------------------
 # Cells of one row must span a pixel or the picture leaves them out
 set picture_um_per_pixel  3.6
+
+# The routed picture shows wires only, and a coarser grid keeps it small
+set route_picture_um_per_pixel 6.0

@@ -2,3 +2,10 @@ run,commit,siso_count,stage,cells,registers,area_um2,wns_ns,tns_ns,hold_ns,overf
 R001,36ca641,4,synthesis,199985,34049,4864475,-1.79,-761.4,,,,first full synthesis; estimate misses 8 ns by 1.56 ns in the combiner
 R001,36ca641,2,synthesis,156113,25753,4140953,,,,,,estimate meets 8 ns with 0.34 ns to spare
 R001,36ca641,1,synthesis,134216,21786,3789441,,,,,,estimate meets 8 ns with 0.26 ns to spare; chosen
+R002,bea2c2a,1,global_route,,,,0.03,0.0,0.10,0,,estimate on global routes; no overflow
+R002,bea2c2a,1,routed_extracted,,,,0.162,0.0,-0.013,0,0,five hold misses at SRAM pins after extraction
+R002,bea2c2a,1,eco,,,,0.162,0.0,0.092,0,0,203 hold buffers on the routed design; clock OCV share missed (clk 0.152 ns)
+R003,bea2c2a,1,global_route,,,,0.30,0.0,0.10,0,,clock slew aim 0.15 ns
+R003,bea2c2a,1,final,153547,21743,4225912,0.219,0.0,0.067,0,0,route check passes; clock OCV share missed at slow (clk 0.110 ns and axil_clk 0.120 ns)
+R004,ace67e8,1,global_route,,,,0.18,0.0,0.10,0,,rebuild after the combine-word RTL change
+R004,ace67e8,1,final,152776,21743,4223606,0.219,0.0,0.096,0,0,route check passes; clk OCV share 0.150 ns at slow; axil_clk 0.099 ns

@@ -1,0 +1,99 @@
+# ==============================================================================
+# cts.tcl : root gates, clock trees and repair at both corners
+# ==============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+set_thread_count $thread_count
+load_corner_stage detail_place
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Root clock gates
+# ------------------------------------------------------------------------------
+# Each unit's root gate goes to the centroid of the unit's cells, so that the
+# tree below it starts amid its registers rather than at the clock port.
+foreach unit $root_gate_units {
+    set gate [lindex [find_instances "$unit.$root_gate_name"] 0]
+    if {$gate eq ""} {
+        error "cts: no root clock gate in $unit"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst [find_instances "$unit.*"] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + [$box xCenter]}]
+        set sum_y [expr {$sum_y + [$box yCenter]}]
+        incr count
+    }
+    set x [expr {round($sum_x / $count)}]
+    set y [expr {round($sum_y / $count)}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "cts: %s at %.1f %.1f um, centroid of %d cells" \
+        [$gate getName] [dbu_to_um $x] [dbu_to_um $y] $count]
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $clock_fanout {*}[run_hook clock_tree_options]
+
+# ------------------------------------------------------------------------------
+# axil_clk against clk
+# ------------------------------------------------------------------------------
+# Paths cross between the two domains, but each tree is balanced alone and the
+# smaller axil_clk tree comes out far earlier. Buffers at its root close the
+# gap of the mean arrivals at the slow corner to under half a buffer.
+proc mean_arrival {clock} {
+    set sum 0.0
+    set pins [all_registers -clock $clock -clock_pins]
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+read_clocked_timing_setup
+estimate_parasitics -placement
+set port [$block findBTerm axil_clk]
+set port_box [$port getBBox]
+set location [list [dbu_to_um [$port_box xCenter]] [dbu_to_um [expr {[$port_box yMax] + [um_to_dbu 20.0]}]]]
+set gap [expr {[mean_arrival clk] - [mean_arrival axil_clk]}]
+set added 0
+set step 0.0
+while {$gap > $step / 2} {
+    insert_buffer -buffer_cell $clock_delay_cell -net [get_nets -of_objects [get_ports axil_clk]] \
+        -location $location -buffer_name axil_clk_delay -net_name axil_clk_delay
+    estimate_parasitics -placement
+    set next [expr {[mean_arrival clk] - [mean_arrival axil_clk]}]
+    set step [expr {$gap - $next}]
+    set gap $next
+    incr added
+    if {$step <= 0.0} {
+        error "cts: a buffer at the root of axil_clk did not delay it"
+    }
+}
+puts [format "cts: %d buffers at the root of axil_clk, mean arrival %.3f ns after clk" $added [expr {-$gap}]]
+
+# ------------------------------------------------------------------------------
+# Repair behind the tree
+# ------------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ns
+repair_timing -hold -hold_margin $hold_margin_ns
+
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+save_stage cts

@@ -1,0 +1,57 @@
+# ==============================================================================
+# eco.tcl : timing repair on the extracted routed design
+# ==============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+set_thread_count $thread_count
+load_corner_stage detail_route
+read_clocked_timing_setup
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# Each corner reads the extraction with its own spread of capacitance, as the
+# final checks do.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/eco.spef
+dict for {corner factor} $corner_capacitance {
+    scaled_spef $build_dir/eco.spef $build_dir/eco_$corner.spef $factor
+    read_spef -corner $corner $build_dir/eco_$corner.spef
+}
+file delete $build_dir/eco.spef
+
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/eco_hold_before.rpt
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ns
+repair_timing -hold -hold_margin $eco_hold_margin_ns
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $report_dir/eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -verbose 1
+filler_placement $filler_cells
+global_connect
+check_placement
+
+save_stage eco
+foreach corner [dict keys $corner_capacitance] {
+    file delete $build_dir/eco_$corner.spef
+}
