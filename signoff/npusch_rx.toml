@@ -84,3 +84,11 @@ reason = "decode_state_t holds six states in three bits, and neither the reset n
 # They are left to the release run, which drops them above 10,000 cells too.
 [decks]
 extra_rules = false
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[31]"]
+reason = "the register map is word-aligned, so address bits [1:0] are ignored, and no register has a bit 31"
