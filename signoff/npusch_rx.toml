@@ -5,6 +5,10 @@
 include = "signoff/npusch_rx.limits.toml"
 design  = "design.json"
 
+# axil_clk is divided from the source of clk and edge-aligned with it, so the
+# two are timed together and paths between them are single-cycle paths.
+related_clocks = [["axil_clk", "clk"]]
+
 [files]
 synth = "build/flow/synth.v"
 def   = "build/flow/final.def"
@@ -92,3 +96,8 @@ extra_rules = false
 what   = "unread_input"
 names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[31]"]
 reason = "the register map is word-aligned, so address bits [1:0] are ignored, and no register has a bit 31"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every read is answered OKAY, since unmapped addresses read zero"
