@@ -40,8 +40,10 @@ if {[llength $core_size_um]} {
     set core_width  [expr {sqrt($core_area * $aspect_ratio)}]
     set core_height [expr {$core_width / $aspect_ratio}]
 }
-set sites [expr {int(ceil($core_width / $site_width_um))}]
-set rows  [expr {int(ceil($core_height / $row_height_um))}]
+# A frozen size is a whole number of sites and rows, which the division
+# can miss by a rounding error, so a thousandth of a site is forgiven.
+set sites [expr {int(ceil($core_width / $site_width_um - 0.001))}]
+set rows  [expr {int(ceil($core_height / $row_height_um - 0.001))}]
 
 puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, core %d sites x %d rows (%.2f x %.2f um)" \
     $cell_area $macro_area $sites $rows [expr {$sites * $site_width_um}] [expr {$rows * $row_height_um}]]

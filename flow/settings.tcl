@@ -26,11 +26,12 @@ set macro_masters {
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# While the RTL is open the core follows the netlist's area. Once the outline is
-# frozen, core_size_um holds its width and height and wins.
+# The outline is frozen with the RTL: the core of 6,396 sites by 625 rows gave
+# 56% utilization and 1.3:1 on the frozen netlist, and now holds whatever the
+# netlist's area becomes.
 set target_utilization  0.56
 set aspect_ratio        1.3
-set core_size_um        {}
+set core_size_um        {3070.08 2362.50}
 set core_margin_um      {11.34 11.34 10.08 10.08}
 set site_name           CoreSite
 set site_width_um       0.48
