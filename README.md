@@ -32,7 +32,7 @@ sign-off command on that layout, except where a row names another run.
 | Static IR drop per rail | 2.5% | passed | sign-off ir |
 | Idle standard-cell power over full load | 15% | 10.7% (5.93 of 55.13 mW) | make idle_power |
 | Flops behind clock gates | 90% | 98.5% (21,425 of 21,743) | make clock_gating |
-| Utilization at the floorplan, scan flops counted | 56% | 56.0%, core 3070.56 x 2362.50 um | R002, check_floorplan |
+| Utilization at the floorplan, scan flops counted | 56% | 56.0%, core 3070.08 x 2362.50 um | check_floorplan, R004 |
 | Scan chains | 16, at most 1,400 flops, within 10% | 1,354 to 1,388 flops, 2.4% apart | check_floorplan |
 | Router DRC, opens, antennas | 0 | 0 | route_check, R004 |
 | DRC and LVS | clean | both pass (kit's extra rules not run) | sign-off drc, lvs |
@@ -42,7 +42,7 @@ sign-off command on that layout, except where a row names another run.
 ## Status
 
 RTL freeze is declared at commit ace67e8, with the outline fixed at a core
-of 3070.56 x 2362.50 um (7.254 mm2) and a die of 3090.24 x 2385.18 um
+of 3070.08 x 2362.50 um (7.253 mm2) and a die of 3090.24 x 2385.18 um
 (7.371 mm2). From here on every RTL change needs a reason from a report, a
 review or a failing test.
 
