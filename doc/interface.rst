@@ -359,7 +359,10 @@ effect
 
 * s_axil_awready, s_axil_wready and s_axil_arready are low, and
   s_axil_bvalid and s_axil_rvalid are low,
-* every register and descriptor field holds its reset value,
+* every register and descriptor field holds its reset value, except the
+  counters and status that live in the core (DROP_COUNT, BLOCK_COUNT,
+  DONE, STATUS and each descriptor's DESC_STATUS and DESC_COUNT), which
+  keep their values,
 * the core treats every allocation as cancelled: Active allocations go to
   Draining, blocks that wait in the decoder queue are dropped and their
   regions freed, and a load in progress is abandoned. A block that is
