@@ -10,3 +10,4 @@ R003,bea2c2a,1,final,153547,21743,4225912,0.219,0.0,0.067,0,0,route check passes
 R004,ace67e8,1,global_route,,,,0.18,0.0,0.10,0,,rebuild after the combine-word RTL change
 R004,ace67e8,1,final,152776,21743,4223606,0.219,0.0,0.096,0,0,route check passes; clk OCV share 0.150 ns at slow; axil_clk 0.099 ns
 R005,ace67e8,1,signoff,152776,21743,4223606,0.178,0.0,0.071,0,0,first whole sign-off run: 27 pass; structure (constant rresp), crossings (clock relation) and record fail
+R006,b651db7,1,signoff,152776,21743,4223606,0.178,0.0,0.071,0,0,whole sign-off run with --record: SIGNOFF PASS; own clock-tree OCV share still open

@@ -16,8 +16,8 @@ macros on a die of 3090.24 x 2385.18 um.
 ## Targets and results
 
 The figures come from the RTL of commit ace67e8 laid out by the flow of
-commit 6a5223b (run R004 in runs/), judged by one whole run of the
-sign-off command on that layout, except where a row names another run.
+commit 6a5223b (run R004 in runs/), judged by the whole sign-off run R006 on that layout (SIGNOFF PASS),
+except where a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -52,15 +52,14 @@ synthesis, scan, clock tree, routing and GDS, timing in both modes at both
 corners, IR drop, DRC and LVS, equivalence, gate-level simulation and
 idle power.
 
-Open: the design is not signed off. The whole sign-off run on this layout
-ended SIGNOFF FAIL on three items that were configuration, not design:
-the constant read response and the relation of the two clocks were not
-yet declared, and no record of figures existed. The first two are now
-declared in signoff/npusch_rx.toml and the record in runs/signoff.csv.
-The clock tree's OCV share stays open in signoff/pending. The kit's extra
-DRC rules and the density rules were not run, because the extra rules
-take over an hour at this die size. The two late changes have not been
-started.
+Open: the design is not signed off as a whole. The sign-off command gave
+SIGNOFF PASS on this layout (run R006, 29 checks passed), but the
+project's own clock-tree check fails on the OCV share of the clk skew at
+the slow corner (0.150 ns against the plan's 0.1 ns, while the total skew
+of 0.486 ns is within 0.6 ns); it stays in signoff/pending. The kit's
+extra DRC rules and the density rules were not run, because the extra
+rules take over an hour at this die size. The two late changes have not
+been started.
 
 ## Building and testing
 
