@@ -4,12 +4,12 @@
 # Included by scripts/checks.mk, which sets CHECKS_BUILD, CHECK_THREADS and the
 # netlists and databases under check.
 
-SIM_TOOL     := poppy
-EQUIV_TOOL   := eqcheck
-HINTS_SCRIPT := tools/synth_hints.tcl
+SIM_TOOL      := poppy
+EQUIV_TOOL    := eqcheck
+HINTS_SCRIPT  := tools/synth_hints.tcl
 
-PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-KIT_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+PLATFORM_LIB  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+KIT_SRAM_LIB  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 EQUIV_LIBERTY := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                  $(PLATFORM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
