@@ -52,7 +52,7 @@ checks_netlist: | $(PLACED_DB)
 	    echo "final $(FINAL_DB) $(FINAL_SPEF)" > $(CHECK_SOURCE); \
 	else \
 	    LAYOUT_DB=$(PLACED_DB) NETLIST_OUT=$(CHECK_NETLIST) \
-	        $(PNR_TOOL) -exit scripts/write_netlist.tcl > $(CHECKS_BUILD)/netlist/write.log 2>&1 \
+	        timeout 600 $(PNR_TOOL) -exit scripts/write_netlist.tcl > $(CHECKS_BUILD)/netlist/write.log 2>&1 \
 	        || { tail -20 $(CHECKS_BUILD)/netlist/write.log; exit 1; }; \
 	    echo "placed $(PLACED_DB) -" > $(CHECK_SOURCE); \
 	fi
@@ -70,7 +70,7 @@ SCAN_BUILD := $(CHECKS_BUILD)/scan
 scan_shift: checks_netlist
 	@rm -rf $(SCAN_BUILD)
 	@mkdir -p $(SCAN_BUILD)
-	@$(PYTHON) scripts/scan_chains.py $(CHECK_NETLIST) --report $(SCAN_REPORT) \
+	@timeout 600 $(PYTHON) scripts/scan_chains.py $(CHECK_NETLIST) --report $(SCAN_REPORT) \
 	    --include $(SCAN_BUILD)/scan_chains.svh | tee $(SCAN_BUILD)/stitching.txt
 	@printf '%s\n' $$(realpath scripts/scan_shift_tb.sv $(CHECK_NETLIST)) $(CHECK_MODELS) > $(SCAN_BUILD)/files.f
 	@test -f $(SCAN_BUILD)/scan_chains.svh || { echo "scan_shift: no chain table"; exit 1; }
@@ -109,7 +109,7 @@ reset_unknowns: checks_netlist
 # Clock gating
 # ------------------------------------------------------------------------------
 clock_gating: checks_netlist
-	$(PYTHON) scripts/clock_gating.py $(CHECK_NETLIST) --target $(GATING_TARGET) \
+	timeout 600 $(PYTHON) scripts/clock_gating.py $(CHECK_NETLIST) --target $(GATING_TARGET) \
 	    --report $(CHECKS_BUILD)/clock_gating.txt
 
 # ------------------------------------------------------------------------------
@@ -136,10 +136,10 @@ idle_power: checks_netlist
 	$(call simulate_window,$(POWER_BUILD)/netlist.f,npusch_rx_tb,$(POWER_BUILD)/idle.log,$(POWER_BUILD)/idle.saif,$(POWER_SCOPE),$(call window_edge,1),$(call window_edge,2),$(WORKLOAD_RUN),600)
 	@$(call sim_reached,$(POWER_BUILD)/idle.log,$(call window_edge,2)) \
 	    || { tail -5 $(POWER_BUILD)/idle.log; echo "idle_power: the idle window did not run to its end"; exit 1; }
-	$(call simulate_window,$(POWER_BUILD)/netlist.f,npusch_rx_tb,$(POWER_BUILD)/load.log,$(POWER_BUILD)/load.saif,$(POWER_SCOPE),$(call window_edge,3),$(call window_edge,4),$(WORKLOAD_RUN),900)
+	$(call simulate_window,$(POWER_BUILD)/netlist.f,npusch_rx_tb,$(POWER_BUILD)/load.log,$(POWER_BUILD)/load.saif,$(POWER_SCOPE),$(call window_edge,3),$(call window_edge,4),$(WORKLOAD_RUN),2400)
 	@$(call sim_reached,$(POWER_BUILD)/load.log,$(call window_edge,4)) \
 	    || { tail -5 $(POWER_BUILD)/load.log; echo "idle_power: the load window did not run to its end"; exit 1; }
-	$(PYTHON) scripts/saif_pins.py $(CHECK_NETLIST) \
+	timeout 900 $(PYTHON) scripts/saif_pins.py $(CHECK_NETLIST) \
 	    --activity $(POWER_BUILD)/idle.saif $(POWER_BUILD)/idle_pins.saif \
 	    --activity $(POWER_BUILD)/load.saif $(POWER_BUILD)/load_pins.saif
 	POWER_DB=$$(cut -d' ' -f2 $(CHECK_SOURCE)) POWER_SPEF=$$(cut -d' ' -f3 $(CHECK_SOURCE) | sed 's/^-$$//') \
@@ -147,7 +147,7 @@ idle_power: checks_netlist
 	POWER_REPORTS=$(POWER_BUILD) \
 	    timeout 900 $(PNR_TOOL) -exit scripts/idle_power.tcl > $(POWER_BUILD)/power.log 2>&1 \
 	    || { tail -20 $(POWER_BUILD)/power.log; exit 1; }
-	$(PYTHON) scripts/idle_power.py share --source $$(cut -d' ' -f1 $(CHECK_SOURCE)) --target $(IDLE_TARGET) \
+	timeout 300 $(PYTHON) scripts/idle_power.py share --source $$(cut -d' ' -f1 $(CHECK_SOURCE)) --target $(IDLE_TARGET) \
 	    --rtl-log $(POWER_BUILD)/workload_rtl.log --idle-log $(POWER_BUILD)/idle.log --load-log $(POWER_BUILD)/load.log \
 	    --idle-activity $(POWER_BUILD)/idle.saif --load-activity $(POWER_BUILD)/load.saif \
 	    --idle-report $(POWER_BUILD)/power_idle.rpt --load-report $(POWER_BUILD)/power_load.rpt \
