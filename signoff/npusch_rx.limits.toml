@@ -75,3 +75,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_drain_cycles"
 max = 250000
+
+# Outline fixed at RTL freeze: die 3090.24 x 2385.18 um around a core of
+# 3070.08 x 2362.50 um (1.3:1, 56% starting utilization with scan flops counted)
+[[goal]]
+figure = "die_area_um2"
+min = 7370000
+max = 7371600
