@@ -188,7 +188,8 @@ ITER_LIMIT sets the largest number of iterations; 0 is taken as 1 and
 values above 8 as 8. With EARLY_STOP = 1 a block ends after the first
 iteration whose CRC-24A check passes. With EARLY_STOP = 0 every block runs
 ITER_LIMIT iterations. KP_SHIFT, KI_SHIFT and AVG_SHIFT are the loop and
-averaging shifts of the design plan, section 6. STATUS.CORE_RESET reads 1
+averaging shifts of the design plan, section 6. In stepping B,
+LOOP_CONTROL[21:12] holds HOLD_THRESHOLD (RW, reset 0, section 3.4). STATUS.CORE_RESET reads 1
 while the core is held in reset by rst_n; QUEUED counts blocks that wait for
 the decoder. The reset values of STATUS, DROP_COUNT, BLOCK_COUNT,
 REGION_FREE and DONE are also what they read while rst_n holds the core in
@@ -258,6 +259,32 @@ Where requests meet on one register or resource, the outcome is as follows.
   cancel wins and no block is produced.
 * Several allocations that complete together enter the decoder queue in
   index order, lowest first.
+
+3.4 Stepping B
+--------------
+
+Stepping B differs from the base at the registers in one field and in the
+arithmetic of two steps, and is the same at the ports.
+
+======================== =========== ====== ===== ===============================================
+Register                 Bits        Access Reset Meaning
+======================== =========== ====== ===== ===============================================
+LOOP_CONTROL             [21:12]     RW     0     HOLD_THRESHOLD: the frequency-loop integrator
+                                                  of an allocation holds for a slot whose
+                                                  CORRELATION is below this value
+======================== =========== ====== ===== ===============================================
+
+* A slot whose CORRELATION is below HOLD_THRESHOLD leaves the allocation's
+  frequency word F unchanged. Its phase still advances by 7 F plus the
+  proportional term, and DESC_STATUS.CORRELATION is updated. A CORRELATION
+  equal to the threshold does not hold, so the reset value 0 never holds
+  (design plan, section 12.2).
+* A write to HOLD_THRESHOLD applies to every slot whose loop update comes
+  after the write's response. A slot whose update falls between the data
+  beat and the response may use either value.
+* The decoder scales each extrinsic by 11/16 with rounding to nearest in
+  place of 3/4 with truncation (design plan, section 12.1). Decoded blocks
+  of weak transmissions can therefore differ between the steppings.
 
 4. Allocation states
 ====================

@@ -119,22 +119,33 @@ and loaded with 20 fF.
 4. Units and pipeline
 =====================
 
-Data flows west to east. The units, their memories and their planned sizes
-at SISO_COUNT = 4 are listed below.
+Data flows west to east. The units, their memories, their planned sizes
+and their measured sizes at SISO_COUNT = 1 are listed below. The measured
+figures are each unit synthesized alone in run R001, with register-level
+clock gating.
 
-=================== ========================================================== ============== ======
-Unit (module)       Function                                                   Memory         Cells
-=================== ========================================================== ============== ======
-ingress             handshake, allocation lookup, slot-buffer writes,          slot buffer    4,000
+=================== ========================================================== ============== ======= ========
+Unit (module)       Function                                                   Memory         Planned Measured
+=================== ========================================================== ============== ======= ========
+ingress             handshake, allocation lookup, slot-buffer writes,          slot buffer    4,000   6,503
                     DMRS dispatch, allocation states
-channel_estimator   DMRS strip, derotation, averaging                          context table  6,000
-frequency_loop      correlation, CORDIC, second-order loop, NCO                context table  9,000
-combiner            MRC, derotation, pi/2 removal, descrambling, accumulation  combine banks  16,000
-turbo_decoder       load, SISOs, QPP address generators, crossbar, CRC-24A     turbo banks    52,000
-stream_output       header and payload beats, output register slice                           2,000
-register_file       AXI4-Lite slave, registers, 24 descriptors                                9,000
+channel_estimator   DMRS strip, derotation, averaging                          context table  6,000   8,994
+frequency_loop      correlation, CORDIC, second-order loop, NCO                context table  9,000   6,991
+combiner            MRC, derotation, pi/2 removal, descrambling, accumulation  combine banks  16,000  25,010
+turbo_decoder       load, SISOs, QPP address generators, crossbar, CRC-24A     turbo banks    52,000  23,552
+stream_output       header and payload beats, output register slice                           2,000   968
+register_file       AXI4-Lite slave, registers, 24 descriptors                                9,000   10,799
 (top)               clock gates, synchronizers, scan, ties                                    5,000
-=================== ========================================================== ============== ======
+=================== ========================================================== ============== ======= ========
+
+The planned sizes were made for SISO_COUNT = 4, where the turbo decoder
+gave 62,785 cells. The front end (ingress, channel estimator, frequency
+loop and combiner, 47,498 cells together against 35,000 planned) and the
+register file are larger than planned because they keep the state of
+each of the 24 allocations in flops (the combiner holds 24 x 167 bits of
+slot parameters, and the register file reads about 4,000 bits through its
+read multiplexer). The whole design gave 134,216 cells in R001 and
+129,709 in the synthesis of the frozen RTL (R004).
 
 An RE is taken by the ingress and looked up by carrier and tone. A data RE
 is written to the slot buffer; a DMRS RE goes to the channel estimator and
@@ -152,9 +163,11 @@ inputs are tied inactive and its A_DLY and B_DLY pins are tied to 1. Each
 wrapper captures the macro's read data in a register at the macro's pins,
 so read data is available two cycles after the address is presented.
 
-The sizing parameter SISO_COUNT (P) is 4 and may be 1, 2 or 4: the QPP
+The sizing parameter SISO_COUNT (P) may be 1, 2 or 4: the QPP
 interleaver is contention-free for every window size that divides the
-block, and every K is a multiple of 8.
+block, and every K is a multiple of 8. It is set to 1, the allowed value
+nearest the planned 103,000 cells (run R001), because the delivery budget
+of section 7.6 holds at P = 1 as measured.
 
 5. Memories
 ===========
@@ -447,12 +460,16 @@ CRC check after each iteration (8 x about 60)          about 500
 Output (header and 14 payload beats)                   about 20
 ====================================================== ==================
 
-The 24 blocks that end in one subframe leave within about 24 x 3,000 =
-72,000 cycles at P = 4 (0.58 ms) against 250,000 cycles (2 ms). At P = 1 the
-decode takes about four times as long and the sum is about 250,000, so a
-smaller P stands only with a measured figure. The workload testbench prints
-FIGURE drain_cycles N, the cycles from the last RE of that subframe at the
-ingress to the last beat of the 24th block.
+The table is for P = 4, where the 24 blocks that end in one subframe
+leave within about 24 x 3,000 = 72,000 cycles (0.58 ms) against 250,000
+cycles (2 ms). At P = 1 the decode takes about four times as long, and the
+estimate comes to about 250,000, so P = 1 stands only on a measured figure.
+The workload testbench prints FIGURE drain_cycles N, the cycles from the
+last RE of that subframe at the ingress to the last beat of the 24th
+block. At P = 1 it gave 192,886 cycles (1.54 ms) in the bench run of the
+whole sign-off R006, 23% inside the limit, with every block run to 8
+iterations (EARLY_STOP = 0). That is about 8,000 cycles a block, so the
+estimate above is pessimistic at P = 1.
 
 8. Timing plan
 ==============
@@ -517,12 +534,138 @@ after global placement.
 12. Late changes
 ================
 
-For the first late change (extrinsic scaling by 11/16 with round-to-nearest,
-sat(sra(11 lambda_e + 8, 4), 127)), each SISO's extrinsic_scale instance is
-kept as a separate cone, and placement density near it is capped at 65%.
-Since 11 e + 8 = 4 (3e) - e + 8, the change needs one more subtractor on
-the named intermediate three_e. For the second (hold the integrator when
-CORRELATION falls below a 10-bit threshold), CORRELATION is already a
-status field, LOOP_CONTROL[21:12] is reserved for the threshold, and
-clock-gate leaves near the register file and the frequency loop keep room
-for ten more flops.
+Both late changes are made on the routed base database, in two steppings.
+Stepping A is the base revision. Stepping B carries both changes, the
+first applied to the base database and the second to the database that
+carries the first. Each change is a scripted stage that finds its objects
+by query, and each is counted against its own start database: at most
+300 instances added or resized and 800 moved. Macros, pins, the power
+grid and the clock tree are kept.
+
+12.1 Extrinsic scaling by 11/16
+-------------------------------
+
+Stepping B writes back the extrinsic
+
+    scaled = sat(sra(11 lambda_e + 8, 4), 127)
+
+in place of sat(sra(3 lambda_e, 2), 127) of section 7.3. The shift rounds
+11 lambda_e / 16 to the nearest integer, and a tie (lambda_e = 8 modulo 16,
+where the fraction is exactly one half) is rounded towards plus infinity,
+so 8 gives 6 and -8 gives -5. The result is then limited to [-127, 127].
+lambda_e is the 14-bit signed output of the extrinsic stage, so
+11 lambda_e + 8 needs 18 bits. It is formed from the named intermediate
+as 4 three_e - lambda_e + 8. The following values can be checked by hand.
+
+=========== ============== ===========
+lambda_e    11 e + 8       scaled
+=========== ============== ===========
+0           8              0
+1           19             1
+8           96             6
+-8          -80            -5
+-9          -91            -6
+184         2032           127
+185         2043           127
+186         2054           127
+-185        -2027          -127
+-186        -2038          -127
+8191        90109          127
+-8192       -90104         -127
+=========== ============== ===========
+
+The change replaces the cells of each SISO's extrinsic_scale instance,
+which the scripted stage finds by their hierarchical name. The new cone
+is synthesized from the changed module alone, with the same libraries and
+cell restrictions as the base, and its ports are joined to the nets that
+the old cone's ports were on. Its cells are placed legally in the old
+cone's region, whose density cap of 65% leaves the room. The old cone has
+about 60 cells and the new one is expected to have 100 to 150, with no
+flop, so no clock sink or scan flop is added. The change is covered by a
+unit test of the module over all 16,384 input values against the formula,
+by the model's regenerated cases in the top-level testbench on the changed
+RTL and on the changed netlist, and by the equivalence proofs of the
+changed netlist against the changed RTL.
+
+12.2 Frequency-loop integrator hold
+-----------------------------------
+
+Stepping B adds the field HOLD_THRESHOLD to LOOP_CONTROL[21:12] (RW,
+reset value 0), where the base reads zero and ignores writes. The reset
+value of LOOP_CONTROL stays 0x00000253.
+
+For each DMRS of slot s > 0 of an allocation, step 6 of section 6.3 becomes
+
+    F' = F                              if CORRELATION < HOLD_THRESHOLD
+    F' = sat(F + sra(e, KI_SHIFT), 32767)   otherwise
+    theta' = wrap16(theta + 7 F' + sra(e, KP_SHIFT))
+
+where CORRELATION is the value computed for that slot in step 5. Only the
+integrator holds. The proportional term sra(e, KP_SHIFT) and the NCO's
+phase advance 7 F' go on as before, with the held F', so the allocation's
+phase keeps following the phase error while its frequency word stays.
+The combiner receives the held F' for the slot's data symbols, and
+DESC_STATUS.FREQUENCY reads F'. CORRELATION is updated in every slot, held
+or not. A correlation equal to the threshold does not hold, so the
+threshold 0 never holds and the design then behaves exactly as stepping A.
+Slot 0 is not affected, because F starts at 0 and no correlation is
+formed.
+
+The threshold is read at the loop update of each slot, in the cycle in
+which the CORDIC result is taken. A write to LOOP_CONTROL therefore takes
+effect for every slot whose loop update comes after the write's response
+(BVALID). A slot whose update falls between the write's data beat and its
+response may use either value.
+
+The ten new threshold flops sit in the register file with the other
+LOOP_CONTROL fields. They take their clock from the same clock-gate leaf
+as those fields, which opens on a write to LOOP_CONTROL, and they join the
+scan chain on axil_clk that holds those fields, next to its nearest
+flop, so the chain grows by ten and stays within 1,400 flops and the 10%
+balance. Their reset is the register reset (axil_rst_n), like the other
+fields. The threshold reaches the frequency loop directly, since axil_clk
+and clk are edge-aligned and timed together (section 2.1). In the
+frequency loop a 10-bit comparator of CORRELATION against the threshold
+selects between the stored F and the sum of step 6 ahead of the register
+that takes F'. The read path ORs the threshold into bits [21:12] of the
+read data when LOOP_CONTROL is addressed, since those bits read zero at
+that address in the base. The change is expected to add about 70 to 100
+instances: 10 flops, 10 write multiplexers, about 20 cells of comparator,
+16 multiplexers on F and about 20 cells of read path.
+
+The change is covered by testbench runs of the changed design: the whole
+base test list with the threshold at its reset value, the read-back and
+reset value of the field, a threshold above a weak allocation's
+correlation that freezes FREQUENCY while its REs keep arriving, a
+threshold written in the middle of an allocation, and a correlation equal
+to the threshold. The model implements the hold, so the runs compare
+decoded blocks and status with it bit for bit. The changed netlist is
+proved equivalent to the changed RTL, and the scan-shift check runs
+through every chain of the changed database.
+
+13. Verification
+================
+
+The top-level testbench plays cases that the reference model generates and
+compares every decoded block, status read and port event with the model bit
+for bit. Its twelve runs are listed in design.json. Unit testbenches in
+tests/unit cover the SISO, the combiner, the frequency loop, the register
+file, the stream output and the turbo decoder, and tests/model checks the
+model against the arithmetic of sections 6 and 7. The sign-off command
+measures the testbench's coverage and its mutants.
+
+Two mutants of the sign-off's draw survive. Neither can be seen at the
+ports, so no test catches them. They are listed in the following table.
+
+====== =============================================== =================================================
+Mutant Change                                          Why no port shows it
+====== =============================================== =================================================
+21     the core-reset sampler of the register file     Its reset value is held only while the register
+       (rtl/npusch_rx.sv) is never reset               reset blocks every AXI4-Lite read, and the first
+                                                       read after that reset returns a sample taken at a
+                                                       later edge, which is the same either way.
+94     the combiner loads c2_average_high, c2_slot     The c1 registers keep their values from one job
+       and c2_absent when at[1] is low, not high       to the next, and jobs are at least four cycles
+                                                       apart, so the stage loads the same values either
+                                                       way before they are used.
+====== =============================================== =================================================
