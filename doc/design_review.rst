@@ -35,14 +35,18 @@ R6   Unknown SRAM content after power-up, a lone  serious  Region zeroed at acti
      makes the CRC flag and m_axis outputs                 read
      unknown
 R7   axil_rst_n falls 5 ns after a clk edge;      serious  Both edges of each reset pass its synchronizer;  tb run test=resets (offsets across the 16 ns
-     descriptors clear in mid-cycle and the slot           internal resets are timed; minimum lengths       period, both resets together); sign-off
-     buffer's enable and address disagree                  cover two cycles of the slower clock             recovery and removal checks (not yet run)
+     descriptors clear in mid-cycle and the slot           internal resets are timed; minimum lengths       period, both resets together); recovery and
+     buffer's enable and address disagree                  cover two cycles of the slower clock             removal in the sign-off slack of run R006
+                                                                                                            (worst +0.765 ns recovery at the slow corner,
+                                                                                                            +0.257 ns removal at the fast corner)
 R8   Four 784 um macros in one north row need     serious  Rows of at most three along an edge, the rest    Floorplan stage and scripts/check_floorplan.py
      3,258 um, wider than the core                         as back-to-back pairs; positions derived by      (macro positions, halos, orientations)
                                                            query, script fails on a macro outside the core
-R9   A 0.4 ns early macro tap and 0.1 ns of OCV   serious  Macro offset at most 0.2 ns, skew split written  Own skew and insertion script at both corners
-     left 0.1 ns of skew for the tree; macro               into the clock plan, delay cells on about 1,900  (scripts/check_clock_tree); sign-off
-     inputs need 0.99 ns of hold                           macro input pins                                 setup and hold at macro pins (not yet run)
+R9   A 0.4 ns early macro tap and 0.1 ns of OCV   serious  Macro offset at most 0.2 ns, skew split written  make check_clock_tree at both corners on the
+     left 0.1 ns of skew for the tree; macro               into the clock plan, delay cells on about 1,900  routed design; setup and hold at the macro
+     inputs need 0.99 ns of hold                           macro input pins                                 pins in the sign-off slack of run R006 (worst
+                                                                                                            hold +0.098 ns at A_DIN, fast corner; worst
+                                                                                                            setup +0.178 ns from A_DOUT, slow corner)
 R10  Scan flops replace plain ones after the      minor    Utilization counts every flop at its scan        scripts/check_floorplan.py at the floorplan
      floorplan and add 4 points of utilization             flop's area                                      and after placement
 ==== ============================================ ======== ================================================ =============================================

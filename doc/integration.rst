@@ -26,18 +26,23 @@ rst_n and 8 axil_clk cycles for axil_rst_n (doc/interface.rst, section 5).
 3. Port timing
 ==============
 
-The port budgets below are the ones the block is signed off with. Each
-counts from the mean clock arrival at the block's registers, and the chip
-must leave at least the remaining part of the period to the other side.
+Each port's period is split between the outside and the block. The
+outside's share is the input and output delay of the block's constraints
+(the SDC's -max values), counted from the mean clock arrival at the
+block's registers, and the chip's logic and wires outside the block must
+fit within it. The rest
+of the period is the block's own share, which the sign-off times with the
+block's clock tree. The shares in functional mode are given in the
+following table.
 
-========= ========= ================= ====================================
-Ports     Clock     Block budget      Remaining for the chip (func)
-========= ========= ================= ====================================
-re\_      clk       3.2 ns            4.8 ns of the 8 ns period
-m_axis\_  clk       4.0 ns            4.0 ns
-s_axil\_  axil_clk  8.8 ns            7.2 ns of the 16 ns period
-scan\_    both      25% of the period 75% of the period
-========= ========= ================= ====================================
+========= ========= ======================== ==========================
+Ports     Clock     Outside share (SDC)      Block share
+========= ========= ======================== ==========================
+re\_      clk       3.2 ns of 8 ns           4.8 ns
+m_axis\_  clk       4.0 ns of 8 ns           4.0 ns
+s_axil\_  axil_clk  8.8 ns of 16 ns          7.2 ns
+scan\_    both      25% of the period        75% of the period
+========= ========= ======================== ==========================
 
 Every port is timed with an sg13g2_buf_4 driver and a 20 fF load.
 
