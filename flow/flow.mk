@@ -8,6 +8,7 @@
 DESIGN_TOP    ?= npusch_rx
 FLOW_BUILD    ?= build/flow
 SYNTH_NETLIST ?= $(FLOW_BUILD)/synth.v
+REVISION_BUILD ?= $(FLOW_BUILD)
 SYNTH_SDC     ?= constraints/func.sdc
 RTL_FILES     ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS   := $(wildcard constraints/*.sdc)
@@ -130,8 +131,10 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.hash | $(FLOW_BUILD)/final.odb
 	$(PYTHON) scripts/merge_gds.py --def $(FLOW_BUILD)/final.def --out $@ > $(FLOW_BUILD)/gds.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/gds.log; rm -f $@; exit 1; }
 
-route_check: $(FLOW_BUILD)/reports/route/report.stamp
-	$(PYTHON) scripts/check_route.py --reports $(FLOW_BUILD)/reports/route --pending signoff/pending
+# REVISION_BUILD selects a routed revision other than the base, whose own
+# make rules build its reports.
+route_check: $(REVISION_BUILD)/reports/route/report.stamp
+	$(PYTHON) scripts/check_route.py --reports $(REVISION_BUILD)/reports/route --pending signoff/pending
 
 early: $(FLOW_BUILD)/detail_place.odb
 	signoff run signoff/npusch_rx.toml -j 8 --early $(FLOW_BUILD)/detail_place.def --out $(FLOW_BUILD)/signoff_early

@@ -6,11 +6,11 @@ CHECKS_BUILD    ?= build/checks
 CHECK_THREADS   ?= 4
 PYTHON          ?= python3
 
-FINAL_NETLIST   ?= $(FLOW_BUILD)/final.v
-FINAL_DB        ?= $(FLOW_BUILD)/final.odb
-FINAL_SPEF      ?= $(FLOW_BUILD)/final_slow.spef
-PLACED_DB       ?= $(FLOW_BUILD)/detail_place.odb
-SCAN_REPORT     ?= $(FLOW_BUILD)/scan_chains.txt
+FINAL_NETLIST   ?= $(REVISION_BUILD)/final.v
+FINAL_DB        ?= $(REVISION_BUILD)/final.odb
+FINAL_SPEF      ?= $(REVISION_BUILD)/final_slow.spef
+PLACED_DB       ?= $(REVISION_BUILD)/detail_place.odb
+SCAN_REPORT     ?= $(REVISION_BUILD)/scan_chains.txt
 
 CHECK_NETLIST   := $(CHECKS_BUILD)/netlist/netlist.v
 CHECK_SOURCE    := $(CHECKS_BUILD)/netlist/source.txt
@@ -28,9 +28,11 @@ CHECK_MODELS    := $(KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                    $(KIT_CELLS)/sg13g2_stdcell.v \
                    $(KIT_CELLS)/sg13g2_udp.v
 
-# Design and bench files in the order that design.json gives
-CHECK_RTL       := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CHECK_BENCH     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# Design and bench files in the order that the revision's design file gives
+DESIGN_JSON     ?= design.json
+CASES_DIR       ?= tests/cases
+CHECK_RTL       := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+CHECK_BENCH     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
 include tools/checks.mk
 
@@ -120,7 +122,7 @@ clock_gating: checks_netlist
 # and the power of both windows is reported at the typical corner.
 POWER_BUILD  := $(CHECKS_BUILD)/power
 POWER_SCOPE  := npusch_rx_tb.dut
-WORKLOAD_RUN := +test=workload +seed=1 +cases=$(realpath tests/cases)
+WORKLOAD_RUN := +test=workload +seed=1 +cases=$(realpath $(CASES_DIR))
 window_edge   = $$(cut -d' ' -f$(1) $(POWER_BUILD)/windows.txt)
 
 idle_power: checks_netlist
