@@ -46,6 +46,8 @@ sim_reached  = grep -qx "timeout $(2)" $(1).status
 # netlist register by register. Both proofs hold scan_en at 0 and leave the
 # scan outputs out.
 EQUIV_BUILD    := $(CHECKS_BUILD)/equivalence
+EQUIV_RTL      ?= $(RTL_FILES)
+EQUIV_SYNTH    ?= $(SYNTH_NETLIST)
 EQUIV_BUDGET_S := 900
 
 .PHONY: equivalence equivalence_rtl equivalence_netlist
@@ -53,21 +55,21 @@ EQUIV_BUDGET_S := 900
 equivalence: equivalence_rtl equivalence_netlist
 
 # Reference, hints and the synthesized netlist without scan outputs
-$(EQUIV_BUILD)/rtl/inputs.stamp: $(RTL_FILES) $(SYNTH_SCRIPT) $(HINTS_SCRIPT) $(CONSTRAINTS) $(SYNTH_NETLIST)
+$(EQUIV_BUILD)/rtl/inputs.stamp: $(EQUIV_RTL) $(SYNTH_SCRIPT) $(HINTS_SCRIPT) $(CONSTRAINTS) $(EQUIV_SYNTH)
 	@rm -rf $(EQUIV_BUILD)/rtl
 	@mkdir -p $(EQUIV_BUILD)/rtl/in
 	timeout 300 $(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
-	    --findings $(EQUIV_BUILD)/rtl/findings.txt -o $(EQUIV_BUILD)/rtl/in/ref.v $(RTL_FILES) \
+	    --findings $(EQUIV_BUILD)/rtl/findings.txt -o $(EQUIV_BUILD)/rtl/in/ref.v $(EQUIV_RTL) \
 	    > $(EQUIV_BUILD)/rtl/ref.log 2>&1 || { tail -20 $(EQUIV_BUILD)/rtl/ref.log; exit 1; }
-	DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SYNTH_SDC) \
+	DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$(EQUIV_RTL)" SDC_FILE=$(SYNTH_SDC) \
 	SYNTH_NETLIST=$(EQUIV_BUILD)/rtl/synth.v SYNTH_REPORTS=$(EQUIV_BUILD)/rtl/reports \
 	HINTS_DIR=$(EQUIV_BUILD)/rtl/in/hints HINTS_THREADS=$(CHECK_THREADS) \
 	    timeout 600 $(SYNTH_TOOL) $(HINTS_SCRIPT) > $(EQUIV_BUILD)/rtl/synth.log 2>&1 \
 	    || { tail -20 $(EQUIV_BUILD)/rtl/synth.log; exit 1; }
 	@rm -rf $(EQUIV_BUILD)/rtl/in/hints.stages
-	@cmp -s $(EQUIV_BUILD)/rtl/synth.v $(SYNTH_NETLIST) \
-	    || echo "equivalence: the hints come from a netlist that differs from $(SYNTH_NETLIST)"
-	$(PYTHON) scripts/drop_ports.py $(SYNTH_NETLIST) $(EQUIV_BUILD)/rtl/in/net.v --port scan_out
+	@cmp -s $(EQUIV_BUILD)/rtl/synth.v $(EQUIV_SYNTH) \
+	    || echo "equivalence: the hints come from a netlist that differs from $(EQUIV_SYNTH)"
+	$(PYTHON) scripts/drop_ports.py $(EQUIV_SYNTH) $(EQUIV_BUILD)/rtl/in/net.v --port scan_out
 	@touch $@
 
 # $(call prove,FOLDER,JOB_TEMPLATE,GOLDEN,CANDIDATE)

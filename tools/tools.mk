@@ -62,14 +62,14 @@ $(FLOW_BUILD)/reports/route/report.stamp: $(FLOW_BUILD)/route_report.hash $(FLOW
 
 # Clock tree figures on the extracted design, one session a corner. Both
 # corners run before the verdict.
-check_clock_tree: $(FLOW_BUILD)/final_slow.spef
-	@mkdir -p $(FLOW_BUILD)/reports/clock_tree
+check_clock_tree: $(REVISION_BUILD)/final_slow.spef
+	@mkdir -p $(REVISION_BUILD)/reports/clock_tree
 	@failed=0; \
 	for corner in slow fast; do \
-	    FLOW_BUILD=$(FLOW_BUILD) CLOCK_CORNER=$$corner \
-	        $(PNR_TOOL) -exit scripts/check_clock_tree > $(FLOW_BUILD)/reports/clock_tree/$$corner.log 2>&1 \
+	    FLOW_BUILD=$(REVISION_BUILD) CLOCK_CORNER=$$corner \
+	        $(PNR_TOOL) -exit scripts/check_clock_tree > $(REVISION_BUILD)/reports/clock_tree/$$corner.log 2>&1 \
 	        || failed=1; \
-	    grep -E "^(PASS|FAIL|NOTE) |^check_clock_tree:|Error" $(FLOW_BUILD)/reports/clock_tree/$$corner.log \
-	        || { tail -5 $(FLOW_BUILD)/reports/clock_tree/$$corner.log; failed=1; }; \
+	    grep -E "^(PASS|FAIL|NOTE) |^check_clock_tree:|Error" $(REVISION_BUILD)/reports/clock_tree/$$corner.log \
+	        || { tail -5 $(REVISION_BUILD)/reports/clock_tree/$$corner.log; failed=1; }; \
 	done; \
 	exit $$failed

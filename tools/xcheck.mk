@@ -5,7 +5,7 @@
 # an unknown control output after reset fails the bench's port assertions.
 
 SIM_TOOL      := poppy
-XCHECK_BUILD  := build/xcheck
+XCHECK_BUILD  ?= build/xcheck
 KIT_SRAM      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_CELLS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 XCHECK_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -19,7 +19,7 @@ XCHECK_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 XCHECK_RUN    ?= +test=smoke +period_ns=8
 
 # Bench files first, then the design, as design.json lists them
-XCHECK_FILES  ?= $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+XCHECK_FILES  ?= $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
                    print(" ".join(d["bench"]["files"] + d["files"]))')
 
 # ------------------------------------------------------------------------------
