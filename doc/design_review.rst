@@ -75,7 +75,45 @@ S4   A lone rst_n leaves descriptors valid but    serious  A core reset makes ev
                                                            allocation (interface 4)
 ==== ============================================ ======== ================================================ =============================================
 
-3. Close to the limit
+3. Late changes
+===============
+
+The late-change section of the plan was read against the requirements and
+the rest of the plan before the change scripts were applied. The cases found
+are listed in the following table, each with its fix.
+
+==== ============================================ ======== ================================================ =============================================
+ID   Failing case                                 Severity Fix                                              Covered by
+==== ============================================ ======== ================================================ =============================================
+L1   Four SISOs of 100 to 150 new cells each      serious  The design has one SISO (SISO_COUNT = 1, R001),  Frozen figures of the ECO 1 sign-off
+     exceed the 300 instances                              stated in plan 12.1; at four, only the tail      (cells_added + cells_resized goal)
+                                                           behind three_e would be replaced
+L2   The cone of extrinsic_scale could be         minor    Synthesis keeps the module's border; the stage   ECO 1 stage (stops on no cone)
+     flattened away and not be found                       stops when it finds no cone
+L3   Threshold 1023 at slot 0 of a re-activated   serious  Hold qualified by s > 0 (plan 12.2)              tb run of a re-activated descriptor under a
+     descriptor selects a stale F                                                                           high threshold (stepping B)
+L4   Ten more sinks on one clock leaf break the   serious  New flops go on leaf nets of the LOOP_CONTROL    Sign-off electrical and clocks on the ECO 2
+     fanout limit of 8                                     gate that have room                              database
+L5   "After BVALID" is judged against an          moderate Outcome defined at the ports: before the first   tb run of a mid-allocation write
+     internal cycle                                        DMRS RE, or after CORRELATION is shown
+L6   Plan 2.1 allows global fields to change      moderate Row for HOLD_THRESHOLD, and the rule for the     Plan 2.1 and 12.2
+     only while allocations are Idle                       other LOOP_CONTROL fields on such a write
+L7   Byte-lane writes of the threshold are not    moderate Lane 1 writes bits [15:8], lane 2 bits [21:16]   tb run of the field's read-back with byte
+     specified                                                                                              strobes
+L8   A multiplexer behind the theta adder would   moderate The multiplexer sits ahead of the register      Equivalence of the ECO 2 netlist with the
+     leave 7 F on the unheld sum                           that takes F', which feeds theta, context,       changed RTL; theta itself is not seen at the
+                                                           combiner and status                              ports (listed as a weakness)
+L9   Equality and weak-allocation tests pass      moderate Judging slots with sra(e, KI_SHIFT) not zero;   tb runs of the hold (stepping B)
+     with <= or a wrong reset                              threshold CORRELATION + 1; each reset alone
+L10  Stepping B stacks the shipping change on     moderate None: the plan keeps the order of the           The ECO 2 stage finds its objects by query
+     the one awaiting approval                             steppings; the hold stage would also apply to    and serves either start database
+                                                           the base database
+L11  Frozen comparison and start database of      moderate Each stepping's configuration, start database   Sign-off frozen check of each ECO
+     each ECO not stated                                   and kept items stated in plan 12
+L12  CORRELATION at slot 0 unstated in 12.2       minor    Both fields read zero until the second DMRS      Existing tb runs
+==== ============================================ ======== ================================================ =============================================
+
+4. Close to the limit
 =====================
 
 The first late change costs about 50 to 70 cells in each SISO, because the

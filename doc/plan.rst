@@ -57,6 +57,7 @@ Signal                        Direction         Rule
 activate and cancel strobes   axil_clk to clk   act in a phase cycle
 DROP_COUNT and DONE clears    axil_clk to clk   act in a phase cycle; a set in the same cycle wins
 descriptor and global fields  axil_clk to clk   levels, changed only while the allocation is Idle
+HOLD_THRESHOLD (stepping B)   axil_clk to clk   level, may change at any time (section 12.2)
 allocation states, counters   clk to axil_clk   levels, read by the register file
 register reset level          axil_clk to clk   level, sampled by a clk register
 core reset level              clk to axil_clk   level, sampled by an axil_clk register
@@ -540,7 +541,12 @@ first applied to the base database and the second to the database that
 carries the first. Each change is a scripted stage that finds its objects
 by query, and each is counted against its own start database: at most
 300 instances added or resized and 800 moved. Macros, pins, the power
-grid and the clock tree are kept.
+grid and the clock tree are kept. Each stepping has its own sign-off
+configuration with the base's limits and a frozen comparison against its
+start database (ports, pins and their order, outline and clock tree, with
+each new clock sink listed), and the supply wires of the grid are compared
+with the start by a script of the project, because the comparison has no
+key for them.
 
 12.1 Extrinsic scaling by 11/16
 -------------------------------
@@ -575,13 +581,18 @@ lambda_e    11 e + 8       scaled
 =========== ============== ===========
 
 The change replaces the cells of each SISO's extrinsic_scale instance,
-which the scripted stage finds by their hierarchical name. The new cone
+which the scripted stage finds by their hierarchical name. Synthesis keeps
+the module's border in every SISO (tools/synth.tcl), and the stage stops
+with an error if it finds no such cone. The new cone
 is synthesized from the changed module alone, with the same libraries and
 cell restrictions as the base, and its ports are joined to the nets that
 the old cone's ports were on. Its cells are placed legally in the old
 cone's region, whose density cap of 65% leaves the room. The old cone has
 about 60 cells and the new one is expected to have 100 to 150, with no
-flop, so no clock sink or scan flop is added. The change is covered by a
+flop, so no clock sink or scan flop is added. At SISO_COUNT = 1 there is
+one SISO, so the change stays within the 300 instances. At SISO_COUNT = 4
+whole cones would not fit, and the stage would have to keep each SISO's
+three_e adder and replace only the tail behind it. The change is covered by a
 unit test of the module over all 16,384 input values against the formula,
 by the model's regenerated cases in the top-level testbench on the changed
 RTL and on the changed netlist, and by the equivalence proofs of the
@@ -605,21 +616,31 @@ integrator holds. The proportional term sra(e, KP_SHIFT) and the NCO's
 phase advance 7 F' go on as before, with the held F', so the allocation's
 phase keeps following the phase error while its frequency word stays.
 The combiner receives the held F' for the slot's data symbols, and
-DESC_STATUS.FREQUENCY reads F'. CORRELATION is updated in every slot, held
-or not. A correlation equal to the threshold does not hold, so the
+DESC_STATUS.FREQUENCY reads F'. CORRELATION is updated in every slot s > 0,
+held or not, and both fields read zero until the second DMRS, as in the
+base. The hold multiplexer sits ahead of the register that takes F', so
+the phase advance, the context write, the combiner and the status all see
+the held value. A correlation equal to the threshold does not hold, so the
 threshold 0 never holds and the design then behaves exactly as stepping A.
-Slot 0 is not affected, because F starts at 0 and no correlation is
-formed.
+The hold is qualified by s > 0, so slot 0 sets F = 0 whatever the
+threshold and whatever a previous allocation of the same descriptor left.
 
 The threshold is read at the loop update of each slot, in the cycle in
-which the CORDIC result is taken. A write to LOOP_CONTROL therefore takes
-effect for every slot whose loop update comes after the write's response
-(BVALID). A slot whose update falls between the write's data beat and its
-response may use either value.
+which the CORDIC result is taken, some tens of clk cycles after the slot's
+DMRS REs have entered. Seen at the ports, a write whose response (BVALID)
+comes before the first DMRS RE of a slot is taken applies to that slot,
+and a write whose data beat comes after DESC_STATUS has shown that slot's
+CORRELATION does not. A slot whose DMRS is in flight during the write may
+use either value. HOLD_THRESHOLD may be written while allocations are
+active. The same write also writes KP_SHIFT, KI_SHIFT and AVG_SHIFT, so
+software must write them unchanged, or use the byte strobes: byte lane 1
+writes bits [15:8] (AVG_SHIFT and threshold bits [3:0]) and lane 2 writes
+bits [21:16] (threshold bits [9:4]).
 
 The ten new threshold flops sit in the register file with the other
-LOOP_CONTROL fields. They take their clock from the same clock-gate leaf
-as those fields, which opens on a write to LOOP_CONTROL, and they join the
+LOOP_CONTROL fields. They take their clock from the leaf nets of the same
+clock gate as those fields, which opens on a write to LOOP_CONTROL, each
+on a leaf with room under the fanout limit of 8, and they join the
 scan chain on axil_clk that holds those fields, next to its nearest
 flop, so the chain grows by ten and stays within 1,400 flops and the 10%
 balance. Their reset is the register reset (axil_rst_n), like the other
@@ -634,11 +655,14 @@ instances: 10 flops, 10 write multiplexers, about 20 cells of comparator,
 16 multiplexers on F and about 20 cells of read path.
 
 The change is covered by testbench runs of the changed design: the whole
-base test list with the threshold at its reset value, the read-back and
-reset value of the field, a threshold above a weak allocation's
-correlation that freezes FREQUENCY while its REs keep arriving, a
-threshold written in the middle of an allocation, and a correlation equal
-to the threshold. The model implements the hold, so the runs compare
+base test list with the threshold at its reset value, the read-back,
+byte-lane writes and reset value of the field (each reset alone), a
+threshold above a weak allocation's correlation that freezes FREQUENCY
+while its REs keep arriving, a threshold written in the middle of an
+allocation, a correlation equal to the threshold and one just below it,
+and a descriptor activated again under a high threshold. The slots that
+judge the hold are chosen with sra(e, KI_SHIFT) not zero and F off its
+rails, so that a held and an updated F differ. The model implements the hold, so the runs compare
 decoded blocks and status with it bit for bit. The changed netlist is
 proved equivalent to the changed RTL, and the scan-shift check runs
 through every chain of the changed database.
