@@ -17,6 +17,7 @@ PICTURE       := doc/layout.png
 PLACE_PICTURE := $(FLOW_BUILD)/placed.png
 
 include tools/tools.mk
+include tools/macro_load.mk
 
 .PHONY: synth floorplan place timing picture check_floorplan early FORCE
 .PHONY: cts global_route route gds route_report route_check check_clock_tree placed_picture

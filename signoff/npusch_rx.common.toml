@@ -31,10 +31,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # The platform's Liberty of both single-port SRAMs writes the A_DOUT load
 # limit as the string "6.4e-14", which reads as 0.064 fF, where the kit's own
-# view gives 0.064 pF.
+# view gives 0.064 pF. make check_macro_load stands in for these pins.
 [[timing.macro_pin]]
 name   = ["u_slot_buffer.u_macro/A_DOUT*", "u_context_table.u_macro/A_DOUT*", "u_combine_bank_*.u_macro/A_DOUT*"]
-reason = "A_DOUT max_capacitance reads 0.064 fF in the platform's Liberty, which no wire meets"
+reason = "the platform's Liberty gives A_DOUT max_capacitance as the string 6.4e-14, which reads as nearly zero, so make check_macro_load measures these pins against the kit's 0.064 pF at the slow and fast corners"
 
 # ------------------------------------------------------------------------------
 # Scan
