@@ -11,6 +11,7 @@ PYTHON         ?= python3
 all: route
 
 include flow/flow.mk
+include tools/views.mk
 include tools/xcheck.mk
 include scripts/checks.mk
 

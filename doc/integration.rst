@@ -57,8 +57,17 @@ budget must leave room for it.
 5. Hand-off views
 =================
 
-The views are built from a clean checkout by ``make views`` and written to
-build/views/.
+``make views`` writes the hand-off views of each routed revision to
+build/views/REVISION: base from the base layout, and eco2 from the layout
+that carries both late changes. Each view is written again only when the
+content of its inputs changes. The Liberty models are written at the slow,
+typical and fast corners, each in a session with only that corner's
+libraries and parasitics loaded and with the functional constraints less
+their set_driving_cell lines, so that the chip's own drivers are not
+counted twice. The two SDC files hold the applied constraints of the routed
+block with propagated clocks. The target reads every view back, and fails
+unless the LEF, the models, the netlist, the SPEF and the SDC files load
+and agree in pins and arcs. The views are listed in the following table.
 
 ============== ================================================
 View           Content
@@ -67,6 +76,11 @@ GDS            npusch_rx.gds, cells and macros merged
 LEF            npusch_rx.lef, abstract with pins and blockages
 Liberty        npusch_rx_{slow,typ,fast}.lib, one per corner
 Netlist        npusch_rx.v, the final netlist
-SPEF           npusch_rx_{slow,fast}.spef
+SPEF           npusch_rx_{slow,typ,fast}.spef
 SDC            npusch_rx.func.sdc and npusch_rx.shift.sdc
 ============== ================================================
+
+The models time the functional mode only. scan_en and scan_mode are held
+by case analysis there, so they have no timing arcs, and nor have the
+unread address and data bits and the constant s_axil_rresp. The models
+keep the block's 5% OCV derates.
