@@ -592,7 +592,11 @@ about 60 cells and the new one is expected to have 100 to 150, with no
 flop, so no clock sink or scan flop is added. At SISO_COUNT = 1 there is
 one SISO, so the change stays within the 300 instances. At SISO_COUNT = 4
 whole cones would not fit, and the stage would have to keep each SISO's
-three_e adder and replace only the tail behind it. The change is covered by a
+three_e adder and replace only the tail behind it. The extrinsic stays within
+[-127, 127], so the metric bound of section 7.4 holds unchanged. The
+saturated case given there, which fails the CRC with 10-bit metrics at
+3/4 scaling, decodes at 11/16, but still needs more iterations than with
+exact metrics. The change is covered by a
 unit test of the module over all 16,384 input values against the formula,
 by the model's regenerated cases in the top-level testbench on the changed
 RTL and on the changed netlist, and by the equivalence proofs of the
