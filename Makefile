@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/npusch_rx.toml
 SIGNOFF_OUT    := build/signoff
 PYTHON         ?= python3
 
-.PHONY: all cases model-test bench ci signoff
+.PHONY: all cases model-test unit bench ci signoff
 
 all: route
 
@@ -14,6 +14,7 @@ include flow/flow.mk
 include tools/views.mk
 include tools/xcheck.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Model and test cases
@@ -24,6 +25,27 @@ cases:
 model-test:
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) -m pytest -q tests/model
+
+# ------------------------------------------------------------------------------
+# Unit testbenches
+# ------------------------------------------------------------------------------
+# Every folder of UNIT_ROOT holds a bench and its run.sh, which exits 0 only
+# on its pass line. All benches run before the verdict.
+UNIT_ROOT  ?= tests/unit
+UNIT_BUILD ?= build/unit
+
+unit:
+	@mkdir -p $(UNIT_BUILD)
+	@failed=0; \
+	for bench in $$(ls -d $(UNIT_ROOT)/*/ | sort); do \
+	    name=$$(basename $$bench); \
+	    if timeout 900 bash $$bench/run.sh $(abspath $(UNIT_BUILD))/$$name > $(UNIT_BUILD)/$$name.log 2>&1; then \
+	        echo "unit: $$name passed"; \
+	    else \
+	        tail -5 $(UNIT_BUILD)/$$name.log; echo "unit: $$name FAILED"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -155,7 +155,10 @@ def read_def(path, placed=True):
             match = re.match(r"- (\S+)", text)
             if not match:
                 raise CheckError(f"{path}: unparsed net '{text[:80]}'")
-            ends = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text)]
+            # Connections stand ahead of the first attribute; a routed net's
+            # wiring that follows holds coordinate pairs of the same form.
+            connections = text.split(" + ", 1)[0]
+            ends = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
             layout["nets"][unescape(match.group(1))] = ends
 
     if "SPECIALNETS" in sections:
