@@ -44,14 +44,13 @@ ecos: $(ECOS)
 # ------------------------------------------------------------------------------
 # Rules of one change
 # ------------------------------------------------------------------------------
-# $(call eco_rules,NAME,VARIABLE_PREFIX). Every string of the design file that
-# names a path inside the copy is moved there, so that sign-off runs from the
-# repository's root.
+# $(call eco_rules,NAME,VARIABLE_PREFIX). The copy's design file is written
+# as seen from the repository's root, where sign-off runs.
 define eco_rules
 build/$(1)/src.hash: $($(2)_TREE) $($(2)_PATCHES) FORCE
 	$$(write_stamp)
 
-build/$(1)/design.json: build/$(1)/src.hash | $($(2)_FROM_READY)
+build/$(1)/design.json: build/$(1)/src.hash scripts/eco_design.py | $($(2)_FROM_READY)
 	rm -rf build/$(1)/src
 	mkdir -p build/$(1)/src
 	tar -c -C $($(2)_FROM) --exclude=__pycache__ rtl tb tests model design.json | tar -x -C build/$(1)/src
@@ -61,13 +60,7 @@ build/$(1)/design.json: build/$(1)/src.hash | $($(2)_FROM_READY)
 	        || { echo "$(1): $$$$patch does not apply"; exit 1; }; \
 	done
 	cd build/$(1)/src && $(PYTHON) model/gen_cases.py > ../cases.log 2>&1 || { tail -20 ../cases.log; exit 1; }
-	$(PYTHON) -c 'import json, os, sys; root = sys.argv[1]; \
-	    moved = lambda value: {key: moved(item) for key, item in value.items()} if isinstance(value, dict) \
-	        else [moved(item) for item in value] if isinstance(value, list) \
-	        else os.path.join(root, value) if isinstance(value, str) and value and os.path.exists(os.path.join(root, value)) \
-	        else value; \
-	    json.dump(moved(json.load(open(os.path.join(root, "design.json")))), sys.stdout, indent=2)' \
-	    build/$(1)/src > $$@.next
+	$(PYTHON) scripts/eco_design.py build/$(1)/src > $$@.next
 	mv $$@.next $$@
 
 build/$(1)/start.hash: $($(2)_START)/final.odb $($(2)_START)/final_slow.spef $($(2)_START)/final_fast.spef \
