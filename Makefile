@@ -54,12 +54,53 @@ unit:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
 
-# The test command of the README: the model, the testbench, the flow at full
-# size through routing with its checks, the early sign-off on the placed
-# design and the equivalence of the last netlist with the RTL
-ci: model-test bench xcheck place check_floorplan early route route_check equivalence
+# The test command of the README: the model, the unit benches, the testbench,
+# the flow at full size through routing with its checks, the early sign-off
+# on the placed design and the equivalence of the last netlist with the RTL
+ci: model-test unit bench xcheck place check_floorplan early route route_check equivalence
 
-# Every level from a clean checkout to GDS, the sign-off command whole, and
-# the project's own checks of what it does not measure
-signoff: route route_check check_clock_tree checks
-	signoff run $(SIGNOFF_CONFIG) -j 8
+# ------------------------------------------------------------------------------
+# Revisions
+# ------------------------------------------------------------------------------
+# The base is judged from the flow's own folder. Each late change is a
+# revision of its own, judged by the same checks on its folder, design file,
+# cases and changed RTL.
+SIGNOFF_FLAGS ?=
+BASE_CHECKS   := route_check check_floorplan check_clock_tree check_macro_load checks xcheck
+ECO_CHECKS    := revision_floorplan check_clock_tree check_macro_load checks xcheck
+
+revision_vars = REVISION_BUILD=build/$(1) CHECKS_BUILD=build/$(1)/checks DESIGN_JSON=build/$(1)/design.json \
+    CASES_DIR=build/$(1)/src/tests/cases PLACED_DB=build/$(1)/final.odb XCHECK_BUILD=build/$(1)/xcheck \
+    XCHECK_RUN="+test=smoke +period_ns=8 +cases=build/$(1)/src/tests/cases" \
+    EQUIV_SYNTH=build/$(1)/synth.v EQUIV_RTL="$$(echo build/$(1)/src/rtl/*.sv)"
+
+.PHONY: revision_floorplan signoff_base signoff_eco1 signoff_eco2 release
+
+# Floorplan and scan rules on a routed revision
+revision_floorplan:
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	    --floorplan $(FLOW_BUILD)/floorplan.def --placed $(REVISION_BUILD)/final.def
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Every level from a clean checkout to GDS, the late changes included, the
+# project's own checks of what the sign-off command does not measure, and
+# the sign-off command whole on each revision. make -k runs every revision
+# when one fails.
+signoff: signoff_base signoff_eco1 signoff_eco2
+	$(MAKE) --no-print-directory views VIEWS_REVISIONS="base eco2"
+
+signoff_base: route $(BASE_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
+
+define signoff_eco
+signoff_$(1): $(1) $(1)_tests
+	$$(MAKE) --no-print-directory $$(ECO_CHECKS) $$(call revision_vars,$(1))
+	signoff run signoff/npusch_rx_$(1).toml -j 8 $$(SIGNOFF_FLAGS)
+endef
+$(foreach eco,$(ECOS),$(eval $(call signoff_eco,$(eco))))
+
+# The release bars on every revision, recorded in runs/signoff.csv
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
