@@ -72,7 +72,8 @@ ECO_CHECKS    := revision_floorplan check_clock_tree check_macro_load checks xch
 revision_vars = REVISION_BUILD=build/$(1) CHECKS_BUILD=build/$(1)/checks DESIGN_JSON=build/$(1)/design.json \
     CASES_DIR=build/$(1)/src/tests/cases PLACED_DB=build/$(1)/final.odb XCHECK_BUILD=build/$(1)/xcheck \
     XCHECK_RUN="+test=smoke +period_ns=8 +cases=build/$(1)/src/tests/cases" \
-    EQUIV_SYNTH=build/$(1)/synth.v EQUIV_RTL="$$(echo build/$(1)/src/rtl/*.sv)"
+    EQUIV_SYNTH=build/$(1)/synth.v EQUIV_RTL="$$(echo build/$(1)/src/rtl/*.sv)" \
+    EQUIV_NETLIST_JOB=tools/eco_equivalence_netlist.yaml
 
 .PHONY: revision_floorplan signoff_base signoff_eco1 signoff_eco2 release
 

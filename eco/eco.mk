@@ -25,7 +25,11 @@ ECO2_TREE   := build/eco1/src.hash
 ECO2_START  := build/eco1
 ECO2_SCRIPT := flow/eco_hold.tcl
 ECO2_CONE   :=
-ECO2_INPUTS :=
+ECO2_INPUTS := build/eco2/cone_tables.tcl
+
+# Patch cones of the second change, each with the table that the stage reads
+ECO2_PATCH_CONES := loop_control_patch:threshold_cells frequency_hold_patch:hold_cells
+ECO2_PATCH_SDC   := eco/eco2/cones.sdc
 
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
@@ -108,3 +112,4 @@ $(eval $(call eco_tool_rules,eco1,ECO1))
 $(eval $(call eco_cone_rules,eco1,ECO1))
 $(eval $(call eco_rules,eco2,ECO2))
 $(eval $(call eco_tool_rules,eco2,ECO2))
+$(eval $(call eco_patch_rules,eco2,ECO2))

@@ -1,0 +1,812 @@
+# ==============================================================================
+# eco_hold.tcl : frequency-loop hold threshold patched into the routed design
+# ==============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+set_thread_count $thread_count
+load_corner_stage start
+read_clocked_timing_setup
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# The Liberty's fanout limit binds every net, and the tree's setting holds it
+set fanout_limit $clock_fanout
+set added_limit  300
+set moved_limit  800
+
+# ------------------------------------------------------------------------------
+# Queries
+# ------------------------------------------------------------------------------
+proc register {name} {
+    if {![dict exists $::registers $name]} {
+        error "eco_hold: no register $name in the start database"
+    }
+    dict get $::registers $name
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "eco_hold: [$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc driver_center {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [center [$iterm getInst]]
+        }
+    }
+    error "eco_hold: net [$net getName] has no driving cell"
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [$box xCenter] [$box yCenter]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# The net itself or a buffered copy of it that can take one more load
+proc net_with_room {net} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending candidate]
+        if {[load_count $candidate] < $::fanout_limit} {
+            return $candidate
+        }
+        foreach iterm [$candidate getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set copy [[$inst findITerm X] getNet]
+            if {$copy ne "NULL"} {
+                lappend pending $copy
+            }
+        }
+    }
+    error "eco_hold: no copy of net [$net getName] can take another load"
+}
+
+# Of the nets given, the one with room whose driver is nearest to a place
+proc nearest_with_room {nets place} {
+    set best ""
+    foreach net $nets {
+        if {[load_count $net] >= $::fanout_limit} continue
+        set gap [distance [driver_center $net] $place]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $net
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} {
+        error "eco_hold: none of [llength $nets] nets can take another load"
+    }
+    return $best
+}
+
+# Of the nets given, one with room on the largest driver, the least loaded of
+# those and then the nearest to a place
+proc strongest_with_room {nets place} {
+    set ranked {}
+    foreach net $nets {
+        set loads [load_count $net]
+        if {$loads >= $::fanout_limit} continue
+        set width 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set width [[[$iterm getInst] getMaster] getWidth]
+            }
+        }
+        lappend ranked [list $net $width $loads [distance [driver_center $net] $place]]
+    }
+    if {![llength $ranked]} {
+        error "eco_hold: none of [llength $nets] nets can take another load"
+    }
+    set ranked [lsort -integer -index 3 $ranked]
+    set ranked [lsort -integer -index 2 $ranked]
+    set ranked [lsort -integer -decreasing -index 1 $ranked]
+    lindex $ranked 0 0
+}
+
+# ------------------------------------------------------------------------------
+# Routing and extraction
+# ------------------------------------------------------------------------------
+proc route_touched {name} {
+    foreach net [lsort -unique $::touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    lassign [split $::signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc $::report_dir/${name}_drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -verbose 1
+}
+
+# The extraction rules are nominal, so each corner reads its own scaled copy
+proc read_extraction {name} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $::build_dir/$name.spef
+    dict for {corner factor} $::corner_capacitance {
+        scaled_spef $::build_dir/$name.spef $::build_dir/${name}_$corner.spef $factor
+        read_spef -corner $corner $::build_dir/${name}_$corner.spef
+        file delete $::build_dir/${name}_$corner.spef
+    }
+    file delete $::build_dir/$name.spef
+}
+
+# ------------------------------------------------------------------------------
+# Start state
+# ------------------------------------------------------------------------------
+set start_cells {}
+set registers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $filler_cells} continue
+    dict set start_cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+    if {[$master isSequential]} {
+        dict set registers [regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}] $inst
+    }
+}
+
+read_extraction eco_hold
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_before  [expr {[sta::worst_slack_cmd min] * 1e9}]
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+set added   {}
+set touched {}
+
+proc add_cell {master name} {
+    set cell [$::db findMaster $master]
+    if {$cell eq "NULL"} {
+        error "eco_hold: no master $master"
+    }
+    set inst [odb::dbInst_create $::block $cell $name]
+    lappend ::added $inst
+    return $inst
+}
+
+proc attach {inst pin net} {
+    [$inst findITerm $pin] connect $net
+    lappend ::touched $net
+}
+
+proc detach {inst pin} {
+    set iterm [$inst findITerm $pin]
+    lappend ::touched [$iterm getNet]
+    $iterm disconnect
+}
+
+# A flop's D pin moves to a new net, and its old net is returned
+proc split_input {inst pin name} {
+    set old [pin_net $inst $pin]
+    detach $inst $pin
+    attach $inst $pin [odb::dbNet_create $::block $name]
+    return $old
+}
+
+# Ports of a table name nets of the design, every other name a new net
+proc build_cells {prefix cells ports} {
+    set nets $ports
+    set index 0
+    foreach row $cells {
+        lassign $row master pins
+        set inst [add_cell $master ${prefix}cell_[incr index]]
+        foreach {pin name} $pins {
+            if {![dict exists $nets $name]} {
+                dict set nets $name [odb::dbNet_create $::block ${prefix}$name]
+            }
+            set net [dict get $nets $name]
+            if {[[$inst findITerm $pin] isInputSignal]} {
+                set net [net_with_room $net]
+            }
+            attach $inst $pin $net
+        }
+    }
+}
+
+# The edits form one session of the global router
+remove_fillers
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Patch cells
+# ------------------------------------------------------------------------------
+# Both cones are mapped by synthesis with the flow's libraries and cell
+# restrictions (eco/eco2/cones.sv), and their cells come as Tcl tables.
+if {![info exists ::env(ECO_CONE_TABLES)] || ![file exists $::env(ECO_CONE_TABLES)]} {
+    error "eco_hold: no cone tables (ECO_CONE_TABLES)"
+}
+source $::env(ECO_CONE_TABLES)
+foreach table {threshold_cells hold_cells} {
+    if {![info exists $table] || [llength [set $table]] == 0} {
+        error "eco_hold: the cone tables hold no $table"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Threshold flops
+# ------------------------------------------------------------------------------
+# Each flop carries the name that synthesis gives the field, so that the
+# netlist checks pair it with the changed RTL's register.
+set field_registers [lmap name {
+    kp_shift[0] kp_shift[1] kp_shift[2] kp_shift[3]
+    ki_shift[0] ki_shift[1] ki_shift[2] ki_shift[3]
+    avg_shift[0] avg_shift[1] avg_shift[2] avg_shift[3]
+} { register u_register_file.$name }]
+
+set sum_x 0.0
+set sum_y 0.0
+foreach flop $field_registers {
+    lassign [center $flop] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set field_center [list [expr {round($sum_x / [llength $field_registers])}] [expr {round($sum_y / [llength $field_registers])}]]
+
+set flop_master [dict get $scan_twin sg13g2_dfrbpq_1]
+set thresholds {}
+set threshold_nets {}
+for {set bit 0} {$bit < 10} {incr bit} {
+    set flop [add_cell $flop_master [format {u_register_file.hold_threshold\[%d\]$_DFFE_PP0P_} $bit]]
+    set net [odb::dbNet_create $block [format {u_register_file.hold_threshold\[%d\]} $bit]]
+    attach $flop Q $net
+    lappend thresholds $flop
+    lappend threshold_nets $net
+}
+
+# ------------------------------------------------------------------------------
+# Register file
+# ------------------------------------------------------------------------------
+# Writes merge bytes 1 and 2 of the data into the field, and reads of
+# LOOP_CONTROL OR it into read data bits [21:12], which read zero there in
+# the base.
+set ports {}
+foreach name {write_ready_before write_address_valid write_data_valid read_ready_before read_address_valid} {
+    dict set ports $name [pin_net [register u_register_file.$name] Q]
+}
+dict set ports write_strobe\[0\] [pin_net [register u_register_file.write_strobe\[1\]] Q]
+dict set ports write_strobe\[1\] [pin_net [register u_register_file.write_strobe\[2\]] Q]
+for {set bit 0} {$bit < 10} {incr bit} {
+    set word_bit [expr {$bit + 2}]
+    set data_bit [expr {$bit + 12}]
+    dict set ports write_address\[$bit\] [pin_net [register u_register_file.write_address\[$word_bit\]] Q]
+    dict set ports read_address\[$bit\]  [pin_net [register u_register_file.read_address\[$word_bit\]] Q]
+    dict set ports write_data\[$bit\]    [pin_net [register u_register_file.write_data\[$data_bit\]] Q]
+    dict set ports threshold\[$bit\]     [lindex $threshold_nets $bit]
+
+    set flop [lindex $thresholds $bit]
+    set net [odb::dbNet_create $block [format {u_register_file.hold_threshold_next\[%d\]} $bit]]
+    attach $flop D $net
+    dict set ports threshold_next\[$bit\] $net
+
+    set read_flop [register u_register_file.s_axil_rdata\[$data_bit\]]
+    dict set ports read_data\[$bit\] [split_input $read_flop D [format {u_register_file.read_data_next\[%d\]} $bit]]
+    dict set ports read_data_next\[$bit\] [pin_net $read_flop D]
+}
+build_cells u_register_file.hold_threshold_ $threshold_cells $ports
+
+# ------------------------------------------------------------------------------
+# Frequency loop
+# ------------------------------------------------------------------------------
+# The hold selects the stored F ahead of the register that takes F'. The
+# slot's CORRELATION is formed again from the CORDIC's x, since the D pins of
+# the correlation flops wait for the load enable.
+set ports {}
+dict set ports finish_error [pin_net [register u_frequency_loop.finish_error] Q]
+dict set ports first        [pin_net [register u_frequency_loop.cordic_info\[32\]] Q]
+for {set bit 5} {$bit < 19} {incr bit} {
+    dict set ports cordic_x\[$bit\] [pin_net [register u_frequency_loop.cordic_x\[$bit\]] Q]
+}
+for {set bit 0} {$bit < 10} {incr bit} {
+    dict set ports threshold\[$bit\] [lindex $threshold_nets $bit]
+}
+for {set bit 0} {$bit < 16} {incr bit} {
+    set flop [register u_frequency_loop.finish_frequency\[$bit\]]
+    dict set ports frequency_stored\[$bit\] [pin_net [register u_frequency_loop.cordic_info\[$bit\]] Q]
+    dict set ports frequency_sum\[$bit\] [split_input $flop D [format {u_frequency_loop.frequency_held\[%d\]} $bit]]
+    dict set ports frequency\[$bit\] [pin_net $flop D]
+}
+build_cells u_frequency_loop.frequency_hold_ $hold_cells $ports
+
+# ------------------------------------------------------------------------------
+# Clock, reset and scan enable
+# ------------------------------------------------------------------------------
+# The flops join the field's gated clock leaves, on the strongest leaf drivers
+# that stay within the fanout limit, before they are placed. Reset and scan
+# enable follow once they are placed.
+set clock_nets {}
+set reset_nets {}
+set enable_nets {}
+foreach flop $field_registers {
+    lappend clock_nets  [pin_net $flop CLK]
+    lappend reset_nets  [pin_net $flop RESET_B]
+    lappend enable_nets [pin_net $flop SCE]
+}
+set clock_nets  [lsort -unique $clock_nets]
+set reset_nets  [lsort -unique $reset_nets]
+set enable_nets [lsort -unique $enable_nets]
+
+foreach flop $thresholds {
+    attach $flop CLK [strongest_with_room $clock_nets $field_center]
+}
+
+# ------------------------------------------------------------------------------
+# Places
+# ------------------------------------------------------------------------------
+# A cell that now drives a pin of the start database sits at that pin's cell,
+# so that the start's path into it keeps its length, and a flop sits at its
+# clock leaf's driver, so that the leaf's wire stays short. Every other new
+# cell starts at the field's flops and is drawn to the mean of the cells it
+# connects to, until the places settle.
+
+# Macros with their halos and three rows more, so that the narrow channels
+# between facing macros, which have no rows, count as taken too
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set margin [um_to_dbu [expr {$macro_halo_um + 3 * $row_height_um}]]
+    lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                           [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+
+proc inside_keepout {x y} {
+    foreach box $::keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return $box
+        }
+    }
+    return ""
+}
+
+# A place inside a keep-out moves to the nearest of its edges that lies in
+# no other keep-out
+proc clear_of_macros {place} {
+    lassign $place x y
+    for {set step 0} {$step < [llength $::keepouts]} {incr step} {
+        set box [inside_keepout $x $y]
+        if {$box eq ""} break
+        lassign $box x0 y0 x1 y1
+        set edges [lsort -integer -index 0 [list \
+            [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]]
+        set choice [lindex $edges 0]
+        foreach edge $edges {
+            if {[inside_keepout [lindex $edge 1] [lindex $edge 2]] eq ""} {
+                set choice $edge
+                break
+            }
+        }
+        lassign $choice gap x y
+    }
+    list $x $y
+}
+
+proc move_center {inst place} {
+    set master [$inst getMaster]
+    lassign [clear_of_macros $place] x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+set floating {}
+foreach inst $added {
+    set sink ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isInputSignal] && [dict exists $start_cells [[$other getInst] getName]]} {
+                set sink [$other getInst]
+            }
+        }
+    }
+    if {$sink ne ""} {
+        move_center $inst [center $sink]
+    } elseif {$inst in $thresholds} {
+        move_center $inst [driver_center [pin_net $inst CLK]]
+    } else {
+        move_center $inst $field_center
+        lappend floating $inst
+    }
+}
+for {set round 0} {$round < 40} {incr round} {
+    foreach inst $floating {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} continue
+                lassign [center [$other getInst]] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count} {
+            move_center $inst [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+        }
+    }
+}
+
+foreach flop $thresholds {
+    set place [center $flop]
+    attach $flop RESET_B [nearest_with_room $reset_nets $place]
+    attach $flop SCE     [nearest_with_room $enable_nets $place]
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# Chains are traced from the scan inputs through buffers, delay cells and the
+# inverter pairs of repair. A link is the scan data pin or scan output that a
+# flop's output reaches, with the net that reaches it.
+proc scan_link {net} {
+    set found {}
+    set pending [list $net 0]
+    while {[llength $pending]} {
+        set pending [lassign $pending candidate inverted]
+        foreach bterm [$candidate getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port $bterm $candidate] $inverted
+            }
+        }
+        foreach iterm [$candidate getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found [list pin $iterm $candidate] $inverted
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+                set copy [[$inst findITerm X] getNet]
+                set flip 0
+            } elseif {[string match sg13g2_inv_* $master]} {
+                set copy [[$inst findITerm Y] getNet]
+                set flip 1
+            } else {
+                continue
+            }
+            if {$copy ne "NULL"} {
+                lappend pending $copy [expr {$inverted ^ $flip}]
+            }
+        }
+    }
+    if {[llength $found] != 2 || [lindex $found 1]} {
+        error "eco_hold: the scan path from net [$net getName] reaches [expr {[llength $found] / 2}] scan pins"
+    }
+    lindex $found 0
+}
+
+proc clock_root {net} {
+    while 1 {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set input [expr {[[$driver getMaster] getName] eq $::clock_gate_master ?
+                             [$driver findITerm CLK] : [$driver getFirstInput]}]
+            set next [$input getNet]
+        }
+        if {$next eq "NULL"} {
+            error "eco_hold: clock net [$net getName] reaches no clock port"
+        }
+        set net $next
+    }
+}
+
+# Each chain is its clock, its flops, and one link into each flop and out of
+# the last
+set chains {}
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+    set link [scan_link [[$block findBTerm "scan_in\[$index\]"] getNet]]
+    set flops {}
+    set links [list $link]
+    while {[lindex $link 0] eq "pin"} {
+        set flop [[lindex $link 1] getInst]
+        lappend flops $flop
+        set link [scan_link [pin_net $flop Q]]
+        lappend links $link
+    }
+    if {[[lindex $link 1] getName] ne "scan_out\[$index\]"} {
+        error "eco_hold: chain $index ends at [[lindex $link 1] getName]"
+    }
+    lappend chains [list [clock_root [pin_net [lindex $flops 0] CLK]] $flops $links]
+}
+
+# The chain that holds most of the field's flops takes the new ones
+set counts {}
+foreach flop $field_registers {
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        if {$flop in [lindex $chains $index 1]} {
+            dict incr counts $index
+        }
+    }
+}
+set field_chain [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+lassign [lindex $chains $field_chain] chain_clock flops links
+set start_length [llength $flops]
+
+# Each new flop goes in behind the nearest flop of the chain, new ones included
+foreach flop $thresholds {
+    set place [center $flop]
+    set best 0
+    set best_gap ""
+    for {set position 0} {$position < [llength $flops]} {incr position} {
+        set gap [distance [center [lindex $flops $position]] $place]
+        if {$best_gap eq "" || $gap < $best_gap} {
+            set best $position
+            set best_gap $gap
+        }
+    }
+    lassign [lindex $links [expr {$best + 1}]] kind object net
+    attach $flop SCD $net
+    set output [pin_net $flop Q]
+    if {$kind eq "pin"} {
+        detach [$object getInst] SCD
+        attach [$object getInst] SCD $output
+    } else {
+        $object disconnect
+        $object connect $output
+        lappend touched $net $output
+    }
+    set flops [linsert $flops [expr {$best + 1}] $flop]
+    set links [lreplace $links [expr {$best + 1}] [expr {$best + 1}] \
+        [list pin [$flop findITerm SCD] $net] [list $kind $object $output]]
+}
+lset chains $field_chain [list $chain_clock $flops $links]
+puts "eco_hold: chain $field_chain on $chain_clock grows from $start_length to [llength $flops] flops"
+
+# ------------------------------------------------------------------------------
+# Legal places
+# ------------------------------------------------------------------------------
+# Only cells that are not in the start database may move
+proc legalize {} {
+    set held {}
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+
+legalize
+
+# ------------------------------------------------------------------------------
+# First route
+# ------------------------------------------------------------------------------
+route_touched eco_hold_first
+read_extraction eco_hold
+
+# ------------------------------------------------------------------------------
+# Repair of the new paths
+# ------------------------------------------------------------------------------
+# Every cell and net of the start is held, except the data nets that the
+# patch touched, so repair can only size and buffer the new logic. The clock
+# leaves, reset and scan enable nets stay held, as parts of their trees.
+set tree_nets {}
+foreach net [concat $clock_nets $reset_nets $enable_nets] {
+    dict set tree_nets [$net getName] 1
+}
+set free_nets {}
+foreach net [lsort -unique $touched] {
+    if {![dict exists $tree_nets [$net getName]]} {
+        dict set free_nets [$net getName] 1
+    }
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ns
+repair_timing -hold -hold_margin $eco_hold_margin_ns
+
+foreach object $held {
+    $object setDoNotTouch 0
+}
+
+# Cells that repair added or resized bring their nets into the route
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] &&
+        [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} continue
+    if {[[$inst getMaster] getName] in $filler_cells} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend touched $net
+        }
+    }
+}
+legalize
+
+# ------------------------------------------------------------------------------
+# Final route and fill
+# ------------------------------------------------------------------------------
+route_touched eco_hold
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+read_extraction eco_hold
+
+set new_cells {}
+set resized 0
+set moved 0
+set kept 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $filler_cells} continue
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        lappend new_cells $inst
+        continue
+    }
+    incr kept
+    lassign [dict get $start_cells $name] start_master x y
+    if {$start_master ne $master} {
+        incr resized
+    }
+    if {[list $x $y] ne [$inst getLocation]} {
+        incr moved
+        puts "eco_hold: $name of the start has moved"
+    }
+}
+set removed [expr {[dict size $start_cells] - $kept}]
+
+# Paths through the outputs of the new cells
+set new_pins {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend new_pins [get_pins [$iterm getName]]
+        }
+    }
+}
+
+proc worst_through {delay pins} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        error "eco_hold: no $delay path runs through the new cells"
+    }
+    return $worst
+}
+
+proc drc_count {file} {
+    if {![file exists $file]} {
+        error "eco_hold: no route report $file"
+    }
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set count 0
+    foreach line [split $text \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    if {!$count && [string trim $text] ne ""} {
+        error "eco_hold: route report $file lists no violation that can be read"
+    }
+    return $count
+}
+set markers [drc_count $report_dir/eco_hold_drc.rpt]
+
+set antennas [check_antennas -report_file $report_dir/eco_hold_antenna.rpt]
+
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold  [expr {[sta::worst_slack_cmd min] * 1e9}]
+set out [open $report_dir/eco_hold.rpt w]
+puts $out [format "%-24s %d" cells_added [llength $new_cells]]
+puts $out [format "%-24s %d" cells_resized $resized]
+puts $out [format "%-24s %d" cells_moved $moved]
+puts $out [format "%-24s %d" cells_removed $removed]
+puts $out [format "%-24s %d" scan_chain $field_chain]
+puts $out [format "%-24s %d" scan_chain_length [llength $flops]]
+puts $out [format "%-24s %d" drc_markers $markers]
+puts $out [format "%-24s %d" antenna_violations $antennas]
+puts $out [format "%-24s %.3f" setup_wns_start_ns $setup_before]
+puts $out [format "%-24s %.3f" setup_wns_ns $setup]
+puts $out [format "%-24s %.3f" setup_worst_new_ns [worst_through max $new_pins]]
+puts $out [format "%-24s %.3f" hold_wns_start_ns $hold_before]
+puts $out [format "%-24s %.3f" hold_wns_ns $hold]
+puts $out [format "%-24s %.3f" hold_worst_new_ns [worst_through min $new_pins]]
+close $out
+foreach {kind delay} {setup max hold min} {
+    report_checks -path_delay $delay -through $new_pins -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} -digits 3 > $report_dir/eco_hold_$kind.rpt
+}
+set in [open $report_dir/eco_hold.rpt]
+foreach line [split [string trimright [read $in]] \n] {
+    puts "eco_hold: $line"
+}
+close $in
+
+if {[llength $new_cells] + $resized > $added_limit || $moved > $moved_limit || $removed} {
+    error "eco_hold: [llength $new_cells] added, $resized resized, $moved moved and $removed removed, over the limits"
+}
+if {$markers || $antennas} {
+    error "eco_hold: $markers routing violations and $antennas antenna violations are left"
+}
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+save_stage final 1
+write_verilog -remove_cells [get_lib_cells $filler_cells] $build_dir/final.v
+
+set listing [open $build_dir/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+    lassign $chain chain_clock chain_flops
+    puts $listing "chain $index $chain_clock [llength $chain_flops]"
+    foreach flop $chain_flops {
+        puts $listing "  [$flop getName]"
+    }
+    incr index
+}
+close $listing
