@@ -48,6 +48,10 @@ sim_reached  = grep -qx "timeout $(2)" $(1).status
 EQUIV_BUILD    := $(CHECKS_BUILD)/equivalence
 EQUIV_RTL      ?= $(RTL_FILES)
 EQUIV_SYNTH    ?= $(SYNTH_NETLIST)
+
+# A late change's synthesis groups the clock gates anew while its layout keeps
+# those of the start, so its revision takes gates as enables.
+EQUIV_NETLIST_JOB ?= tools/equivalence_netlist.yaml
 EQUIV_BUDGET_S := 900
 
 .PHONY: equivalence equivalence_rtl equivalence_netlist
@@ -96,4 +100,4 @@ equivalence_netlist: $(EQUIV_BUILD)/rtl/inputs.stamp checks_netlist
 	@mkdir -p $(EQUIV_BUILD)/netlist/in
 	cp $(EQUIV_BUILD)/rtl/in/net.v $(EQUIV_BUILD)/netlist/in/synth.v
 	$(PYTHON) scripts/drop_ports.py $(CHECK_NETLIST) $(EQUIV_BUILD)/netlist/in/layout.v --port scan_out
-	$(call prove,$(EQUIV_BUILD)/netlist,tools/equivalence_netlist.yaml,in/synth.v,in/layout.v)
+	$(call prove,$(EQUIV_BUILD)/netlist,$(EQUIV_NETLIST_JOB),in/synth.v,in/layout.v)

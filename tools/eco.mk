@@ -4,7 +4,8 @@
 # Included by eco/eco.mk, which calls these rules for each change with its
 # name and variable prefix. The tool variables come from tools.mk.
 
-CONE_SCRIPT := tools/synth_cone.tcl
+CONE_SCRIPT  := tools/synth_cone.tcl
+PATCH_SCRIPT := tools/synth_patch.tcl
 
 # ------------------------------------------------------------------------------
 # Synthesis of the changed sources
@@ -26,6 +27,7 @@ build/$(1)/synth.v: build/$(1)/synth.hash | build/$(1)/design.json
 build/$(1)/final.odb: build/$(1)/stage.hash | build/$(1)/start.odb
 	FLOW_BUILD=build/$(1) FLOW_HOOKS=$(PNR_HOOKS) SYNTH_NETLIST=build/$(1)/synth.v ECO_START=$($(2)_START) \
 	$(if $($(2)_CONE),ECO_CONE_NETLIST=build/$(1)/cone.v) \
+	$(if $($(2)_PATCH_CONES),ECO_CONE_TABLES=build/$(1)/cone_tables.tcl) \
 	    $(PNR_TOOL) -exit $($(2)_SCRIPT) > build/$(1)/stage.log 2>&1 \
 	    || { tail -20 build/$(1)/stage.log; rm -f $$@; exit 1; }
 	@grep "^eco_" build/$(1)/stage.log || true
@@ -61,4 +63,27 @@ build/$(1)/cone.v: build/$(1)/cone.hash | build/$(1)/design.json
 	    $(SYNTH_TOOL) $(CONE_SCRIPT) > build/$(1)/cone.log 2>&1 \
 	    || { tail -20 build/$(1)/cone.log; rm -f $$@; exit 1; }
 	@grep -E "FLOW-040" build/$(1)/cone.log || true
+endef
+
+# ------------------------------------------------------------------------------
+# Patch cones mapped alone
+# ------------------------------------------------------------------------------
+# Each entry of PATCH_CONES is MODULE:TABLE. The tables are written in the
+# order given, and the stage reads them.
+define eco_patch_rules
+build/$(1)/patch.hash: eco/$(1)/cones.sv $($(2)_PATCH_SDC) $(PATCH_SCRIPT) scripts/cone_table.py scripts/netlist.py FORCE
+	$$(write_stamp)
+
+build/$(1)/cone_tables.tcl: build/$(1)/patch.hash
+	@mkdir -p build/$(1)/cones
+	@for entry in $($(2)_PATCH_CONES); do \
+	    top=$$$${entry%%:*}; \
+	    PATCH_TOP=$$$$top PATCH_RTL=eco/$(1)/cones.sv PATCH_SDC=$($(2)_PATCH_SDC) \
+	    PATCH_NETLIST=build/$(1)/cones/$$$$top.v \
+	        $(SYNTH_TOOL) $(PATCH_SCRIPT) > build/$(1)/cones/$$$$top.log 2>&1 \
+	        || { tail -20 build/$(1)/cones/$$$$top.log; exit 1; }; \
+	    grep -E "FLOW-040" build/$(1)/cones/$$$$top.log || true; \
+	done
+	$(PYTHON) scripts/cone_table.py $$(foreach entry,$($(2)_PATCH_CONES),build/$(1)/cones/$$(firstword $$(subst :, ,$$(entry))).v $$(lastword $$(subst :, ,$$(entry)))) > $$@.next
+	mv $$@.next $$@
 endef
