@@ -42,10 +42,10 @@ R7   axil_rst_n falls 5 ns after a clk edge;      serious  Both edges of each re
 R8   Four 784 um macros in one north row need     serious  Rows of at most three along an edge, the rest    Floorplan stage and scripts/check_floorplan.py
      3,258 um, wider than the core                         as back-to-back pairs; positions derived by      (macro positions, halos, orientations)
                                                            query, script fails on a macro outside the core
-R9   A 0.4 ns early macro tap and 0.1 ns of OCV   serious  Macro offset at most 0.2 ns, skew split written  make check_clock_tree at both corners on the
-     left 0.1 ns of skew for the tree; macro               into the clock plan, delay cells on about 1,900  routed design; setup and hold at the macro
-     inputs need 0.99 ns of hold                           macro input pins                                 pins in the sign-off slack of run R006 (worst
-                                                                                                            hold +0.098 ns at A_DIN, fast corner; worst
+R9   A 0.4 ns early macro tap and 0.1 ns of OCV   serious  Skew split written into the clock plan (0.15 ns  make check_clock_tree at both corners on the
+     left 0.1 ns of skew for the tree; macro               macro offset, 0.25 ns leaf spread, 0.2 ns OCV,   routed design; setup and hold at the macro
+     inputs need 0.99 ns of hold                           derived from R004 and R007), delay cells on      pins in the sign-off slack of run R006 (worst
+                                                           about 1,900 macro input pins                     hold +0.098 ns at A_DIN, fast corner; worst
                                                                                                             setup +0.178 ns from A_DOUT, slow corner)
 R10  Scan flops replace plain ones after the      minor    Utilization counts every flop at its scan        scripts/check_floorplan.py at the floorplan
      floorplan and add 4 points of utilization             flop's area                                      and after placement

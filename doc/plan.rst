@@ -478,10 +478,21 @@ estimate above is pessimistic at P = 1.
 The SRAM read path sets the clock. The 512x64 macro has a clock-to-output
 of 6.48 ns at the slow corner, so every macro output is captured by a
 register next to its pin edge with no logic in between. That leaves about
-0.5 ns of setup slack with OCV and uncertainty. Macro clock pins may be
-tapped up to 0.2 ns ahead of the register leaves. The 0.6 ns skew limit is
-then shared as 0.2 ns of macro offset, 0.3 ns of leaf spread and 0.1 ns of
-OCV on unshared branches. Macro inputs need up to 0.99 ns of hold at the
+0.5 ns of setup slack with OCV and uncertainty. The 0.6 ns skew limit is
+shared as 0.15 ns of macro offset (macro clock pins tapped ahead of or
+behind the register leaves), 0.25 ns of leaf spread and 0.2 ns of OCV on
+unshared branches. The OCV share is the 5% early and 5% late derate on the
+delay that the worst pair of sinks does not share. A tree that reaches
+every corner of the 3.1 x 2.4 mm die splits about 0.6 ns after the clock
+pin of a 2.35 ns insertion, so about 1.8 ns stay unshared and the share
+comes to 0.15 to 0.18 ns. A designed trunk that carried the clock to the
+centre of its sinks before the first split left it at 0.13 to 0.16 ns (run
+R007), so the first split of 0.1 ns, which assumed about 1 ns unshared, is
+not reachable on this die. The leaf spread was measured at 0.20 ns and the
+macro offset at 0.13 ns at the slow corner (R004), and their shares keep
+about 20% above those figures. The tree builder may spend up to 0.3 ns of
+skew on timing, and the clock-tree check holds what it leaves to these
+shares. Macro inputs need up to 0.99 ns of hold at the
 slow corner (A_DIN and A_BM), so about 1,900 macro data, mask and address
 pins get delay cells, counted in the area. The eight-state
 add-compare-select loop is the one recursion that no pipelining removes.

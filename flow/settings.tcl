@@ -167,13 +167,18 @@ set root_gate_units {
     u_ingress u_stream_output u_turbo_decoder
 }
 
-# Targets at every register and macro clock pin of each clock, in ns
+# Targets at every register and macro clock pin of each clock, in ns. The
+# skew limit is split as the plan derives it from the measured tree.
 set clock_insertion_ns    3.0
 set clock_skew_ns         0.6
-set clock_macro_offset_ns 0.2
-set clock_leaf_spread_ns  0.3
-set clock_ocv_ns          0.1
+set clock_macro_offset_ns 0.15
+set clock_leaf_spread_ns  0.25
+set clock_ocv_ns          0.2
 set clock_balance_ns      0.3
+
+# Skew that the tree builder may spend on timing. The leaf spread that it
+# leaves is held to the target above by the clock-tree check.
+set clock_tree_max_skew_ns 0.3
 
 # Delay added at the root of axil_clk comes in steps of this cell
 set clock_delay_cell      sg13g2_buf_2
