@@ -17,7 +17,7 @@ proc hook_after_repair_design {} {
 # slew aim of 84 ps at the slow corner deepens the tree, and every level adds
 # to the unshared branches that OCV acts on.
 proc hook_clock_tree_options {} {
-    list -max_skew $::clock_leaf_spread_ns -max_slew $::clock_slew_aim_ns
+    list -max_skew $::clock_tree_max_skew_ns -max_slew $::clock_slew_aim_ns
 }
 
 # Opens, dead ends and rings of the routed wires, by metal alone
