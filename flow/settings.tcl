@@ -180,6 +180,17 @@ set clock_balance_ns      0.3
 # leaves is held to the target above by the clock-tree check.
 set clock_tree_max_skew_ns 0.3
 
+# Trunks carry each listed clock from its port to the centroid of its sinks,
+# with a buffer at the port and then at equal steps of at most the stage
+# length. The inset keeps the buffers off the port and the trunk off the
+# macro halos. The trunks of run R007 did not lower the OCV share, so no
+# clock has one.
+set clock_trunk_clocks    {}
+set clock_trunk_stage_um  600.0
+set clock_trunk_inset_um  20.0
+set clock_trunk_rule      clock_trunk
+set clock_trunk_ndr       {-width *2 -spacing *2}
+
 # Delay added at the root of axil_clk comes in steps of this cell
 set clock_delay_cell      sg13g2_buf_2
 

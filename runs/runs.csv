@@ -11,3 +11,4 @@ R004,ace67e8,1,global_route,,,,0.18,0.0,0.10,0,,rebuild after the combine-word R
 R004,ace67e8,1,final,152776,21743,4223606,0.219,0.0,0.096,0,0,route check passes; clk OCV share 0.150 ns at slow; axil_clk 0.099 ns
 R005,ace67e8,1,signoff,152776,21743,4223606,0.178,0.0,0.071,0,0,first whole sign-off run: 27 pass; structure (constant rresp), crossings (clock relation) and record fail
 R006,b651db7,1,signoff,152776,21743,4223606,0.178,0.0,0.071,0,0,whole sign-off run with --record: SIGNOFF PASS; own clock-tree OCV share still open
+R007,e36995e,1,final,152138,21743,,0.179,0.0,0.098,0,0,clock trunk to the sinks' centroid (run 6 of 6): clk OCV share 0.133 ns against 0.150; larger spread and skew with OCV; not kept
