@@ -75,7 +75,10 @@ revision_vars = REVISION_BUILD=build/$(1) CHECKS_BUILD=build/$(1)/checks DESIGN_
     EQUIV_SYNTH=build/$(1)/synth.v EQUIV_RTL="$$(echo build/$(1)/src/rtl/*.sv)" \
     EQUIV_NETLIST_JOB=tools/eco_equivalence_netlist.yaml
 
-.PHONY: revision_floorplan signoff_base signoff_eco1 signoff_eco2 release
+REVISIONS     := base $(ECOS)
+VERDICTS      := build/verdicts
+
+.PHONY: revision_floorplan release $(foreach revision,$(REVISIONS),checks_$(revision) signoff_$(revision))
 
 # Floorplan and scan rules on a routed revision
 revision_floorplan:
@@ -87,21 +90,51 @@ revision_floorplan:
 # ------------------------------------------------------------------------------
 # Every level from a clean checkout to GDS, the late changes included, the
 # project's own checks of what the sign-off command does not measure, and
-# the sign-off command whole on each revision. make -k runs every revision
-# when one fails.
-signoff: signoff_base signoff_eco1 signoff_eco2
+# the sign-off command whole on each revision. A lock lets one sign-off run
+# at a time and one revision's checks at a time, so that with make -j 2 the
+# two lines run side by side. Each step writes its exit status, so that a
+# failure stops none of the others, and the verdict reads them all at the end.
+SIGNOFF_LOCK := flock build/signoff.lock
+CHECKS_LOCK  := flock build/checks.lock
+
+signoff: $(foreach revision,$(REVISIONS),checks_$(revision) signoff_$(revision))
 	$(MAKE) --no-print-directory views VIEWS_REVISIONS="base eco2"
+	@failed=0; \
+	for revision in $(REVISIONS); do \
+	    for step in checks signoff; do \
+	        status=$$(cat $(VERDICTS)/$${step}_$$revision 2>/dev/null || echo missing); \
+	        echo "$$step $$revision: exit $$status"; \
+	        [ "$$status" = 0 ] || failed=1; \
+	    done; \
+	done; \
+	exit $$failed
 
-signoff_base: route $(BASE_CHECKS)
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
+checks_base: route
+	@mkdir -p $(VERDICTS)
+	@rm -f $(VERDICTS)/checks_base
+	$(CHECKS_LOCK) $(MAKE) --no-print-directory -k $(BASE_CHECKS); echo $$? > $(VERDICTS)/checks_base
 
-define signoff_eco
-signoff_$(1): $(1) $(1)_tests
-	$$(MAKE) --no-print-directory $$(ECO_CHECKS) $$(call revision_vars,$(1))
-	signoff run signoff/npusch_rx_$(1).toml -j 8 $$(SIGNOFF_FLAGS)
+signoff_base: route
+	@mkdir -p $(VERDICTS)
+	@rm -f $(VERDICTS)/signoff_base
+	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS); echo $$? > $(VERDICTS)/signoff_base
+
+define revision_rules
+checks_$(1): $(1)
+	@mkdir -p $$(VERDICTS)
+	@rm -f $$(VERDICTS)/checks_$(1)
+	$$(CHECKS_LOCK) sh -c '$$(MAKE) --no-print-directory $(1)_tests && \
+	    $$(MAKE) --no-print-directory -k $$(ECO_CHECKS) $$(call revision_vars,$(1))'; echo $$$$? > $$(VERDICTS)/checks_$(1)
+
+signoff_$(1): $(1)
+	@mkdir -p $$(VERDICTS)
+	@rm -f $$(VERDICTS)/signoff_$(1)
+	$$(SIGNOFF_LOCK) signoff run signoff/npusch_rx_$(1).toml -j 8 $$(SIGNOFF_FLAGS); echo $$$$? > $$(VERDICTS)/signoff_$(1)
 endef
-$(foreach eco,$(ECOS),$(eval $(call signoff_eco,$(eco))))
+$(foreach eco,$(ECOS),$(eval $(call revision_rules,$(eco))))
 
-# The release bars on every revision, recorded in runs/signoff.csv
+# The release bars on every revision. They compare the figures with the
+# record in runs/signoff.csv, which a run of make signoff with
+# SIGNOFF_FLAGS=--record writes.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
