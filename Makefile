@@ -56,8 +56,10 @@ bench:
 
 # The test command of the README: the model, the unit benches, the testbench,
 # the flow at full size through routing with its checks, the early sign-off
-# on the placed design and the equivalence of the last netlist with the RTL
-ci: model-test unit bench xcheck place check_floorplan early route route_check equivalence
+# on the placed design, the equivalence of the last netlist with the RTL, and
+# both late changes with their tests and equivalence
+ci: model-test unit bench xcheck place check_floorplan early route route_check equivalence \
+    ecos $(foreach eco,$(ECOS),$(eco)_tests $(eco)_equivalence)
 
 # ------------------------------------------------------------------------------
 # Revisions
@@ -78,7 +80,7 @@ revision_vars = REVISION_BUILD=build/$(1) CHECKS_BUILD=build/$(1)/checks DESIGN_
 REVISIONS     := base $(ECOS)
 VERDICTS      := build/verdicts
 
-.PHONY: revision_floorplan release $(foreach revision,$(REVISIONS),checks_$(revision) signoff_$(revision))
+.PHONY: revision_floorplan release $(foreach eco,$(ECOS),$(eco)_equivalence) $(foreach revision,$(REVISIONS),checks_$(revision) signoff_$(revision))
 
 # Floorplan and scan rules on a routed revision
 revision_floorplan:
@@ -120,6 +122,9 @@ signoff_base: route
 	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS); echo $$? > $(VERDICTS)/signoff_base
 
 define revision_rules
+$(1)_equivalence: $(1)
+	$$(MAKE) --no-print-directory equivalence $$(call revision_vars,$(1))
+
 checks_$(1): $(1)
 	@mkdir -p $$(VERDICTS)
 	@rm -f $$(VERDICTS)/checks_$(1)
