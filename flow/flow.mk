@@ -117,9 +117,11 @@ $(PLACE_PICTURE): $(FLOW_BUILD)/picture.hash | $(FLOW_BUILD)/detail_place.odb
 
 $(PICTURE): $(FLOW_BUILD)/route_picture.hash | $(FLOW_BUILD)/final.odb
 	@mkdir -p $(@D)
-	FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/final.def LAYOUT_PICTURE=$@ \
+	FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/final.def \
+	LAYOUT_PICTURE=$(FLOW_BUILD)/route_picture.png \
 	    openroad -exit -no_init flow/route_picture.tcl > $(FLOW_BUILD)/route_picture.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/route_picture.log; exit 1; }
+	convert $(FLOW_BUILD)/route_picture.png -colors $$(sed -n 's/^set route_picture_colours *//p' flow/settings.tcl) PNG8:$@
 
 check_floorplan: $(FLOW_BUILD)/detail_place.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \

@@ -235,5 +235,6 @@ set report_path_count     50
 # Cells of one row must span a pixel or the picture leaves them out
 set picture_um_per_pixel  3.6
 
-# The routed picture shows wires only, and a coarser grid keeps it small
-set route_picture_um_per_pixel 6.0
+# The routed picture colours each unit's cells, which takes the same grid.
+# Its colours are then cut to a palette of this size, which keeps it small.
+set route_picture_colours 24
