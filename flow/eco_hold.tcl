@@ -18,6 +18,10 @@ set fanout_limit $clock_fanout
 set added_limit  300
 set moved_limit  800
 
+# Repair keeps this share of the slew and capacitance limits in hand, for
+# what the final route and the sign-off extraction add
+set limit_margin_pct 10
+
 # ------------------------------------------------------------------------------
 # Queries
 # ------------------------------------------------------------------------------
@@ -129,6 +133,46 @@ proc strongest_with_room {nets place} {
     set ranked [lsort -integer -index 2 $ranked]
     set ranked [lsort -integer -decreasing -index 1 $ranked]
     lindex $ranked 0 0
+}
+
+# Slew, capacitance and fanout rows of every net at each corner. A net that
+# gives no row stops the stage, since its limits would go unchecked.
+proc limit_violations {nets file} {
+    close [open $file w]
+    foreach corner [dict keys $::corner_capacitance] {
+        foreach net $nets {
+            set found [get_nets -quiet [$net getName]]
+            if {[llength $found] != 1} {
+                error "eco_hold: the timer finds [llength $found] nets for [$net getName]"
+            }
+            set out [open $file a]
+            puts $out "corner $corner net [$net getName]"
+            close $out
+            set mark [file size $file]
+            report_check_types -max_slew -max_capacitance -max_fanout -net $found -corner $corner -digits 4 >> $file
+            if {[file size $file] == $mark} {
+                error "eco_hold: no limit report for [$net getName]"
+            }
+        }
+    }
+    set in [open $file]
+    set rows 0
+    set violations {}
+    set corner ""
+    foreach line [split [read $in] \n] {
+        if {[regexp {^corner (\S+) net} $line -> corner]} continue
+        if {[regexp {\((MET|VIOLATED)\)\s*$} $line -> verdict]} {
+            incr rows
+            if {$verdict eq "VIOLATED"} {
+                lappend violations "$corner: [string trim $line]"
+            }
+        }
+    }
+    close $in
+    if {$rows < [llength $nets] * [dict size $::corner_capacitance]} {
+        error "eco_hold: $rows limit rows for [llength $nets] nets at [dict size $::corner_capacitance] corners"
+    }
+    return $violations
 }
 
 # ------------------------------------------------------------------------------
@@ -652,7 +696,7 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $limit_margin_pct -slew_margin $limit_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $eco_hold_margin_ns
 
@@ -791,6 +835,29 @@ if {[llength $new_cells] + $resized > $added_limit || $moved > $moved_limit || $
 }
 if {$markers || $antennas} {
     error "eco_hold: $markers routing violations and $antennas antenna violations are left"
+}
+
+# ------------------------------------------------------------------------------
+# Limits on the change's nets
+# ------------------------------------------------------------------------------
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend touched [$iterm getNet]
+        }
+    }
+}
+set change_nets [lmap net [lsort -unique $touched] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set net
+}]
+set violations [limit_violations $change_nets $report_dir/eco_hold_limits.rpt]
+puts "eco_hold: [llength $change_nets] nets of the change checked for slew, capacitance and fanout"
+if {[llength $violations]} {
+    foreach violation $violations {
+        puts "eco_hold: over a limit at $violation"
+    }
+    error "eco_hold: [llength $violations] pins of the change's nets break a slew, capacitance or fanout limit"
 }
 
 # ------------------------------------------------------------------------------

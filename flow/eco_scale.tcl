@@ -688,8 +688,77 @@ proc spread_cells {insts centroid} {
 }
 
 # ------------------------------------------------------------------------------
+# Electrical limits
+# ------------------------------------------------------------------------------
+set fanout_limit     $clock_fanout
+set split_master     sg13g2_buf_1
+set limit_margin_pct 10
+set added_limit      300
+set moved_limit      800
+
+proc load_count {net} {
+    set count [llength [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]]
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Slew, capacitance and fanout rows of every net at each corner. A net that
+# gives no row stops the stage, since its limits would go unchecked.
+proc limit_violations {nets file} {
+    close [open $file w]
+    foreach corner [dict keys $::corner_capacitance] {
+        foreach net $nets {
+            set found [get_nets -quiet [$net getName]]
+            if {[llength $found] != 1} {
+                error "eco_scale: the timer finds [llength $found] nets for [$net getName]"
+            }
+            set out [open $file a]
+            puts $out "corner $corner net [$net getName]"
+            close $out
+            set mark [file size $file]
+            report_check_types -max_slew -max_capacitance -max_fanout -net $found -corner $corner -digits 4 >> $file
+            if {[file size $file] == $mark} {
+                error "eco_scale: no limit report for [$net getName]"
+            }
+        }
+    }
+    set in [open $file]
+    set rows 0
+    set violations {}
+    set corner ""
+    foreach line [split [read $in] \n] {
+        if {[regexp {^corner (\S+) net} $line -> corner]} continue
+        if {[regexp {\((MET|VIOLATED)\)\s*$} $line -> verdict]} {
+            incr rows
+            if {$verdict eq "VIOLATED"} {
+                lappend violations "$corner: [string trim $line]"
+            }
+        }
+    }
+    close $in
+    if {$rows < [llength $nets] * [dict size $::corner_capacitance]} {
+        error "eco_scale: $rows limit rows for [llength $nets] nets at [dict size $::corner_capacitance] corners"
+    }
+    return $violations
+}
+
+# ------------------------------------------------------------------------------
 # Replacement
 # ------------------------------------------------------------------------------
+set start_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $filler_cells} continue
+    dict set start_cells [$inst getName] [list $master {*}[$inst getLocation]]
+}
+
 remove_fillers
 set_route_adjustments
 global_route -start_incremental
@@ -697,6 +766,7 @@ global_route -start_incremental
 set new_cells {}
 set movable {}
 set touched {}
+set cone_of {}
 set removed 0
 dict for {prefix plan} $plans {
     set inner {}
@@ -739,6 +809,7 @@ dict for {prefix plan} $plans {
         }
         lappend cells $inst
         dict set movable $inst_name 1
+        dict set cone_of $inst_name $prefix
     }
     spread_cells $cells [dict get $plan centroid]
     lappend new_cells {*}$cells
@@ -767,6 +838,98 @@ while {$idle} {
     }
 }
 puts "eco_scale: $removed cells removed, [llength $new_cells] added, $cleaned idle copies removed"
+
+# ------------------------------------------------------------------------------
+# Fanout of the extrinsic bits
+# ------------------------------------------------------------------------------
+# The new cone reads some extrinsic bits more often than the old one did, and
+# their flops then drive more than the fanout limit. The new cone's loads of
+# such a net move behind a buffer of their own, so the start's loads keep
+# their net as it was.
+set splits 0
+foreach net [lsort -unique $touched] {
+    set driver [net_driver $net]
+    if {$driver eq "" || [dict exists $movable [[$driver getInst] getName]]} continue
+    set new_loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![dict exists $movable [[$iterm getInst] getName]]} continue
+        set iterm
+    }]
+    while {[load_count $net] > $fanout_limit && [llength $new_loads] > 1} {
+        set group     [lrange $new_loads 0 [expr {$fanout_limit - 1}]]
+        set new_loads [lrange $new_loads $fanout_limit end]
+        set prefix    [dict get $cone_of [[[lindex $group 0] getInst] getName]]
+        incr splits
+        set buffer [odb::dbInst_create $block [$db findMaster $split_master] ${prefix}eco_split_$splits]
+        set copy   [odb::dbNet_create $block ${prefix}eco_split_net_$splits]
+        if {$buffer eq "NULL" || $copy eq "NULL"} {
+            error "eco_scale: ${prefix}eco_split_$splits exists already"
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $copy
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $group {
+            set box [[$load getInst] getBBox]
+            set sum_x [expr {$sum_x + [$box xCenter]}]
+            set sum_y [expr {$sum_y + [$box yCenter]}]
+            $load disconnect
+            $load connect $copy
+        }
+        set master [$buffer getMaster]
+        $buffer setOrient R0
+        $buffer setLocation [expr {round($sum_x / [llength $group] - [$master getWidth] / 2.0)}] \
+                            [expr {round($sum_y / [llength $group] - [$master getHeight] / 2.0)}]
+        $buffer setPlacementStatus PLACED
+        dict set movable [$buffer getName] 1
+        lappend new_cells $buffer
+        lappend touched $copy
+    }
+    if {[load_count $net] > $fanout_limit} {
+        error "eco_scale: [$net getName] keeps [load_count $net] loads over the fanout limit of $fanout_limit"
+    }
+}
+puts "eco_scale: $splits buffers split the new loads off start nets over the fanout limit"
+
+# ------------------------------------------------------------------------------
+# Repair of the new nets
+# ------------------------------------------------------------------------------
+# Repair sees only the nets that new cells drive. Every start cell and every
+# other net is held, so that the start's nets keep their loads. The margin
+# leaves room for what routing and the sign-off extraction add.
+set own_nets {}
+foreach name [dict keys $movable] {
+    foreach iterm [signal_iterms [$block findInst $name]] {
+        if {[$iterm isOutputSignal]} {
+            dict set own_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $movable [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+}
+foreach net [$block getNets] {
+    if {[dict exists $own_nets [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+repair_design -cap_margin $limit_margin_pct -slew_margin $limit_margin_pct
+foreach object $held {
+    $object setDoNotTouch 0
+}
+
+# Cells that repair added join the change
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] || [dict exists $movable $name]} continue
+    dict set movable $name 1
+    lappend new_cells $inst
+    foreach iterm [signal_iterms $inst] {
+        lappend touched [$iterm getNet]
+    }
+}
 
 legalize $movable
 route_nets $touched
@@ -839,6 +1002,31 @@ if {[cone_misses $cone_pins]} {
     legalize [dict merge $movable $changed]
     route_nets $nets
     extract_corners
+    lappend touched {*}$nets
+}
+
+# ------------------------------------------------------------------------------
+# Limits on the change's nets
+# ------------------------------------------------------------------------------
+set change_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] &&
+        [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} continue
+    lappend touched {*}[lmap iterm [signal_iterms $inst] { $iterm getNet }]
+}
+foreach net [lsort -unique $touched] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+        lappend change_nets $net
+    }
+}
+set violations [limit_violations $change_nets $report_dir/eco_scale_limits.rpt]
+puts "eco_scale: [llength $change_nets] nets of the change checked for slew, capacitance and fanout"
+if {[llength $violations]} {
+    foreach violation $violations {
+        puts "eco_scale: over a limit at $violation"
+    }
+    error "eco_scale: [llength $violations] pins of the change's nets break a slew, capacitance or fanout limit"
 }
 
 # ------------------------------------------------------------------------------
@@ -851,6 +1039,34 @@ check_placement
 report_cone_paths $new_cells $report_dir/eco_scale_after.rpt "after"
 report_worst_slack -max
 report_worst_slack -min
+
+# Counts against the start
+set added   0
+set resized 0
+set moved   0
+set kept    0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $filler_cells} continue
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        incr added
+        continue
+    }
+    incr kept
+    lassign [dict get $start_cells $name] start_master x y
+    if {$start_master ne $master} {
+        incr resized
+    }
+    if {[list $x $y] ne [$inst getLocation]} {
+        incr moved
+    }
+}
+set removed [expr {[dict size $start_cells] - $kept}]
+puts "eco_scale: cells added $added, resized $resized, moved $moved, removed $removed"
+if {$added + $resized > $added_limit || $moved > $moved_limit} {
+    error "eco_scale: $added added, $resized resized and $moved moved, over the limits"
+}
 
 save_stage final 1
 write_verilog -remove_cells [get_lib_cells $filler_cells] $build_dir/final.v
