@@ -6,24 +6,80 @@ npusch_rx integration notes
 ========
 
 npusch_rx is delivered as a hard block for IHP SG13G2: a flat layout of
-standard cells and 13 SRAM macros with signal routing on Metal1 to Metal5
-and a power grid on Metal5 and TopMetal1. TopMetal2 is left free for the
-chip. The hand-off views are built by ``make views`` (section 5).
+standard cells and 13 SRAM macros on a die of 3090.24 x 2385.18 um, with
+signal routing on Metal2 to Metal5 and a power grid on Metal1, Metal5 and
+TopMetal1. TopMetal2 is left free for the chip. Two steppings share the
+outline, the pins and the grid: stepping A (the base) and stepping B,
+which carries both late changes (section 6). The hand-off views of both
+are built by ``make views`` (section 8).
 
-2. Clocks and resets
+2. Pins
+=======
+
+The pins are placed by interface along three edges, as listed in the
+following table. Every signal pin is on a routing layer of the block's
+own, so the chip reaches it from outside the die edge.
+
+================================ ====== ========= ======================================
+Pins                             Edge   Layer     Count
+================================ ====== ========= ======================================
+re\_ (carrier, tone, symbol,      west   Metal3    114
+I and Q data, valid, ready)
+m_axis\_ (tdata, tlast, tuser,    east   Metal3    36
+tvalid, tready)
+s_axil\_ (AXI4-Lite slave)        south  Metal2    110
+clk, axil_clk                    south  Metal2    2, within 50 um of the edge's middle
+rst_n, axil_rst_n                south  Metal2    2
+scan_in, scan_out, scan_en,      south  Metal2    34
+scan_mode
+VDD, VSS                         core   TopMetal1 straps over the whole core
+================================ ====== ========= ======================================
+
+3. Power
+========
+
+The supply pins are the block's TopMetal1 straps (VDD and VSS, 2.2 um wide
+at a pitch of 75.6 um). They sit on Metal5 stripes over the standard-cell
+rows and the SRAMs, which join the Metal1 rails and the SRAMs' Metal4 pins.
+The chip feeds the straps from TopMetal2 at every crossing.
+
+The static drop inside the block, with every strap fed and the workload's
+power (68.8 mW at the typical corner), is 0.13% on VDD and 0.05% on VSS
+(1.56 mV and 0.63 mV, sign-off run R006) against the block's limit of 2.5%
+per rail. The chip's own grid must therefore keep its drop at the straps
+within its budget less 0.13%, and at most 2.4% of the supply if the chip
+holds each block to the same 2.5%. Idle, the standard cells draw 5.9 mW
+of the 55.1 mW under load (10.7%, make idle_power).
+
+4. Clocks and resets
 ====================
 
 clk (125 MHz) and axil_clk (62.5 MHz) must come from one source with their
 rising edges aligned, because paths between the two domains are timed as
-single-cycle paths. The chip's clock tree must therefore deliver both
-clocks to the block's pins with a relative skew that the chip's own timing
-accounts for. The block's internal trees are balanced to each other.
+single-cycle paths. The block's two trees are balanced to each other
+(mean register arrivals within 0.01 ns at the slow corner), so the chip's
+tree must deliver both clocks to the pins with their edges aligned to
+within the chip's own timing of the crossing. The insertion delay of each
+clock, from its pin to the registers and macros, is given in the
+following table (make check_clock_tree on the base, both steppings within
+0.02 ns of it).
 
-rst_n and axil_rst_n may be asserted and released at any time; each is
-synchronized inside the block. The minimum low times are 16 clk cycles for
-rst_n and 8 axil_clk cycles for axil_rst_n (doc/interface.rst, section 5).
+========= ================== =================== ==================
+Clock     Latest, slow (ns)  Mean, slow (ns)     Latest, fast (ns)
+========= ================== =================== ==================
+clk       2.348              2.127               0.976
+axil_clk  2.299              2.118               0.947
+========= ================== =================== ==================
 
-3. Port timing
+rst_n and axil_rst_n may be asserted and released at any time, and in any
+order or overlap. Each is synchronized inside the block by two flops on its
+own clock. The minimum low times are 16 clk cycles for rst_n and 8
+axil_clk cycles for axil_rst_n (interface specification, section 5). The
+first AXI4-Lite access may follow in the first axil_clk cycle after the
+register reset ends, and the first RE in the first clk cycle after the
+core reset ends.
+
+5. Port timing
 ==============
 
 Each port's period is split between the outside and the block. The
@@ -46,15 +102,42 @@ scan\_    both      25% of the period        75% of the period
 
 Every port is timed with an sg13g2_buf_4 driver and a 20 fF load.
 
-4. Power
-========
+6. Scan
+=======
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS). The static
-drop inside the block is at most 2.5% per rail with the straps fed as the
-chip will feed them. The chip's own drop adds to this, so the chip's
-budget must leave room for it.
+Every flop is a mux-D scan flop on one of 16 chains, from scan_in[n] to
+scan_out[n]. Chains 0 to 13 run on clk and chains 14 and 15 on axil_clk,
+and none mixes the two. scan_en selects shift, and scan_mode bypasses both
+reset synchronizers and enables every clock gate, so the tester holds
+rst_n and axil_rst_n inactive through the shift. Shift is timed at 40 ns
+on both clocks with 25% of the period for the tester on each side. The
+chains hold 1,354 to 1,388 flops in stepping A, 21,743 in all. Stepping B
+adds the ten HOLD_THRESHOLD flops to chain 15 (1,398 flops). scan_en is
+held at 0 and scan_mode at 0 in functional mode, and the outputs scan_out
+are then don't-care.
 
-5. Hand-off views
+7. Steppings
+============
+
+The two steppings have the same pins, outline, grid and clock tree, and the
+same timing arcs at the ports. They differ at the registers in one field,
+and inside the decoder in one step, as listed in the following table.
+
+=========================== ==================== =========================================
+Item                        Stepping A (base)    Stepping B (both late changes)
+=========================== ==================== =========================================
+LOOP_CONTROL[21:12]         reserved, reads zero HOLD_THRESHOLD, RW, reset 0 (0 never holds)
+Frequency-loop integrator   updated every slot   held for a slot whose CORRELATION is below
+                                                 HOLD_THRESHOLD
+Extrinsic scaling           3/4, truncated       11/16, rounded to nearest
+Scan chain 15               1,388 flops          1,398 flops
+=========================== ==================== =========================================
+
+Software written for stepping A runs unchanged on stepping B, because the
+threshold resets to 0. Decoded blocks of weak transmissions can differ
+between the steppings because of the scaling.
+
+8. Hand-off views
 =================
 
 ``make views`` writes the hand-off views of each routed revision to

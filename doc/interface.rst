@@ -11,7 +11,7 @@ allocation's transport block and delivers it on a 32-bit AXI4-Stream port.
 Software configures up to 24 allocation descriptors over AXI4-Lite. This
 document specifies everything that is visible at the ports and registers.
 The arithmetic behind the soft values and the decoder is specified in the
-design plan (doc/plan.rst), sections 5 to 8, and the reference model
+design plan, sections 5 to 8, and the reference model
 (model/npusch_model.py) implements both documents bit for bit.
 
 All multi-bit fields are unsigned unless marked signed (two's complement).

@@ -12,7 +12,7 @@ to 24 allocations, combines the antennas, accumulates soft bits over
 repetitions and turbo-decodes each transport block of up to 448 bits.
 Decoded blocks leave on an AXI4-Stream port, and allocations are configured
 over AXI4-Lite. The behaviour at the ports and registers is specified in
-doc/interface.rst. This document specifies the architecture, the arithmetic
+the interface specification. This document specifies the architecture, the arithmetic
 that the reference model (model/npusch_model.py) implements bit for bit,
 and the physical plan.
 
@@ -73,7 +73,8 @@ asynchronous assertion would change those paths in mid-cycle. The
 synchronized resets drive the asynchronous reset pins of the domain's
 flops and are timed for recovery and removal. In scan_mode each
 synchronizer output is bypassed to its port. The behaviour under each
-reset and the minimum lengths are given in doc/interface.rst, section 5.
+reset and the minimum lengths are given in the interface specification,
+section 5.
 
 The minimum lengths are derived as follows. The core reset takes effect
 two clk cycles after rst_n falls. The register file samples the core reset
