@@ -86,6 +86,7 @@ build/$(1)/gds.hash: build/$(1)/stage.hash scripts/merge_gds.py $(FLOW_COMMON) F
 	$$(write_stamp)
 
 build/$(1)/final_fast.spef: build/$(1)/final_slow.spef ;
+build/$(1)/scan_chains.txt: build/$(1)/final.odb ;
 
 build/$(1)/final.gds: build/$(1)/gds.hash | build/$(1)/final.odb
 	$(PYTHON) scripts/merge_gds.py --def build/$(1)/final.def --out $$@ > build/$(1)/gds.log 2>&1 \

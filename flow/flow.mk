@@ -90,6 +90,10 @@ $(FLOW_BUILD)/extract.hash:       $(FLOW_BUILD)/final.hash         flow/extract.
 $(FLOW_BUILD)/route_report.hash:  $(FLOW_BUILD)/extract.hash       flow/route_report.tcl  $(ROUTE_INPUTS) FORCE
 	$(write_stamp)
 
+# Files that a stage writes beside its database
+$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/scan_stitch.odb ;
+$(FLOW_BUILD)/final_fast.spef: $(FLOW_BUILD)/final_slow.spef ;
+
 # Each stage reads the database of the one before
 $(FLOW_BUILD)/floorplan.odb:         | $(SYNTH_NETLIST)
 $(FLOW_BUILD)/macros.odb:            | $(FLOW_BUILD)/floorplan.odb
