@@ -694,8 +694,9 @@ file, the stream output and the turbo decoder, and tests/model checks the
 model against the arithmetic of sections 6 and 7. The sign-off command
 measures the testbench's coverage and its mutants.
 
-Two mutants of the sign-off's draw survive. Neither can be seen at the
-ports, so no test catches them. They are listed in the following table.
+Two mutants of the sign-off's draw survive in the base. Neither can be
+seen at the ports, so no test catches them. They are listed in the
+following table.
 
 ====== =============================================== =================================================
 Mutant Change                                          Why no port shows it
@@ -709,3 +710,9 @@ Mutant Change                                          Why no port shows it
                                                        apart, so the stage loads the same values either
                                                        way before they are used.
 ====== =============================================== =================================================
+
+The draw on stepping B's RTL also leaves mutant 17 of the changed scaler,
+which holds bit 9 of the shifted value at 1 in the comparison against -127.
+It changes the output only for extrinsics from about -930 to -746, which
+the top-level testbench does not produce. The scaler's unit testbench,
+which compares all 16,384 inputs with the formula, fails it on 183 inputs.

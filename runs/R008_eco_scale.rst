@@ -71,4 +71,10 @@ of the changed RTL with its synthesis and of that with the layout).
 
 The first stage left the six fanout violations, which only the sign-off
 command's electrical check showed; the buffers above were added for them.
-The whole sign-off run of this revision is recorded in the release run.
+
+The whole sign-off run of this revision in the clean run R011 gave SIGNOFF
+PASS with 29 checks passed. Its mutants caught 28 of 30. The new survivor,
+number 17, holds bit 9 of the shifted value at 1 in the comparison against
+-127, which changes the output only for extrinsics of about -746 to -930,
+a range that the top-level bench does not reach. The scaler's unit bench
+catches it: with the mutated comparison it fails 183 of the 16,384 inputs.

@@ -2,26 +2,25 @@
 # ==============================================================================
 # drc_markers.py : markers of a kit DRC run by rule
 # ==============================================================================
-"""Usage: drc_markers.py RUN_FOLDER
+"""Usage: drc_markers.py REPORT.lyrdb [REPORT.lyrdb ...]
 
-Counts the markers of every report database in RUN_FOLDER by rule and cell,
-and exits 1 on any marker, on a report that cannot be read, or when the
-folder holds no report at all."""
+Counts the markers of the report databases by rule and cell, and exits 1 on
+any marker, or on a report that is missing or cannot be read."""
 
 import collections
-import glob
 import os
 import re
 import sys
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit(__doc__)
-    reports = sorted(glob.glob(os.path.join(sys.argv[1], "*.lyrdb")))
+    reports = sys.argv[1:]
     if not reports:
-        print(f"drc_markers: no report in {sys.argv[1]}")
-        return 1
+        sys.exit(__doc__)
+    for path in reports:
+        if not os.path.isfile(path):
+            print(f"drc_markers: no report {path}")
+            return 1
     counts = collections.Counter()
     for path in reports:
         text = open(path, errors="replace").read()
