@@ -72,6 +72,11 @@ changed RTL against its synthesis, and that against the layout with clock
 gates taken as enables, because the new synthesis groups the gates
 anew). The scan-shift check passed through all 16 chains.
 
+The whole sign-off run of this revision in the clean run R011 gave
+SIGNOFF PASS with 29 checks passed, with setup +0.178 ns at the slow corner
+and hold +0.070 ns at the fast corner. Its mutants caught 28 of 30, with
+the same survivors as the draw on the first change's RTL (plan section 13).
+
 The bench first held 17 runs, over the sign-off's limit of 12, so the
 changed testbench plays several cases in one run from both resets, and
 the five hold cases are paired with base cases. The hold's qualification

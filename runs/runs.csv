@@ -13,5 +13,6 @@ R005,ace67e8,1,signoff,152776,21743,4223606,0.178,0.0,0.071,0,0,first whole sign
 R006,b651db7,1,signoff,152776,21743,4223606,0.178,0.0,0.071,0,0,whole sign-off run with --record: SIGNOFF PASS; own clock-tree OCV share still open
 R007,039afad,1,final,152138,21743,,0.179,0.0,0.098,0,0,clock trunk to the sinks' centroid (run 6 of 6): clk OCV share 0.133 ns against 0.150; larger spread and skew with OCV; not kept
 R008,380e286,1,eco1,152816,21743,4223911,0.178,0.0,0.071,0,0,ECO 1 (11/16 scaling): 101 added, 61 removed, 0 resized, 0 moved; SIGNOFF PASS in R011
-R009,a77f447,1,eco2,,21753,,,,,0,0,ECO 2 (integrator hold): 104 added, 0 resized, 0 moved; chain 15 1398 flops; sign-off in R011
+R009,a77f447,1,eco2,152920,21753,,0.178,0.0,0.070,0,0,ECO 2 (integrator hold): 104 added, 0 resized, 0 moved; chain 15 1398 flops; sign-off in R011
 R010,246afc1,1,kit_drc,152776,21743,4223606,,,,,9357,kit deck with extra and density rules: 9216 off-grid and 6 M2.c1 markers inside kit SRAMs, 135 density markers (no fill)
+R011,a77f447,1,signoff,152776,21743,4223606,0.178,0.0,0.071,0,0,clean run: SIGNOFF PASS on base (28), eco1 (29) and eco2 (29) with --record; every own check passes on each
