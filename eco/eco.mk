@@ -18,14 +18,14 @@ ECO1_TREE   := $(shell find rtl tb tests model -type f -not -path '*/__pycache__
 ECO1_START  := build/flow
 ECO1_SCRIPT := flow/eco_scale.tcl
 ECO1_CONE   := extrinsic_scale
-ECO1_INPUTS := build/eco1/cone.v
+ECO1_INPUTS := build/eco1/cone.v flow/eco_checks.tcl
 
 ECO2_FROM   := build/eco1/src
 ECO2_TREE   := build/eco1/src.hash
 ECO2_START  := build/eco1
 ECO2_SCRIPT := flow/eco_hold.tcl
 ECO2_CONE   :=
-ECO2_INPUTS := build/eco2/cone_tables.tcl
+ECO2_INPUTS := build/eco2/cone_tables.tcl flow/eco_checks.tcl
 
 # Patch cones of the second change, each with the table that the stage reads
 ECO2_PATCH_CONES := loop_control_patch:threshold_cells frequency_hold_patch:hold_cells
