@@ -88,5 +88,19 @@ Drain cycles                        192,886    192,886    192,886
 4. Release bars
 ===============
 
-The release runs on the same build had not ended when this record was
-written.
+After the record, signoff run --release was run on each configuration on
+the same build (commit a77f447 with the recorded runs/signoff.csv, which is
+the committed one). The record check now judges the figures against it.
+
+::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS npusch_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS npusch_rx-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS npusch_rx-eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The release leaves out the kit's extra DRC rules above 10,000 cells. They
+were run once on the base GDS (R010). The later commit acad5d4 moves two
+procedures of the ECO stages into flow/eco_checks.tcl, and the rebuilt
+final.def and final.v of base, eco1 and eco2 are byte for byte those of
+this run.

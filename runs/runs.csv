@@ -16,3 +16,4 @@ R008,380e286,1,eco1,152816,21743,4223911,0.178,0.0,0.071,0,0,ECO 1 (11/16 scalin
 R009,a77f447,1,eco2,152920,21753,,0.178,0.0,0.070,0,0,ECO 2 (integrator hold): 104 added, 0 resized, 0 moved; chain 15 1398 flops; sign-off in R011
 R010,246afc1,1,kit_drc,152776,21743,4223606,,,,,9357,kit deck with extra and density rules: 9216 off-grid and 6 M2.c1 markers inside kit SRAMs, 135 density markers (no fill)
 R011,a77f447,1,signoff,152776,21743,4223606,0.178,0.0,0.071,0,0,clean run: SIGNOFF PASS on base (28), eco1 (29) and eco2 (29) with --record; every own check passes on each
+R011,a77f447,1,release,152920,21753,,0.178,0.0,0.070,0,0,signoff run --release on base (29 passed), eco1 (30) and eco2 (30): SIGNOFF PASS each, nothing open
