@@ -82,3 +82,9 @@ max = 250000
 figure = "die_area_um2"
 min = 7370000
 max = 7371600
+
+# Low-power revision: workload power at the typical corner, 20% below the
+# 68.84 mW of the first release
+[[goal]]
+figure = "power_mw"
+max = 55.0
