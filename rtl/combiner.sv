@@ -118,17 +118,40 @@ module combiner (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    for (int n = 0; n < 24; n++) begin
-      if (estimate_valid & (estimate_allocation == 5'(n))) begin
-        param_average[n]    <= average_stored;
-        param_slot[n]       <= estimate_slot;
-        param_scrambling[n] <= estimate_scrambling;
-      end
-      if (loop_update_valid & (loop_update_allocation == 5'(n))) begin
-        param_theta[n]     <= loop_base_theta;
-        param_frequency[n] <= loop_next_frequency;
-      end
+  // Each allocation has a gate per source of its parameters. The gate is the
+  // only load enable of these registers, so each loads in its write cycle alone.
+  logic [23:0] estimate_write;
+  logic [23:0] estimate_clk;
+  logic [23:0] loop_write;
+  logic [23:0] loop_clk;
+
+  for (genvar n = 0; n < 24; n++) begin : g_param
+    assign estimate_write[n] = estimate_valid & (estimate_allocation == 5'(n));
+    assign loop_write[n]     = loop_update_valid & (loop_update_allocation == 5'(n));
+
+    clock_gate u_estimate_gate (
+      .clk         (gated_clk),
+      .enable      (estimate_write[n]),
+      .test_enable (scan_en),
+      .gated_clk   (estimate_clk[n])
+    );
+
+    clock_gate u_loop_gate (
+      .clk         (gated_clk),
+      .enable      (loop_write[n]),
+      .test_enable (scan_en),
+      .gated_clk   (loop_clk[n])
+    );
+
+    always_ff @(posedge estimate_clk[n]) begin
+      param_average[n]    <= average_stored;
+      param_slot[n]       <= estimate_slot;
+      param_scrambling[n] <= estimate_scrambling;
+    end
+
+    always_ff @(posedge loop_clk[n]) begin
+      param_theta[n]     <= loop_base_theta;
+      param_frequency[n] <= loop_next_frequency;
     end
   end
 
@@ -156,6 +179,18 @@ module combiner (
     end else begin
       at <= {at[LAST_CYCLE-1:1], job_start};
     end
+  end
+
+  // Stage gates for the carried fields and the phase
+  logic [LAST_CYCLE:2] stage_clk;
+
+  for (genvar k = 2; k <= LAST_CYCLE; k++) begin : g_stage
+    clock_gate u_stage_gate (
+      .clk         (gated_clk),
+      .enable      (at[k - 1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[k])
+    );
   end
 
   always_ff @(posedge gated_clk) begin
@@ -210,23 +245,31 @@ module combiner (
   assign block_length = {1'b0, desc_k[job_allocation]} + 10'd4;
   assign row_count    = 4'((block_length + 10'd31) >> 5);
 
-  always_ff @(posedge gated_clk) begin
-    if (job_start) begin
-      c1_average         <= param_average[job_allocation];
-      c1_slot            <= param_slot[job_allocation];
-      c1_scrambling      <= param_scrambling[job_allocation][job_symbol];
-      c1_theta           <= param_theta[job_allocation];
-      c1_frequency       <= param_frequency[job_allocation];
-      c1_shift           <= desc_input_shift[job_allocation];
-      c1_scs             <= desc_scs[job_allocation];
-      c1_absent          <= job_absent;
-      c1_track           <= track_read;
-      c1_row_last        <= row_count - 4'd1;
-      c1_null_count      <= 5'({row_count, 5'd0} - block_length);
-      c1_copy_last       <= 2'((3'd1 << desc_slot_repeat[job_allocation]) - 3'd1);
-      c1_codeword_last   <= desc_slots[job_allocation] - 8'd1;
-      c1_repetition_last <= desc_repetitions[job_allocation];
-    end
+  // Job capture
+  logic job_clk;
+
+  clock_gate u_job_gate (
+    .clk         (gated_clk),
+    .enable      (job_start),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    c1_average         <= param_average[job_allocation];
+    c1_slot            <= param_slot[job_allocation];
+    c1_scrambling      <= param_scrambling[job_allocation][job_symbol];
+    c1_theta           <= param_theta[job_allocation];
+    c1_frequency       <= param_frequency[job_allocation];
+    c1_shift           <= desc_input_shift[job_allocation];
+    c1_scs             <= desc_scs[job_allocation];
+    c1_absent          <= job_absent;
+    c1_track           <= track_read;
+    c1_row_last        <= row_count - 4'd1;
+    c1_null_count      <= 5'({row_count, 5'd0} - block_length);
+    c1_copy_last       <= 2'((3'd1 << desc_slot_repeat[job_allocation]) - 3'd1);
+    c1_codeword_last   <= desc_slots[job_allocation] - 8'd1;
+    c1_repetition_last <= desc_repetitions[job_allocation];
   end
 
   // --------------------------------------------------------------------------
@@ -321,12 +364,25 @@ module combiner (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    for (int n = 0; n < 24; n++) begin
+  // Track state, one gate per allocation
+  logic [23:0] track_update;
+  logic [23:0] track_clk;
+
+  for (genvar n = 0; n < 24; n++) begin : g_track
+    assign track_update[n] = activate_pulse[n] | (at[2] & (at_allocation[2] == 5'(n)));
+
+    clock_gate u_track_gate (
+      .clk         (gated_clk),
+      .enable      (track_update[n]),
+      .test_enable (scan_en),
+      .gated_clk   (track_clk[n])
+    );
+
+    always_ff @(posedge track_clk[n]) begin
       if (activate_pulse[n]) begin
         track[n] <= '{current: '0, at_start: 1'b1, slot_start: '0, copy: 2'd0,
                       codeword_slot: 8'd0, repetition: 8'd0};
-      end else if (at[2] & (at_allocation[2] == 5'(n))) begin
+      end else begin
         track[n] <= track_write;
       end
     end
@@ -392,14 +448,13 @@ module combiner (
   assign symbol_index  = (at_symbol[1] < dmrs_symbol) ? at_symbol[1] : at_symbol[1] + 3'd1;
   assign symbol_offset = 4'(symbol_index) - 4'(dmrs_symbol);
 
-  always_ff @(posedge gated_clk) begin
-    if (at[1]) begin
-      phase_at[2] <= 10'(16'(c1_theta + 16'(signed'(c1_frequency) * symbol_offset)) >> 6);
-    end
-    for (int k = 3; k <= 6; k++) begin
-      if (at[k - 1]) begin
-        phase_at[k] <= phase_at[k - 1];
-      end
+  always_ff @(posedge stage_clk[2]) begin
+    phase_at[2] <= 10'(16'(c1_theta + 16'(signed'(c1_frequency) * symbol_offset)) >> 6);
+  end
+
+  for (genvar k = 3; k <= 6; k++) begin : g_phase_carry
+    always_ff @(posedge stage_clk[k]) begin
+      phase_at[k] <= phase_at[k - 1];
     end
   end
 
@@ -592,48 +647,55 @@ module combiner (
   // --------------------------------------------------------------------------
   // Carried job fields
   // --------------------------------------------------------------------------
-  always_ff @(posedge gated_clk) begin
-    if (at[1]) begin
-      scrambling_at[2] <= c1_scrambling;
-      symbol_odd_at[2] <= at_symbol[1][0];
-      shift_at[2]      <= c1_shift;
+  // Entry k of each field loads only with at[k - 1], on the gate of its stage
+  always_ff @(posedge stage_clk[2]) begin
+    scrambling_at[2] <= c1_scrambling;
+    symbol_odd_at[2] <= at_symbol[1][0];
+    shift_at[2]      <= c1_shift;
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    stale_at[3] <= c2_absent | (slot_read_data[63:59] != c2_slot);
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
+    complete_at[4] <= c3_complete;
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
+    address_at[5] <= word_address;
+    field_at[5]   <= field_index;
+  end
+
+  for (genvar k = 3; k <= 10; k++) begin : g_symbol_carry
+    always_ff @(posedge stage_clk[k]) begin
+      scrambling_at[k] <= scrambling_at[k - 1];
+      symbol_odd_at[k] <= symbol_odd_at[k - 1];
     end
-    if (at[2]) begin
-      stale_at[3] <= c2_absent | (slot_read_data[63:59] != c2_slot);
+  end
+
+  for (genvar k = 3; k <= 12; k++) begin : g_shift_carry
+    always_ff @(posedge stage_clk[k]) begin
+      shift_at[k] <= shift_at[k - 1];
     end
-    if (at[3]) begin
-      complete_at[4] <= c3_complete;
+  end
+
+  for (genvar k = 4; k <= 12; k++) begin : g_stale_carry
+    always_ff @(posedge stage_clk[k]) begin
+      stale_at[k] <= stale_at[k - 1];
     end
-    if (at[4]) begin
-      address_at[5] <= word_address;
-      field_at[5]   <= field_index;
+  end
+
+  for (genvar k = 5; k <= 13; k++) begin : g_complete_carry
+    always_ff @(posedge stage_clk[k]) begin
+      complete_at[k] <= complete_at[k - 1];
     end
-    for (int k = 3; k <= 10; k++) begin
-      if (at[k - 1]) begin
-        scrambling_at[k] <= scrambling_at[k - 1];
-        symbol_odd_at[k] <= symbol_odd_at[k - 1];
-      end
-    end
-    for (int k = 3; k <= 12; k++) begin
-      if (at[k - 1]) begin
-        shift_at[k] <= shift_at[k - 1];
-      end
-    end
-    for (int k = 4; k <= 12; k++) begin
-      if (at[k - 1]) begin
-        stale_at[k] <= stale_at[k - 1];
-      end
-    end
-    for (int k = 5; k <= 13; k++) begin
-      if (at[k - 1]) begin
-        complete_at[k] <= complete_at[k - 1];
-      end
-    end
-    for (int k = 6; k <= 13; k++) begin
-      if (at[k - 1]) begin
-        address_at[k] <= address_at[k - 1];
-        field_at[k]   <= field_at[k - 1];
-      end
+  end
+
+  for (genvar k = 6; k <= 13; k++) begin : g_address_carry
+    always_ff @(posedge stage_clk[k]) begin
+      address_at[k] <= address_at[k - 1];
+      field_at[k]   <= field_at[k - 1];
     end
   end
 
@@ -693,7 +755,7 @@ module combiner (
   logic [4:0]  push_allocation;
   logic [15:0] stale_current;
   logic [15:0] stale_next;
-  logic        stale_count_up;
+  logic        stale_job;
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -714,20 +776,33 @@ module combiner (
   assign block_push       = push_pending & alloc_active[push_allocation] & ~cancel_request[push_allocation];
   assign block_allocation = push_allocation;
 
-  assign stale_current  = desc_stale[at_allocation[12]];
-  assign stale_next     = stale_current + 16'd1;
-  assign stale_count_up = at[12] & stale_at[12] & (stale_current != 16'hffff);
+  assign stale_current = desc_stale[at_allocation[12]];
+  assign stale_next    = stale_current + 16'd1;
+  assign stale_job     = at[12] & stale_at[12];
 
-  always_ff @(posedge gated_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      desc_stale <= '0;
-    end else begin
-      for (int n = 0; n < 24; n++) begin
-        if (activate_pulse[n]) begin
-          desc_stale[n] <= 16'd0;
-        end else if (stale_count_up & (at_allocation[12] == 5'(n))) begin
-          desc_stale[n] <= stale_next;
-        end
+  // Stale count, one gate per allocation. The enable compares the entry's own
+  // count, not the selected one, to keep the 24-way multiplexer off its path.
+  logic [23:0] stale_update;
+  logic [23:0] stale_clk;
+
+  for (genvar n = 0; n < 24; n++) begin : g_stale
+    assign stale_update[n] = activate_pulse[n] | (stale_job & (at_allocation[12] == 5'(n))
+                                                 & (desc_stale[n] != 16'hffff));
+
+    clock_gate u_stale_gate (
+      .clk         (gated_clk),
+      .enable      (stale_update[n]),
+      .test_enable (scan_en),
+      .gated_clk   (stale_clk[n])
+    );
+
+    always_ff @(posedge stale_clk[n] or negedge reset_n) begin
+      if (!reset_n) begin
+        desc_stale[n] <= 16'd0;
+      end else if (activate_pulse[n]) begin
+        desc_stale[n] <= 16'd0;
+      end else begin
+        desc_stale[n] <= stale_next;
       end
     end
   end

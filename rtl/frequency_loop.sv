@@ -265,19 +265,30 @@ module frequency_loop
   // --------------------------------------------------------------------------
   // Status
   // --------------------------------------------------------------------------
-  always_ff @(posedge gated_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      desc_correlation <= '0;
-      desc_frequency   <= '0;
-    end else begin
-      for (int n = 0; n < 24; n++) begin
-        if (activate_pulse[n]) begin
-          desc_correlation[n] <= 10'd0;
-          desc_frequency[n]   <= 16'd0;
-        end else if (finish_phase & (finish_allocation == 5'(n))) begin
-          desc_correlation[n] <= correlation;
-          desc_frequency[n]   <= finish_frequency;
-        end
+  // One gate per allocation, open only when its status changes
+  logic [23:0] status_update;
+  logic [23:0] status_clk;
+
+  for (genvar n = 0; n < 24; n++) begin : g_status
+    assign status_update[n] = activate_pulse[n] | (finish_phase & (finish_allocation == 5'(n)));
+
+    clock_gate u_status_gate (
+      .clk         (gated_clk),
+      .enable      (status_update[n]),
+      .test_enable (scan_en),
+      .gated_clk   (status_clk[n])
+    );
+
+    always_ff @(posedge status_clk[n] or negedge reset_n) begin
+      if (!reset_n) begin
+        desc_correlation[n] <= 10'd0;
+        desc_frequency[n]   <= 16'd0;
+      end else if (activate_pulse[n]) begin
+        desc_correlation[n] <= 10'd0;
+        desc_frequency[n]   <= 16'd0;
+      end else begin
+        desc_correlation[n] <= correlation;
+        desc_frequency[n]   <= finish_frequency;
       end
     end
   end

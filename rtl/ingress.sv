@@ -67,9 +67,10 @@ module ingress (
   // --------------------------------------------------------------------------
   // Port registers
   // --------------------------------------------------------------------------
-  // These sit on the free clock next to the pins. re_valid is only seen one
-  // cycle late, so re_ready is dropped after every high cycle and the three
-  // low cycles after a transfer are counted from the registered copy.
+  // The handshake registers sit on the free clock next to the pins. re_valid
+  // is only seen one cycle late, so re_ready is dropped after every high cycle
+  // and the three low cycles after a transfer are counted from the registered
+  // copy. re_ready toggles while the block is idle, so it stays ungated.
   logic        port_valid;
   logic        ready_sampled;
   logic        cooldown;
@@ -106,7 +107,23 @@ module ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The RE registers load only when re_valid meets re_ready, the one cycle
+  // that leads to a transfer. They are read in the transfer alone, so their
+  // content in other cycles does not matter. The gate is fed from clk, not the
+  // unit gate, because an RE may arrive while the unit is idle.
+  logic port_load;
+  logic port_clk;
+
+  assign port_load = re_valid & re_ready;
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     port_data_i  <= re_data_i;
     port_data_q  <= re_data_q;
     port_carrier <= re_carrier;
@@ -507,16 +524,63 @@ module ingress (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      written        <= '0;
-      queued         <= '0;
-      dmrs_stored    <= '0;
-      dmrs_in_flight <= '0;
-      slot_ready     <= '0;
-      seen           <= '0;
-    end else begin
-      for (int n = 0; n < 24; n++) begin
+  // Each allocation has one gate for its queue state and one for its DMRS
+  // count. The write and issue strobes settle late in the cycle, so the gates
+  // open on registered offers instead: a write in the decide stage, or a DMRS
+  // or job candidate that may issue. An offer that is not taken clocks the
+  // entry once with its value held. The queue state is cleared once its
+  // allocation ends, so the gate opens for that clear only while a bit is set.
+  logic        write_offer;
+  logic        dmrs_offer;
+  logic        job_offer;
+  logic [23:0] state_clear;
+  logic [23:0] state_update;
+  logic [23:0] state_clk;
+  logic [23:0] count_update;
+  logic [23:0] count_clk;
+
+  assign write_offer = deciding & look_hit & ~pair_second;
+  assign dmrs_offer  = dmrs_candidate_valid & dmrs_ready & ~pair_second;
+  assign job_offer   = job_candidate_valid & (job_spacing == 2'd0) & ~pair_second;
+
+  for (genvar n = 0; n < 24; n++) begin : g_allocation
+    logic write_here;
+    logic dmrs_here;
+    logic job_here;
+
+    assign write_here = write_offer & (look_index == 5'(n));
+    assign dmrs_here  = dmrs_offer & (dmrs_candidate == 5'(n));
+    assign job_here   = job_offer & (job_candidate == 5'(n));
+
+    assign state_clear[n]  = ~alloc_active[n] & ((written[n] != 6'd0) | (queued[n] != 6'd0)
+                                                | dmrs_stored[n] | slot_ready[n]);
+    assign state_update[n] = state_clear[n] | done_select[n]
+                           | (alloc_active[n] & (write_here | dmrs_here | job_here));
+    assign count_update[n] = activate_pulse[n] | (alloc_active[n] & dmrs_here);
+
+    clock_gate u_state_gate (
+      .clk         (gated_clk),
+      .enable      (state_update[n]),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk[n])
+    );
+
+    clock_gate u_count_gate (
+      .clk         (gated_clk),
+      .enable      (count_update[n]),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk[n])
+    );
+
+    // Queue state
+    always_ff @(posedge state_clk[n] or negedge reset_n) begin
+      if (!reset_n) begin
+        written[n]        <= 6'd0;
+        queued[n]         <= 6'd0;
+        dmrs_stored[n]    <= 1'b0;
+        dmrs_in_flight[n] <= 1'b0;
+        slot_ready[n]     <= 1'b0;
+      end else begin
         if (!alloc_active[n]) begin
           written[n]     <= 6'd0;
           queued[n]      <= 6'd0;
@@ -540,34 +604,32 @@ module ingress (
         end else if (done_select[n]) begin
           dmrs_in_flight[n] <= 1'b0;
         end
+      end
+    end
 
-        if (activate_pulse[n]) begin
-          seen[n] <= 1'b0;
-        end else if (dmrs_select[n]) begin
-          seen[n] <= 1'b1;
-        end
+    // DMRS count and position in the codeword
+    always_ff @(posedge count_clk[n] or negedge reset_n) begin
+      if (!reset_n) begin
+        slots_received[n] <= 16'd0;
+        codeword_slot[n]  <= 10'd0;
+        seen[n]           <= 1'b0;
+      end else if (activate_pulse[n]) begin
+        slots_received[n] <= 16'd0;
+        codeword_slot[n]  <= 10'd0;
+        seen[n]           <= 1'b0;
+      end else if (dmrs_select[n]) begin
+        slots_received[n] <= slots_next;
+        codeword_slot[n]  <= codeword_slot_next;
+        seen[n]           <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
-      slots_received <= '0;
-      codeword_slot  <= '0;
-      job_pointer    <= '0;
-    end else begin
-      for (int n = 0; n < 24; n++) begin
-        if (activate_pulse[n]) begin
-          slots_received[n] <= 16'd0;
-          codeword_slot[n]  <= 10'd0;
-        end else if (dmrs_select[n]) begin
-          slots_received[n] <= slots_next;
-          codeword_slot[n]  <= codeword_slot_next;
-        end
-      end
-      if (job_issue) begin
-        job_pointer <= (job_candidate == 5'd23) ? 5'd0 : job_candidate + 5'd1;
-      end
+      job_pointer <= '0;
+    end else if (job_issue) begin
+      job_pointer <= (job_candidate == 5'd23) ? 5'd0 : job_candidate + 5'd1;
     end
   end
 

@@ -149,6 +149,7 @@ module npusch_rx #(
   register_file u_register_file (
     .axil_clk            (axil_clk),
     .axil_reset_n        (axil_reset_n),
+    .scan_en             (scan_en),
     .s_axil_awaddr       (s_axil_awaddr),
     .s_axil_awvalid      (s_axil_awvalid),
     .s_axil_awready      (s_axil_awready),
@@ -305,6 +306,7 @@ module npusch_rx #(
 
   sram_512x64 u_slot_buffer (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (slot_enable),
     .write      (slot_write),
     .address    (slot_address),
@@ -414,6 +416,7 @@ module npusch_rx #(
 
   sram_256x64 u_context_table (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (context_enable),
     .write      (context_write),
     .address    (context_address),
@@ -484,6 +487,7 @@ module npusch_rx #(
 
   sram_512x64 u_combine_bank_0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -494,6 +498,7 @@ module npusch_rx #(
 
   sram_512x64 u_combine_bank_1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
@@ -504,6 +509,7 @@ module npusch_rx #(
 
   sram_512x64 u_combine_bank_2 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
@@ -514,6 +520,7 @@ module npusch_rx #(
 
   sram_512x64 u_combine_bank_3 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .address    (bank_address[3]),
@@ -524,6 +531,7 @@ module npusch_rx #(
 
   sram_512x64 u_combine_bank_4 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[4]),
     .write      (bank_write[4]),
     .address    (bank_address[4]),
@@ -534,6 +542,7 @@ module npusch_rx #(
 
   sram_512x64 u_combine_bank_5 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[5]),
     .write      (bank_write[5]),
     .address    (bank_address[5]),
@@ -544,6 +553,7 @@ module npusch_rx #(
 
   sram_512x64 u_combine_bank_6 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[6]),
     .write      (bank_write[6]),
     .address    (bank_address[6]),
@@ -615,6 +625,7 @@ module npusch_rx #(
 
   sram_2p_256x32 u_turbo_bank_0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (turbo_read_enable[0]),
     .read_address  (turbo_read_address[0]),
     .read_data     (turbo_read_data[0]),
@@ -626,6 +637,7 @@ module npusch_rx #(
 
   sram_2p_256x32 u_turbo_bank_1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (turbo_read_enable[1]),
     .read_address  (turbo_read_address[1]),
     .read_data     (turbo_read_data[1]),
@@ -637,6 +649,7 @@ module npusch_rx #(
 
   sram_2p_256x32 u_turbo_bank_2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (turbo_read_enable[2]),
     .read_address  (turbo_read_address[2]),
     .read_data     (turbo_read_data[2]),
@@ -648,6 +661,7 @@ module npusch_rx #(
 
   sram_2p_256x32 u_turbo_bank_3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (turbo_read_enable[3]),
     .read_address  (turbo_read_address[3]),
     .read_data     (turbo_read_data[3]),

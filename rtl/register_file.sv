@@ -7,6 +7,7 @@ module register_file (
   /* verilator lint_off SYNCASYNCNET */
   input  logic              axil_reset_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic              scan_en,
 
   // AXI4-Lite slave
   // Address bits [1:0] and data bit 31 are never used
@@ -105,17 +106,45 @@ module register_file (
   localparam logic [1:0]  SLVERR            = 2'b10;
 
   // --------------------------------------------------------------------------
+  // Root clock gate
+  // --------------------------------------------------------------------------
+  // No register below can change unless a valid is presented or a transfer
+  // is under way. The strobes need no term of their own, because each one
+  // rises together with bvalid. The gate is held open in reset so that the
+  // port samplers, which have no reset, leave it with the bus values.
+  logic write_address_valid;
+  logic write_data_valid;
+  logic read_address_valid;
+  logic write_ready;
+  logic write_ready_before;
+  logic read_ready;
+  logic read_ready_before;
+  logic register_enable;
+  logic gated_clk;
+
+  assign register_enable = s_axil_awvalid | s_axil_wvalid | s_axil_arvalid
+                         | write_address_valid | write_data_valid | read_address_valid
+                         | write_ready | write_ready_before | read_ready | read_ready_before
+                         | s_axil_bvalid | s_axil_rvalid | ~axil_reset_n;
+
+  clock_gate u_root_gate (
+    .clk         (axil_clk),
+    .enable      (register_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Port registers
   // --------------------------------------------------------------------------
-  logic        write_address_valid;
-  logic        write_data_valid;
-  logic        read_address_valid;
+  // The address, data and strobe samplers are read only under write_taken or
+  // read_taken, whose valids were sampled at the same edge.
   logic [11:2] write_address;
   logic [30:0] write_data;
   logic [3:0]  write_strobe;
   logic [11:2] read_address;
 
-  always_ff @(posedge axil_clk or negedge axil_reset_n) begin
+  always_ff @(posedge gated_clk or negedge axil_reset_n) begin
     if (!axil_reset_n) begin
       write_address_valid <= 1'b0;
       write_data_valid    <= 1'b0;
@@ -127,7 +156,7 @@ module register_file (
     end
   end
 
-  always_ff @(posedge axil_clk) begin
+  always_ff @(posedge gated_clk) begin
     write_address <= s_axil_awaddr[11:2];
     write_data    <= s_axil_wdata[30:0];
     write_strobe  <= s_axil_wstrb;
@@ -141,12 +170,10 @@ module register_file (
   // the next cycle the port registers hold what was presented with ready,
   // and the valids are checked again there, because a master that is reset
   // ahead of this register file drops valid without a handshake.
-  logic write_ready;
-  logic write_ready_before;
   logic write_taken;
   logic write_refused;
 
-  always_ff @(posedge axil_clk or negedge axil_reset_n) begin
+  always_ff @(posedge gated_clk or negedge axil_reset_n) begin
     if (!axil_reset_n) begin
       write_ready        <= 1'b0;
       write_ready_before <= 1'b0;
@@ -162,7 +189,7 @@ module register_file (
   // bready closes the response in the cycle it is seen, so it enters the
   // valid flop through one gate. A registered copy would arrive a cycle late
   // and answer the write twice.
-  always_ff @(posedge axil_clk or negedge axil_reset_n) begin
+  always_ff @(posedge gated_clk or negedge axil_reset_n) begin
     if (!axil_reset_n) begin
       s_axil_bvalid <= 1'b0;
       s_axil_bresp  <= OKAY;
@@ -228,7 +255,7 @@ module register_file (
   // Each strobe lasts one axil_clk cycle. The next write is taken three
   // cycles after the strobe at the earliest, when the core has acted on it
   // and its level is visible here.
-  always_ff @(posedge axil_clk or negedge axil_reset_n) begin
+  always_ff @(posedge gated_clk or negedge axil_reset_n) begin
     if (!axil_reset_n) begin
       activate_strobe   <= '0;
       cancel_strobe     <= '0;
@@ -251,7 +278,7 @@ module register_file (
   assign control_value = {early_stop, iter_limit};
   assign loop_value    = {avg_shift, ki_shift, kp_shift};
 
-  always_ff @(posedge axil_clk or negedge axil_reset_n) begin
+  always_ff @(posedge gated_clk or negedge axil_reset_n) begin
     if (!axil_reset_n) begin
       {early_stop, iter_limit}        <= CONTROL_RESET;
       {avg_shift, ki_shift, kp_shift} <= LOOP_RESET;
@@ -286,7 +313,7 @@ module register_file (
     end
   end
 
-  always_ff @(posedge axil_clk or negedge axil_reset_n) begin
+  always_ff @(posedge gated_clk or negedge axil_reset_n) begin
     if (!axil_reset_n) begin
       desc_scs         <= '0;
       desc_carrier     <= '0;
@@ -328,11 +355,9 @@ module register_file (
   // --------------------------------------------------------------------------
   // Read channel
   // --------------------------------------------------------------------------
-  logic read_ready;
-  logic read_ready_before;
   logic read_taken;
 
-  always_ff @(posedge axil_clk or negedge axil_reset_n) begin
+  always_ff @(posedge gated_clk or negedge axil_reset_n) begin
     if (!axil_reset_n) begin
       read_ready        <= 1'b0;
       read_ready_before <= 1'b0;
@@ -345,7 +370,7 @@ module register_file (
   assign read_taken = read_ready_before & read_address_valid;
 
   // rready enters through one gate for the same reason as bready
-  always_ff @(posedge axil_clk or negedge axil_reset_n) begin
+  always_ff @(posedge gated_clk or negedge axil_reset_n) begin
     if (!axil_reset_n) begin
       s_axil_rvalid <= 1'b0;
     end else if (read_taken) begin
@@ -441,7 +466,7 @@ module register_file (
     end
   end
 
-  always_ff @(posedge axil_clk or negedge axil_reset_n) begin
+  always_ff @(posedge gated_clk or negedge axil_reset_n) begin
     if (!axil_reset_n) begin
       s_axil_rdata <= '0;
     end else if (read_taken) begin
@@ -456,6 +481,10 @@ module register_file (
   // on the bus and is never answered.
   assert property (@(posedge axil_clk) disable iff (axil_reset_n !== 1'b1)
                    s_axil_awready |-> s_axil_awvalid == s_axil_wvalid);
+
+  // The root gate counts on every strobe being high together with bvalid
+  assert property (@(posedge axil_clk) disable iff (axil_reset_n !== 1'b1)
+                   {activate_strobe, cancel_strobe, drop_clear_strobe, done_clear_strobe} != '0 |-> s_axil_bvalid);
 
   // Core status is read straight from the core, which must hold its reset
   // values while in reset. core_reset shows the core reset as it stood at

@@ -7,6 +7,7 @@ module siso #(
 ) (
   input  logic                               clk,
   input  logic                               reset_n,
+  input  logic                               scan_en,
 
   input  logic [8:0]                         segment_length,
   input  logic                               half,
@@ -134,12 +135,20 @@ module siso #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      backward_end    <= {1'b0, segment_length} + 10'd32;
-      last_window     <= 4'((segment_length - 9'd1) >> 5);
-      last_window_top <= 5'(segment_length - 9'd1);
-    end
+  // Segment registers, loaded once per half
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    backward_end    <= {1'b0, segment_length} + 10'd32;
+    last_window     <= 4'((segment_length - 9'd1) >> 5);
+    last_window_top <= 5'(segment_length - 9'd1);
   end
 
   assign forward_active = start || (running && cycle < {1'b0, segment_length});
@@ -195,15 +204,25 @@ module siso #(
   // ---------------------------------------------------------------------------
   // A slot is read in the same cycle as it is overwritten, which returns the
   // older entry, so one 32-entry store serves the window being read back and
-  // the window being pushed.
+  // the window being pushed. Each entry has its own clock gate, opened only in
+  // the cycle that writes it.
   logic [14:0]       input_lifo [32];
   logic [6:0][M-1:0] alpha_lifo [32];
   logic [7:0][M-1:0] alpha;
   logic [6:0][M-1:0] alpha_normalized;
 
-  always_ff @(posedge clk) begin
-    if (forward_active) begin
-      input_lifo[forward_slot] <= {input_systematic_apriori, parity};
+  for (genvar slot = 0; slot < 32; slot++) begin : g_input_lifo
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (forward_active && forward_slot == 5'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      input_lifo[slot] <= {input_systematic_apriori, parity};
     end
   end
 
@@ -213,9 +232,18 @@ module siso #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (forward_valid) begin
-      alpha_lifo[forward_slot_delayed] <= alpha_normalized;
+  for (genvar slot = 0; slot < 32; slot++) begin : g_alpha_lifo
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (forward_valid && forward_slot_delayed == 5'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      alpha_lifo[slot] <= alpha_normalized;
     end
   end
 
@@ -280,16 +308,23 @@ module siso #(
 
   assign forward_done = forward_valid && !forward_active;
 
-  always_ff @(posedge clk) begin
-    if (forward_done) begin
-      alpha_store[half] <= alpha_next;
+  for (genvar half_number = 0; half_number < 2; half_number++) begin : g_alpha_store
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (forward_done && half == 1'(half_number)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      alpha_store[half_number] <= alpha_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      beta_captured <= beta_neighbour;
-    end
+  always_ff @(posedge start_clk) begin
+    beta_captured <= beta_neighbour;
   end
 
   assign alpha_boundary = alpha_store[half];
@@ -414,9 +449,22 @@ module siso #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (branch_valid && branch_last) begin
-      beta_store[half][branch_window] <= beta_next;
+  // Window w of a half is written once, at its last backward step
+  for (genvar half_number = 0; half_number < 2; half_number++) begin : g_beta_store
+    for (genvar window = 0; window < WINDOWS_MAX; window++) begin : g_window
+      logic entry_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (branch_valid && branch_last && half == 1'(half_number)
+                      && branch_window == WINDOW_BITS'(window)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        beta_store[half_number][window] <= beta_next;
+      end
     end
   end
 

@@ -3,6 +3,7 @@
 // ============================================================================
 module sram_2p_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
   output logic [31:0] read_data,
@@ -55,11 +56,23 @@ module sram_2p_256x32 (
   );
 
   // Output capture at the pin edge
+  // read_issued has no reset, so it stays on clk and is known after the
+  // first edge. Behind the gate, a gate-level simulation would keep its
+  // power-up unknown, and the gate's enable with it, until the first read.
+  logic gated_clk;
+
   always_ff @(posedge clk) begin
     read_issued <= read_enable;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
     if (read_issued) begin
       read_data <= macro_dout_a;
     end

@@ -3,6 +3,7 @@
 // ============================================================================
 module sram_512x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -38,11 +39,23 @@ module sram_512x64 (
   // Output capture at the pin edge
   // The read path leaves no room for logic: the macro's clock-to-output
   // takes most of the period, so its data goes straight into this register.
+  // read_issued has no reset, so it stays on clk and is known after the
+  // first edge. Behind the gate, a gate-level simulation would keep its
+  // power-up unknown, and the gate's enable with it, until the first access.
+  logic gated_clk;
+
   always_ff @(posedge clk) begin
     read_issued <= enable & ~write;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
     if (read_issued) begin
       read_data <= macro_dout;
     end

@@ -39,6 +39,8 @@ module stream_output (
   logic unit_enable;
   logic gated_clk;
 
+  // The flops of the enable are behind the gate too. With every term low
+  // each of them holds at zero, so no edge is lost.
   assign unit_enable = result_valid | sending | result_ready | skid_valid | m_axis_tvalid | delivered
                      | (|done_clear_strobe);
 
@@ -93,7 +95,7 @@ module stream_output (
                    ? {sequence_number, result_k, result_iterations, result_absent, result_crc_ok, result_allocation}
                    : payload_word & payload_mask;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       sending      <= 1'b0;
       result_ready <= 1'b0;
@@ -145,7 +147,7 @@ module stream_output (
 
   assign output_open = ~m_axis_tvalid | m_axis_tready;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       m_axis_tvalid <= 1'b0;
       skid_valid    <= 1'b0;

@@ -6,6 +6,7 @@ module turbo_crossbar #(
 ) (
   input  logic                            clk,
   input  logic                            reset_n,
+  input  logic                            scan_en,
 
   input  logic                            buffer,
   input  logic                            decisions_enable,
@@ -126,22 +127,53 @@ module turbo_crossbar #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (|read_hit[bank]) begin
-        bank_read_address[bank] <= {buffer_q, read_row[bank]};
-      end
+  // Three gates per bank: read address, write port and decision
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic read_clk;
+    logic write_clk;
+    logic decision_clk;
+
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (|read_hit[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (bank_write_busy[bank]
+                    || (load_write_accept && load_write_position[8:7] == 2'(bank))),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    clock_gate u_decision_gate (
+      .clk         (clk),
+      .enable      (bank_write_busy[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (decision_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      bank_read_address[bank] <= {buffer_q, read_row[bank]};
+    end
+
+    always_ff @(posedge write_clk) begin
       if (bank_write_busy[bank]) begin
         bank_write_address[bank] <= {buffer_q, write_row[bank]};
         bank_write_data[bank]    <= {12'd0, write_value[bank], 12'd0};
         bank_write_mask[bank]    <= EXTRINSIC_MASK;
-        decision_row[bank]       <= write_row[bank];
-        decision_bit[bank]       <= write_flag[bank];
-      end else if (load_write_accept && load_write_position[8:7] == 2'(bank)) begin
+      end else begin
         bank_write_address[bank] <= {load_buffer, load_write_position[6:0]};
         bank_write_data[bank]    <= load_write_data;
         bank_write_mask[bank]    <= load_write_mask;
       end
+    end
+
+    always_ff @(posedge decision_clk) begin
+      decision_row[bank] <= write_row[bank];
+      decision_bit[bank] <= write_flag[bank];
     end
   end
 

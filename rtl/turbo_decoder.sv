@@ -93,13 +93,32 @@ module turbo_decoder #(
   assign drop       = register_reset && queued_count != 5'd0 && !load_region_done;
   assign queue_pop  = load_start || drop;
 
-  always_ff @(posedge gated_clk) begin
-    if (block_push) begin
-      queue_entry[queue_write] <= block_allocation;
+  for (genvar entry = 0; entry < 24; entry++) begin : g_queue_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (gated_clk),
+      .enable      (block_push && queue_write == 5'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_entry[entry] <= block_allocation;
     end
   end
 
-  always_ff @(posedge gated_clk or negedge reset_n) begin
+  // Pointers and count move only on a push or a pop
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (gated_clk),
+    .enable      (block_push || queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge reset_n) begin
     if (!reset_n) begin
       queue_read   <= '0;
       queue_write  <= '0;
@@ -157,6 +176,7 @@ module turbo_decoder #(
   ) u_load (
     .clk               (gated_clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
     .start             (load_start),
     .allocation        (queue_head),
     .buffer            (!decode_buffer),
@@ -232,29 +252,36 @@ module turbo_decoder #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (decode_start) begin
-      decode_length         <= load_length;
-      decode_quarter        <= load_quarter;
-      decode_segment        <= load_length >> SISO_SHIFT;
-      decode_increment      <= load_increment;
-      decode_start_position <= load_start_position;
-      decode_start_gap      <= load_start_gap;
-      decode_allocation     <= load_region_allocation;
-      decode_absent         <= load_absent;
-      decode_early_stop     <= early_stop;
-      if (iter_limit == 4'd0) begin
-        decode_limit <= 4'd1;
-      end else if (iter_limit > 4'd8) begin
-        decode_limit <= 4'd8;
-      end else begin
-        decode_limit <= iter_limit;
-      end
-      quarter_base[0] <= 9'd0;
-      quarter_base[1] <= {2'd0, load_quarter};
-      quarter_base[2] <= {1'b0, load_quarter, 1'b0};
-      quarter_base[3] <= {2'd0, load_quarter} + {1'b0, load_quarter, 1'b0};
+  logic parameter_clk;
+
+  clock_gate u_parameter_gate (
+    .clk         (gated_clk),
+    .enable      (decode_start),
+    .test_enable (scan_en),
+    .gated_clk   (parameter_clk)
+  );
+
+  always_ff @(posedge parameter_clk) begin
+    decode_length         <= load_length;
+    decode_quarter        <= load_quarter;
+    decode_segment        <= load_length >> SISO_SHIFT;
+    decode_increment      <= load_increment;
+    decode_start_position <= load_start_position;
+    decode_start_gap      <= load_start_gap;
+    decode_allocation     <= load_region_allocation;
+    decode_absent         <= load_absent;
+    decode_early_stop     <= early_stop;
+    if (iter_limit == 4'd0) begin
+      decode_limit <= 4'd1;
+    end else if (iter_limit > 4'd8) begin
+      decode_limit <= 4'd8;
+    end else begin
+      decode_limit <= iter_limit;
     end
+    quarter_base[0] <= 9'd0;
+    quarter_base[1] <= {2'd0, load_quarter};
+    quarter_base[2] <= {1'b0, load_quarter, 1'b0};
+    quarter_base[3] <= {2'd0, load_quarter} + {1'b0, load_quarter, 1'b0};
   end
 
   // ---------------------------------------------------------------------------
@@ -434,9 +461,21 @@ module turbo_decoder #(
       if (issuing) begin
         previous_gap <= forward_gap;
       end
-      if (issuing && window_end) begin
-        capture_position[issue_count[5]] <= forward_position;
-        capture_gap[issue_count[5]]      <= previous_gap;
+    end
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_capture
+      logic entry_clk;
+
+      clock_gate u_gate (
+        .clk         (gated_clk),
+        .enable      (issuing && window_end && issue_count[5] == 1'(slot)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        capture_position[slot] <= forward_position;
+        capture_gap[slot]      <= previous_gap;
       end
     end
 
@@ -476,6 +515,7 @@ module turbo_decoder #(
     ) u_siso (
       .clk             (gated_clk),
       .reset_n         (reset_n),
+      .scan_en         (scan_en),
       .segment_length  (decode_segment),
       .half            (half),
       .first_iteration (iteration == 4'd1),
@@ -509,6 +549,7 @@ module turbo_decoder #(
   ) u_crossbar (
     .clk                 (gated_clk),
     .reset_n             (reset_n),
+    .scan_en             (scan_en),
     .buffer              (decode_buffer),
     .decisions_enable    (half),
     .read_valid          (read_valid),
@@ -541,12 +582,12 @@ module turbo_decoder #(
   // ---------------------------------------------------------------------------
   // Bank b holds positions b K/4 to (b + 1) K/4 - 1, so each bank port sets
   // bits only in that span. The register is cleared before each interleaved
-  // half and only ones are written.
+  // half and only ones are written. Each byte has its own clock gate, opened
+  // by the clear or by a one written into that byte.
   logic [3:0][8:0]  decision_linear;
   logic [3:0][55:0] decision_octet;
   logic [3:0][7:0]  decision_offset;
   logic [447:0]     decision_set;
-  logic             decision_update;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
@@ -568,13 +609,23 @@ module turbo_decoder #(
     end
   end
 
-  assign decision_update = decisions_clear || |decision_valid;
+  for (genvar octet = 0; octet < 56; octet++) begin : g_result_octet
+    logic octet_clk;
 
-  always_ff @(posedge gated_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      result_bits <= '0;
-    end else if (decision_update) begin
-      result_bits <= decisions_clear ? '0 : (result_bits | decision_set);
+    clock_gate u_gate (
+      .clk         (gated_clk),
+      .enable      (decisions_clear || |decision_set[8*octet +: 8]),
+      .test_enable (scan_en),
+      .gated_clk   (octet_clk)
+    );
+
+    always_ff @(posedge octet_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        result_bits[8*octet +: 8] <= '0;
+      end else begin
+        result_bits[8*octet +: 8] <= decisions_clear ? '0
+                                   : (result_bits[8*octet +: 8] | decision_set[8*octet +: 8]);
+      end
     end
   end
 
@@ -592,10 +643,17 @@ module turbo_decoder #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (crc_feed) begin
-      crc_byte <= result_bits[8 * crc_index +: 8];
-    end
+  logic crc_clk;
+
+  clock_gate u_crc_gate (
+    .clk         (gated_clk),
+    .enable      (crc_feed),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
+    crc_byte <= result_bits[8 * crc_index +: 8];
   end
 
   crc24a_check u_crc (
@@ -612,21 +670,36 @@ module turbo_decoder #(
   // ---------------------------------------------------------------------------
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
-      result_valid      <= 1'b0;
+      result_valid <= 1'b0;
+    end else if (block_finish) begin
+      result_valid <= 1'b1;
+    end else if (result_ready) begin
+      result_valid <= 1'b0;
+    end
+  end
+
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (gated_clk),
+    .enable      (block_finish),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge reset_n) begin
+    if (!reset_n) begin
       result_allocation <= '0;
       result_crc_ok     <= 1'b0;
       result_absent     <= 1'b0;
       result_iterations <= '0;
       result_k          <= '0;
-    end else if (block_finish) begin
-      result_valid      <= 1'b1;
+    end else begin
       result_allocation <= decode_allocation;
       result_crc_ok     <= crc_zero && !decode_absent;
       result_absent     <= decode_absent;
       result_iterations <= iteration;
       result_k          <= decode_length;
-    end else if (result_ready) begin
-      result_valid <= 1'b0;
     end
   end
 

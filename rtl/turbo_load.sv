@@ -6,6 +6,7 @@ module turbo_load #(
 ) (
   input  logic                            clk,
   input  logic                            reset_n,
+  input  logic                            scan_en,
 
   input  logic                            start,
   input  logic [4:0]                      allocation,
@@ -76,19 +77,35 @@ module turbo_load #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      allocation_q     <= allocation;
-      write_buffer     <= buffer;
-      absent_threshold <= absent_min;
-      region_base      <= {allocation, 7'd0} + {3'd0, allocation, 4'd0};
-    end
-    if (parameters_pending) begin
-      block_length <= k_limited;
-      quarter      <= k_limited[8:2];
-      factor_one   <= desc_f1[allocation_q];
-      factor_two   <= desc_f2[allocation_q];
-    end
+  logic start_clk;
+  logic parameter_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  clock_gate u_parameter_gate (
+    .clk         (clk),
+    .enable      (parameters_pending),
+    .test_enable (scan_en),
+    .gated_clk   (parameter_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    allocation_q     <= allocation;
+    write_buffer     <= buffer;
+    absent_threshold <= absent_min;
+    region_base      <= {allocation, 7'd0} + {3'd0, allocation, 4'd0};
+  end
+
+  always_ff @(posedge parameter_clk) begin
+    block_length <= k_limited;
+    quarter      <= k_limited[8:2];
+    factor_one   <= desc_f1[allocation_q];
+    factor_two   <= desc_f2[allocation_q];
   end
 
   assign region_allocation = allocation_q;
@@ -178,7 +195,33 @@ module turbo_load #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The setup registers rest from SETUP_DONE until the next start
+  logic setup_clk;
+  logic first_gap_clk;
+  logic increment_clk;
+
+  clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (setup_state != SETUP_DONE),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clk)
+  );
+
+  clock_gate u_first_gap_gate (
+    .clk         (clk),
+    .enable      (setup_state == SETUP_GAP_BANK && setup_value < {3'd0, quarter}),
+    .test_enable (scan_en),
+    .gated_clk   (first_gap_clk)
+  );
+
+  clock_gate u_increment_gate (
+    .clk         (clk),
+    .enable      (setup_state == SETUP_STEP_BANK && setup_value < {3'd0, quarter}),
+    .test_enable (scan_en),
+    .gated_clk   (increment_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
     case (setup_state)
       SETUP_IDLE: begin
         setup_value <= {1'b0, factor_one} + {1'b0, factor_two};
@@ -194,7 +237,6 @@ module turbo_load #(
           setup_value <= setup_value - {3'd0, quarter};
           setup_bank  <= setup_bank + 2'd1;
         end else begin
-          first_gap   <= {setup_bank, setup_value[6:0]};
           setup_value <= {factor_two, 1'b0};
           setup_bank  <= '0;
         end
@@ -203,13 +245,19 @@ module turbo_load #(
         if (setup_value >= {3'd0, quarter}) begin
           setup_value <= setup_value - {3'd0, quarter};
           setup_bank  <= setup_bank + 2'd1;
-        end else begin
-          increment <= {setup_bank, setup_value[6:0]};
         end
       end
       default: begin
       end
     endcase
+  end
+
+  always_ff @(posedge first_gap_clk) begin
+    first_gap <= {setup_bank, setup_value[6:0]};
+  end
+
+  always_ff @(posedge increment_clk) begin
+    increment <= {setup_bank, setup_value[6:0]};
   end
 
   // ---------------------------------------------------------------------------
@@ -242,14 +290,29 @@ module turbo_load #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      load_address <= region_base + {6'd0, read_word}
-                    + ((read_stream == 2'd0) ? 12'd0 : (read_stream == 2'd1) ? 12'd48 : 12'd96);
-    end
+  logic address_clk;
+  logic read_clk;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (start || issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    load_address <= region_base + {6'd0, read_word}
+                  + ((read_stream == 2'd0) ? 12'd0 : (read_stream == 2'd1) ? 12'd48 : 12'd96);
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge read_clk or negedge reset_n) begin
     if (!reset_n) begin
       read_stream      <= '0;
       read_word        <= '0;
@@ -260,7 +323,7 @@ module turbo_load #(
       read_word        <= '0;
       read_first_index <= '0;
       reads_issued     <= 1'b0;
-    end else if (issue) begin
+    end else begin
       if (read_stream == 2'd0) begin
         read_stream <= 2'd1;
       end else if (more_words) begin
@@ -326,17 +389,38 @@ module turbo_load #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_pop_one) begin
+  // A returning word goes to the head when the head is free in this cycle,
+  // else behind it. A pop of one moves the second word up.
+  logic head_free;
+  logic head_clk;
+  logic tail_clk;
+
+  assign head_free = queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop_one) || queue_pop_two;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (queue_pop_one || (load_data_valid && head_free)),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (load_data_valid && !head_free),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (load_data_valid && head_free) begin
+      queue_word[0] <= load_data[59:0];
+    end else begin
       queue_word[0] <= queue_word[1];
     end
-    if (load_data_valid) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop_one) || queue_pop_two) begin
-        queue_word[0] <= load_data[59:0];
-      end else begin
-        queue_word[1] <= load_data[59:0];
-      end
-    end
+  end
+
+  always_ff @(posedge tail_clk) begin
+    queue_word[1] <= load_data[59:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -389,7 +473,40 @@ module turbo_load #(
     .gap            (gap)
   );
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic pass_clk;
+  logic work_clk;
+  logic field_clk;
+  logic sum_clk;
+
+  clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (start || abandoning || work_load || take_field),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (work_load || take_field),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (take_field),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (start || take_field),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge reset_n) begin
     if (!reset_n) begin
       second_pass     <= 1'b0;
       work_fields     <= '0;
@@ -404,7 +521,7 @@ module turbo_load #(
       work_fields <= '0;
     end else if (work_load) begin
       work_fields <= 4'd10;
-    end else if (take_field) begin
+    end else begin
       if (pass_end) begin
         work_fields     <= '0;
         write_index     <= '0;
@@ -417,11 +534,11 @@ module turbo_load #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (work_load) begin
       work_systematic <= queue_word[0];
       work_parity     <= second_pass ? queue_word[0] : queue_word[1];
-    end else if (take_field) begin
+    end else begin
       work_systematic <= {6'd0, work_systematic[59:6]};
       work_parity     <= {6'd0, work_parity[59:6]};
     end
@@ -437,16 +554,14 @@ module turbo_load #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_field) begin
-      write_position <= position;
-      if (second_pass) begin
-        write_data <= {6'd0, work_parity[5:0], 20'd0};
-        write_mask <= 32'hFFF0_0000;
-      end else begin
-        write_data <= {12'd0, 8'd0, work_parity[5:0], work_systematic[5:0]};
-        write_mask <= 32'h000F_FFFF;
-      end
+  always_ff @(posedge field_clk) begin
+    write_position <= position;
+    if (second_pass) begin
+      write_data <= {6'd0, work_parity[5:0], 20'd0};
+      write_mask <= 32'hFFF0_0000;
+    end else begin
+      write_data <= {12'd0, 8'd0, work_parity[5:0], work_systematic[5:0]};
+      write_mask <= 32'h000F_FFFF;
     end
   end
 
@@ -457,10 +572,10 @@ module turbo_load #(
                                                    : work_systematic[5:0];
   assign parity_magnitude     = work_parity[5] ? 6'(-work_parity[5:0]) : work_parity[5:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     if (start) begin
       magnitude_sum <= '0;
-    end else if (take_field) begin
+    end else begin
       magnitude_sum <= magnitude_sum + {10'd0, parity_magnitude}
                      + (second_pass ? 16'd0 : {10'd0, systematic_magnitude});
     end
@@ -472,12 +587,19 @@ module turbo_load #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int siso = 0; siso < SISO_COUNT; siso++) begin
-      if (take_field && second_pass && write_index == 9'(siso * segment)) begin
-        start_position[siso] <= position;
-        start_gap[siso]      <= gap;
-      end
+  for (genvar siso = 0; siso < SISO_COUNT; siso++) begin : g_start_point
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take_field && second_pass && write_index == 9'(siso * segment)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      start_position[siso] <= position;
+      start_gap[siso]      <= gap;
     end
   end
 

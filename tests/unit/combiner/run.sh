@@ -11,6 +11,7 @@ shift || true
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 python3 "$here/vectors.py" "$build/vectors" "$@"
 
 cd "$here"

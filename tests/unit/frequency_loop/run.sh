@@ -10,6 +10,7 @@ build=${1:-$here/../../../build/unit/frequency_loop}
 shift || true
 
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 python3 "$here/vectors.py" "$build/vectors" "$@"
 
 cd "$here"

@@ -10,6 +10,7 @@ build=${1:-$here/../../../build/unit/register_file}
 shift || true
 
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 cd "$here"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_register_file -f files.f \

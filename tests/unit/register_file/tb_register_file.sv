@@ -32,6 +32,7 @@ module tb_register_file;
   // --------------------------------------------------------------------------
   // Device under test
   // --------------------------------------------------------------------------
+  logic              scan_en        = 1'b0;
   logic [11:0]       s_axil_awaddr  = '0;
   logic              s_axil_awvalid = 1'b0;
   logic              s_axil_awready;
@@ -249,6 +250,23 @@ module tb_register_file;
   end
 
   // --------------------------------------------------------------------------
+  // Root clock gate
+  // --------------------------------------------------------------------------
+  int gated_edges = 0;
+
+  always @(posedge u_register_file.gated_clk) begin
+    gated_edges++;
+  end
+
+  task automatic check_gate_shut(input string what);
+    int edges_before;
+    edges_before = gated_edges;
+    repeat (20) @(posedge axil_clk);
+    #1;
+    check(gated_edges == edges_before, what);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Bus master
   // --------------------------------------------------------------------------
   // Channel inputs change 1 ns after an edge, in the first clk cycle of an
@@ -258,6 +276,11 @@ module tb_register_file;
   localparam logic [1:0] SLVERR = 2'b10;
 
   logic late_inputs = 1'b0;
+  int   axil_edges  = 0;
+
+  always @(posedge axil_clk) begin
+    axil_edges++;
+  end
 
   task automatic start_transfer();
     if (late_inputs) begin
@@ -266,16 +289,20 @@ module tb_register_file;
     end
   endtask
 
+  // Ready follows the valids by exactly two axil_clk edges on an idle bus
   task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             output logic [1:0] response);
+    int start;
     start_transfer();
     s_axil_awaddr  = address;
     s_axil_wdata   = data;
     s_axil_wstrb   = strobe;
     s_axil_awvalid = 1'b1;
     s_axil_wvalid  = 1'b1;
+    start          = axil_edges;
     do @(negedge axil_clk); while (!s_axil_awready);
     check(s_axil_wready === 1'b1, "wready with awready");
+    check(axil_edges - start == 2, $sformatf("awready %0d axil_clk edges after the valids", axil_edges - start));
     @(posedge axil_clk);
     #1;
     s_axil_awvalid = 1'b0;
@@ -287,10 +314,13 @@ module tb_register_file;
   endtask
 
   task automatic axil_read(input logic [11:0] address, output logic [31:0] data);
+    int start;
     start_transfer();
     s_axil_araddr  = address;
     s_axil_arvalid = 1'b1;
+    start          = axil_edges;
     do @(negedge axil_clk); while (!s_axil_arready);
+    check(axil_edges - start == 2, $sformatf("arready %0d axil_clk edges after the valid", axil_edges - start));
     @(posedge axil_clk);
     #1;
     s_axil_arvalid = 1'b0;
@@ -373,6 +403,37 @@ module tb_register_file;
     resets_settled = 1'b1;
   endtask
 
+  // Raises the chosen requests and drops them after one axil_clk cycle or,
+  // with at_ready, once ready is seen. Ready pulses once, nothing is taken,
+  // and the gate shuts again.
+  task automatic withdraw_requests(input bit write, input bit read, input bit at_ready, input string what);
+    int ready_cycles;
+    s_axil_awaddr  = 12'h020;
+    s_axil_wdata   = 32'h00FF_FFFF;
+    s_axil_wstrb   = 4'hF;
+    s_axil_araddr  = 12'h000;
+    s_axil_awvalid = write;
+    s_axil_wvalid  = write;
+    s_axil_arvalid = read;
+    ready_cycles   = 0;
+    if (at_ready) begin
+      do @(negedge axil_clk); while (!(s_axil_awready || s_axil_arready));
+      ready_cycles = 1;
+    end else begin
+      wait_axil(1);
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_arvalid = 1'b0;
+    repeat (10) begin
+      @(negedge axil_clk);
+      ready_cycles += int'(s_axil_awready | s_axil_arready);
+      check(!s_axil_bvalid && !s_axil_rvalid && done_clear_strobe == '0, {what, ": nothing taken"});
+    end
+    check(ready_cycles == 1, $sformatf("%s: ready high for %0d cycles, expected 1", what, ready_cycles));
+    check_gate_shut({what, ": gate shut afterwards"});
+  endtask
+
   // Activate, refuse, cancel and clear on one descriptor, counting actions
   task automatic strobe_round(input int n, input string what);
     int          activations_before;
@@ -417,6 +478,7 @@ module tb_register_file;
 
   initial begin
     logic [1:0] response;
+    int         edges_before;
     $timeformat(-9, 1, " ns", 0);
 
     // Register reset: no ready and no valid, even with requests waiting
@@ -428,6 +490,7 @@ module tb_register_file;
       check({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} === '0,
             "ready and valid low in register reset");
     end
+    check(gated_edges >= 9, "gated clock runs in register reset");
     s_axil_awvalid = 1'b0;
     s_axil_wvalid  = 1'b0;
     s_axil_arvalid = 1'b0;
@@ -439,6 +502,7 @@ module tb_register_file;
     core_reset_n = 1'b1;
     wait_axil(2);
     resets_settled = 1'b1;
+    check_gate_shut("no gated clock while idle after reset");
 
     // Reset values
     read_expect(12'h000, 32'h4E50_5232, "ID");
@@ -643,6 +707,17 @@ module tb_register_file;
     late_inputs = 1'b1;
     strobe_round(17, "late inputs");
     late_inputs = 1'b0;
+    check_gate_shut("no gated clock while idle after traffic");
+
+    // Requests withdrawn before ready or at ready, one channel at a time
+    withdraw_requests(1'b1, 1'b0, 1'b0, "write withdrawn before ready");
+    withdraw_requests(1'b0, 1'b1, 1'b0, "read withdrawn before ready");
+    withdraw_requests(1'b1, 1'b1, 1'b0, "write and read withdrawn before ready");
+    withdraw_requests(1'b1, 1'b0, 1'b1, "write withdrawn at ready");
+    withdraw_requests(1'b0, 1'b1, 1'b1, "read withdrawn at ready");
+    read_expect(12'h004, 32'h0000_0005, "CONTROL after withdrawn requests");
+    write_expect(12'h00C, 32'h0000_0042, 4'h1, OKAY, "ABSENT_MIN write after withdrawn requests");
+    read_expect(12'h00C, 32'h0000_BB42, "ABSENT_MIN after withdrawn requests");
 
     // A master reset ahead of the register file withdraws its requests at
     // ready, two cycles before the synchronized reset arrives here
@@ -667,13 +742,22 @@ module tb_register_file;
     #1;
     resets_settled = 1'b0;
     axil_reset_n   = 1'b0;
+    edges_before   = gated_edges;
     wait_axil(8);
+    check(gated_edges - edges_before >= 7, "gated clock runs in register reset with the bus idle");
     axil_reset_n = 1'b1;
     wait_axil(2);
     resets_settled = 1'b1;
     read_expect(12'h004, 32'h0000_0018, "CONTROL after register reset");
     read_expect(descriptor_address(9, 3), 32'h0, "DESC_SCRAMB after register reset");
     check(desc_k[9] == '0 && desc_cover[9] == '0, "descriptor outputs after register reset");
+
+    // Scan shift opens the gate
+    edges_before = gated_edges;
+    scan_en      = 1'b1;
+    wait_axil(10);
+    scan_en = 1'b0;
+    check(gated_edges - edges_before >= 9, "gated clock runs in scan shift");
 
     wait_axil(4);
     check_counts("end");

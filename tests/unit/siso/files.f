@@ -1,4 +1,5 @@
 --timescale 1ns/1ps
 ../../../rtl/siso.sv
 ../../../rtl/extrinsic_scale.sv
+../../../rtl/clock_gate.sv
 tb_siso.sv

@@ -7,12 +7,16 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 build=${1:-$here/../../../build/unit/siso}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 cd "$here"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_siso -f files.f \
+  +define+FUNCTIONAL \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
   --Mdir "$build/obj" -o tb_siso > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; exit 1; }
 

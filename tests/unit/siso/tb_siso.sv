@@ -43,6 +43,7 @@ module tb_siso;
   ) u_wide (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (1'b0),
     .segment_length  (9'(STEPS)),
     .half            (1'b0),
     .first_iteration (first_iteration),
@@ -69,6 +70,7 @@ module tb_siso;
   ) u_narrow (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (1'b0),
     .segment_length  (9'(STEPS)),
     .half            (1'b0),
     .first_iteration (first_iteration),

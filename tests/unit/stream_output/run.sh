@@ -10,6 +10,7 @@ build=${1:-$here/../../../build/unit/stream_output}
 shift || true
 
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 cd "$here"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_stream_output -f files.f \
