@@ -1,9 +1,8 @@
 # ==============================================================================
-# cts.tcl : trunks, root gates, clock trees and repair
+# cts.tcl : root gates, clock trees and repair
 # ==============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] clock_trunk.tcl]
 
 set_thread_count $thread_count
 load_corner_stage detail_place
@@ -11,59 +10,30 @@ load_corner_stage detail_place
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
-# Trunks
-# ------------------------------------------------------------------------------
-# The tree builder starts below each trunk's last buffer and balances the
-# whole clock from there. The trunk is shared by every sink pair, so OCV does
-# not act on it.
-# The base keeps the tree builder's tree (run R007), so the list of trunk
-# clocks is empty there.
-set taps {}
-if {[llength $clock_trunk_clocks]} {
-    create_ndr -name $clock_trunk_rule {*}$clock_trunk_ndr
-    set trunk_cell [trunk_buffer_cell]
-    foreach clock $clock_trunk_clocks {
-        set tap [$block findNet [get_full_name [build_clock_trunk $clock $trunk_cell $clock_trunk_stage_um]]]
-        dict set taps [$tap getName] [list [[$tap getFirstOutput] getInst] $clock]
-    }
-}
-
-# ------------------------------------------------------------------------------
 # Root clock gates
 # ------------------------------------------------------------------------------
-# A gate on a trunk starts at the trunk's end, any other at the centroid of
-# its unit's cells. The tree builder moves each gate toward its flops either
-# way, but the start at the trunk's end gave the smaller routed leaf spread,
-# because the flops of a unit can lie far from its centroid (the combiner's
-# span two thirds of the core).
+# Each gate starts at the centroid of its unit's cells, and the tree builder
+# moves it toward its flops from there.
 foreach unit $root_gate_units {
     set gate [lindex [find_instances "$unit.$root_gate_name"] 0]
     if {$gate eq ""} {
         error "cts: no root clock gate in $unit"
     }
-    set clock_net [[[$gate findITerm CLK] getNet] getName]
-    if {[dict exists $taps $clock_net]} {
-        lassign [dict get $taps $clock_net] driver clock
-        lassign [$driver getLocation] x y
-        set place "end of the $clock trunk"
-    } else {
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach inst [find_instances "$unit.*"] {
-            if {[[$inst getMaster] isBlock]} continue
-            set box [$inst getBBox]
-            set sum_x [expr {$sum_x + [$box xCenter]}]
-            set sum_y [expr {$sum_y + [$box yCenter]}]
-            incr count
-        }
-        set x [expr {round($sum_x / $count)}]
-        set y [expr {round($sum_y / $count)}]
-        set place "centroid of $count cells"
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst [find_instances "$unit.*"] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + [$box xCenter]}]
+        set sum_y [expr {$sum_y + [$box yCenter]}]
+        incr count
     }
+    set x [expr {round($sum_x / $count)}]
+    set y [expr {round($sum_y / $count)}]
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
-    puts [format "cts: %s at %.1f %.1f um, %s" [$gate getName] [dbu_to_um $x] [dbu_to_um $y] $place]
+    puts [format "cts: %s at %.1f %.1f um, centroid of %d cells" [$gate getName] [dbu_to_um $x] [dbu_to_um $y] $count]
 }
 detailed_placement
 

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set_thread_count $thread_count
-load_stage scan_stitch
+load_stage static_nets
 
 estimate_parasitics -placement
 
@@ -13,10 +13,9 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------------------
 # Clock ports and the scan controls under case analysis get no port buffer.
-# The hook builds the scan_en tree, which case analysis hides from repair.
+# The trees of scan_en and the resets are held as their stage built them.
 buffer_ports
 repair_design
-run_hook after_repair_design
 
 repair_timing -setup -setup_margin $setup_margin_ns
 

@@ -62,7 +62,9 @@ $(FLOW_BUILD)/global_place.hash:  $(FLOW_BUILD)/scan_swap.hash     flow/global_p
 	$(write_stamp)
 $(FLOW_BUILD)/scan_stitch.hash:   $(FLOW_BUILD)/global_place.hash  flow/scan_stitch.tcl   $(STAGE_INPUTS) FORCE
 	$(write_stamp)
-$(FLOW_BUILD)/detail_place.hash:  $(FLOW_BUILD)/scan_stitch.hash   flow/detail_place.tcl  $(STAGE_INPUTS) FORCE
+$(FLOW_BUILD)/static_nets.hash:   $(FLOW_BUILD)/scan_stitch.hash   flow/static_nets.tcl   flow/static_trees.tcl $(STAGE_INPUTS) FORCE
+	$(write_stamp)
+$(FLOW_BUILD)/detail_place.hash:  $(FLOW_BUILD)/static_nets.hash   flow/detail_place.tcl  $(STAGE_INPUTS) FORCE
 	$(write_stamp)
 $(FLOW_BUILD)/timing.hash:        $(FLOW_BUILD)/detail_place.hash  flow/timing.tcl        $(STAGE_INPUTS) FORCE
 	$(write_stamp)
@@ -73,7 +75,7 @@ $(FLOW_BUILD)/route_picture.hash: $(FLOW_BUILD)/final.hash         flow/route_pi
 
 ROUTE_INPUTS := $(STAGE_INPUTS) flow/corners.tcl
 
-$(FLOW_BUILD)/cts.hash:           $(FLOW_BUILD)/detail_place.hash  flow/cts.tcl           flow/clock_trunk.tcl $(ROUTE_INPUTS) FORCE
+$(FLOW_BUILD)/cts.hash:           $(FLOW_BUILD)/detail_place.hash  flow/cts.tcl           $(ROUTE_INPUTS) FORCE
 	$(write_stamp)
 $(FLOW_BUILD)/global_route.hash:  $(FLOW_BUILD)/cts.hash           flow/global_route.tcl  $(ROUTE_INPUTS) FORCE
 	$(write_stamp)
@@ -102,7 +104,8 @@ $(FLOW_BUILD)/grid.odb:              | $(FLOW_BUILD)/pins.odb
 $(FLOW_BUILD)/scan_swap.odb:         | $(FLOW_BUILD)/grid.odb
 $(FLOW_BUILD)/global_place.odb:      | $(FLOW_BUILD)/scan_swap.odb
 $(FLOW_BUILD)/scan_stitch.odb:       | $(FLOW_BUILD)/global_place.odb
-$(FLOW_BUILD)/detail_place.odb:      | $(FLOW_BUILD)/scan_stitch.odb
+$(FLOW_BUILD)/static_nets.odb:       | $(FLOW_BUILD)/scan_stitch.odb
+$(FLOW_BUILD)/detail_place.odb:      | $(FLOW_BUILD)/static_nets.odb
 $(FLOW_BUILD)/reports/timing.stamp:  | $(FLOW_BUILD)/detail_place.odb
 $(FLOW_BUILD)/cts.odb:               | $(FLOW_BUILD)/detail_place.odb
 $(FLOW_BUILD)/global_route.odb:      | $(FLOW_BUILD)/cts.odb
@@ -130,6 +133,27 @@ $(PICTURE): $(FLOW_BUILD)/route_picture.hash | $(FLOW_BUILD)/final.odb
 check_floorplan: $(FLOW_BUILD)/detail_place.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	    --floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/detail_place.def
+
+# ------------------------------------------------------------------------------
+# Static nets
+# ------------------------------------------------------------------------------
+# Trees of scan_en and the resets, tie cells, reset timing and what the
+# repair buffers serve, for each built stage of STATIC_STAGES. The report
+# fails where a tree breaks its depth or fanout limit or a tie has buffers.
+STATIC_STAGES ?= detail_place global_route
+
+.PHONY: static_report
+static_report:
+	@mkdir -p $(FLOW_BUILD)/reports
+	@for stage in $(STATIC_STAGES); do \
+	    test -f $(FLOW_BUILD)/$$stage.odb || { echo "static_report: no $(FLOW_BUILD)/$$stage.odb"; exit 1; }; \
+	    FLOW_BUILD=$(FLOW_BUILD) FLOW_HOOKS=$(PNR_HOOKS) STATIC_STAGE=$$stage \
+	        $(PNR_TOOL) -exit flow/static_report.tcl > $(FLOW_BUILD)/reports/static_$$stage.log 2>&1; \
+	    status=$$?; \
+	    grep "^static_report: check" $(FLOW_BUILD)/reports/static_$$stage.log \
+	        || tail -5 $(FLOW_BUILD)/reports/static_$$stage.log; \
+	    [ $$status -eq 0 ] || { echo "static_report: $$stage failed"; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------------------
 # Final views and route checks

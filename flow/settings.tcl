@@ -10,7 +10,7 @@ set build_dir       [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) 
 set kit_dir         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir    $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set flow_sdc        constraints/func.sdc
-set thread_count    8
+set thread_count    4
 
 # The kit's flow platform holds the views that sign-off reads. The two-port
 # SRAM is missing there and comes from the kit itself.
@@ -114,6 +114,55 @@ set reset_ports           {rst_n axil_rst_n}
 set clock_gate_master     sg13g2_slgcp_1
 
 # ------------------------------------------------------------------------------
+# Static nets
+# ------------------------------------------------------------------------------
+# scan_en and the reset behind each bypass mux get buffer trees within the
+# fanout limit and no deeper than this. The lowest levels cluster close
+# sinks, within the leaf span and twice that at the level above. The loads
+# of any other cell lie within the node span where the levels allow.
+set scan_mode_port        scan_mode
+set static_fanout         8
+set static_depth          8
+set static_local_levels   2
+set static_leaf_span_um   200.0
+set static_node_span_um   800.0
+
+# Switching neighbours can pull a reset net that is long or weakly driven
+# far enough to reset its flops. Each cell of a reset tree therefore stands
+# within the reach of the cell that drives it where the levels allow, and
+# is sized to a tighter slew aim.
+set static_reset_reach_um 500.0
+
+# Reset tree nets that run farther than this from their driver are routed
+# at twice the width and spacing
+set static_wide_um        300.0
+set static_wide_rule      static_wide
+set static_wide_ndr       {-width *2 -spacing *2}
+
+# Signal wire capacitance of the platform's estimates, in pF per um
+set static_wire_pf_per_um 1.73e-4
+
+# A tree cell starts as the smallest buffer whose load in pF, a quarter of
+# its Liberty limit, covers the estimate, and is then sized by slew
+set static_tree_buffers {
+    sg13g2_buf_2   0.15
+    sg13g2_buf_4   0.30
+    sg13g2_buf_8   0.60
+    sg13g2_buf_16  1.20
+}
+
+# A tree cell whose loads see more slew than its aim at the slow corner is
+# made one size larger, for at most this many rounds
+set static_slew_ns        0.3
+set static_reset_slew_ns  0.12
+set static_sizing_rounds  4
+
+# Each tie cell first serves a cluster of close pins
+set tie_cells             {high sg13g2_tiehi low sg13g2_tielo}
+set static_tie_loads      4
+set static_tie_span_um    40.0
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 set place_density         0.62
@@ -179,17 +228,6 @@ set clock_balance_ns      0.3
 # Skew that the tree builder may spend on timing. The leaf spread that it
 # leaves is held to the target above by the clock-tree check.
 set clock_tree_max_skew_ns 0.3
-
-# Trunks carry each listed clock from its port to the centroid of its sinks,
-# with a buffer at the port and then at equal steps of at most the stage
-# length. The inset keeps the buffers off the port and the trunk off the
-# macro halos. The trunks of run R007 did not lower the OCV share, so no
-# clock has one.
-set clock_trunk_clocks    {}
-set clock_trunk_stage_um  600.0
-set clock_trunk_inset_um  20.0
-set clock_trunk_rule      clock_trunk
-set clock_trunk_ndr       {-width *2 -spacing *2}
 
 # Delay added at the root of axil_clk comes in steps of this cell
 set clock_delay_cell      sg13g2_buf_2
