@@ -7,12 +7,6 @@ proc hook_after_tracks {} {
     align_tracks
 }
 
-# scan_en is held by case analysis in the flow's constraints, so the plain
-# repair leaves its fan-out of every scan flop and clock gate unbuffered.
-proc hook_after_repair_design {} {
-    repair_design -case_ports
-}
-
 # The tree builder spends skew on timing unless a limit bounds it. Its own
 # slew aim of 84 ps at the slow corner deepens the tree, and every level adds
 # to the unshared branches that OCV acts on.
