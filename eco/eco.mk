@@ -11,21 +11,24 @@ ECOS := eco1 eco2
 # ------------------------------------------------------------------------------
 # FROM is the tree that the copy starts from, TREE the files whose content
 # stands for it, START the folder of the start database and its parasitics,
-# CONE a module that is synthesized alone for the stage, and INPUTS further
-# files that the stage reads.
-ECO1_FROM   := .
-ECO1_TREE   := $(shell find rtl tb tests model -type f -not -path '*/__pycache__/*' | sort) design.json
-ECO1_START  := build/flow
-ECO1_SCRIPT := flow/eco_scale.tcl
-ECO1_CONE   := extrinsic_scale
-ECO1_INPUTS := build/eco1/cone.v flow/eco_checks.tcl
+# CONE a module that is synthesized alone for the stage, CONE_TABLE the
+# variable that holds its cells for the stage, and INPUTS further files that
+# the stage reads.
+ECO1_FROM       := .
+ECO1_TREE       := $(shell find rtl tb tests model -type f -not -path '*/__pycache__/*' | sort) design.json
+ECO1_START      := build/flow
+ECO1_SCRIPT     := flow/eco_scale.tcl
+ECO1_CONE       := extrinsic_scale
+ECO1_CONE_TABLE := scale_cells
+ECO1_INPUTS     := build/eco1/cone_tables.tcl flow/eco_checks.tcl
 
-ECO2_FROM   := build/eco1/src
-ECO2_TREE   := build/eco1/src.hash
-ECO2_START  := build/eco1
-ECO2_SCRIPT := flow/eco_hold.tcl
-ECO2_CONE   :=
-ECO2_INPUTS := build/eco2/cone_tables.tcl flow/eco_checks.tcl
+ECO2_FROM       := build/eco1/src
+ECO2_TREE       := build/eco1/src.hash
+ECO2_START      := build/eco1
+ECO2_SCRIPT     := flow/eco_hold.tcl
+ECO2_CONE       :=
+ECO2_CONE_TABLE :=
+ECO2_INPUTS     := build/eco2/cone_tables.tcl flow/eco_checks.tcl
 
 # Patch cones of the second change, each with the table that the stage reads
 ECO2_PATCH_CONES := loop_control_patch:threshold_cells frequency_hold_patch:hold_cells
@@ -106,11 +109,21 @@ $(1)_tests: build/$(1)/design.json
 	$(MAKE) --no-print-directory unit UNIT_ROOT=build/$(1)/src/tests/unit UNIT_BUILD=build/$(1)/unit
 endef
 
+# ------------------------------------------------------------------------------
+# Cone of a module synthesized alone
+# ------------------------------------------------------------------------------
+define eco_table_rules
+build/$(1)/cone_tables.tcl: build/$(1)/cone.v scripts/cone_table.py scripts/netlist.py
+	$(PYTHON) scripts/cone_table.py $$< $($(2)_CONE_TABLE) > $$@.next
+	mv $$@.next $$@
+endef
+
 include tools/eco.mk
 
 $(eval $(call eco_rules,eco1,ECO1))
 $(eval $(call eco_tool_rules,eco1,ECO1))
 $(eval $(call eco_cone_rules,eco1,ECO1))
+$(eval $(call eco_table_rules,eco1,ECO1))
 $(eval $(call eco_rules,eco2,ECO2))
 $(eval $(call eco_tool_rules,eco2,ECO2))
 $(eval $(call eco_patch_rules,eco2,ECO2))

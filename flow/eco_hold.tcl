@@ -18,12 +18,6 @@ file mkdir $report_dir
 
 # The Liberty's fanout limit binds every net, and the tree's setting holds it
 set fanout_limit $clock_fanout
-set added_limit  300
-set moved_limit  800
-
-# Repair keeps this share of the slew and capacitance limits in hand, for
-# what the final route and the sign-off extraction add
-set limit_margin_pct 10
 
 # ------------------------------------------------------------------------------
 # Queries
@@ -124,43 +118,12 @@ proc strongest_with_room {nets place} {
 }
 
 # ------------------------------------------------------------------------------
-# Routing and extraction
-# ------------------------------------------------------------------------------
-proc route_touched {name} {
-    foreach net [lsort -unique $::touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    lassign [split $::signal_layers -] bottom_layer top_layer
-    detailed_route -output_drc $::report_dir/${name}_drc.rpt \
-        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -verbose 1
-}
-
-# The extraction rules are nominal, so each corner reads its own scaled copy
-proc read_extraction {name} {
-    extract_parasitics -ext_model_file $::extraction_rules
-    write_spef $::build_dir/$name.spef
-    dict for {corner factor} $::corner_capacitance {
-        scaled_spef $::build_dir/$name.spef $::build_dir/${name}_$corner.spef $factor
-        read_spef -corner $corner $::build_dir/${name}_$corner.spef
-        file delete $::build_dir/${name}_$corner.spef
-    }
-    file delete $::build_dir/$name.spef
-}
-
-# ------------------------------------------------------------------------------
 # Start state
 # ------------------------------------------------------------------------------
-set start_cells {}
+set start_cells [start_cells]
 set registers {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] in $filler_cells} continue
-    dict set start_cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
-    if {[$master isSequential]} {
+    if {[[$inst getMaster] isSequential]} {
         dict set registers [regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}] $inst
     }
 }
@@ -204,24 +167,11 @@ proc split_input {inst pin name} {
     return $old
 }
 
-# Ports of a table name nets of the design, every other name a new net
+# Each input of a table's cells joins a copy of its net with room
 proc build_cells {prefix cells ports} {
-    set nets $ports
-    set index 0
-    foreach row $cells {
-        lassign $row master pins
-        set inst [add_cell $master ${prefix}cell_[incr index]]
-        foreach {pin name} $pins {
-            if {![dict exists $nets $name]} {
-                dict set nets $name [odb::dbNet_create $::block ${prefix}$name]
-            }
-            set net [dict get $nets $name]
-            if {[[$inst findITerm $pin] isInputSignal]} {
-                set net [net_with_room $net]
-            }
-            attach $inst $pin $net
-        }
-    }
+    lassign [copy_cells $prefix $cells $ports net_with_room] insts nets
+    lappend ::added {*}$insts
+    lappend ::touched {*}$nets
 }
 
 # The edits form one session of the global router
@@ -587,90 +537,32 @@ lset chains $field_chain [list $chain_clock $flops $links]
 puts "eco_hold: chain $field_chain on $chain_clock grows from $start_length to [llength $flops] flops"
 
 # ------------------------------------------------------------------------------
-# Legal places
-# ------------------------------------------------------------------------------
-# Only cells that are not in the start database may move
-proc legalize {} {
-    set held {}
-    foreach inst [$::block getInsts] {
-        if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
-}
-
-legalize
-
-# ------------------------------------------------------------------------------
 # First route
 # ------------------------------------------------------------------------------
-route_touched eco_hold_first
+legalize $start_cells
+route_nets $touched $report_dir/eco_hold_first_drc.rpt
 read_extraction eco_hold
 
 # ------------------------------------------------------------------------------
 # Repair of the new paths
 # ------------------------------------------------------------------------------
-# Every cell and net of the start is held, except the data nets that the
-# patch touched, so repair can only size and buffer the new logic. The clock
+# Repair may also use the data nets that the patch touched. The clock
 # leaves, reset and scan enable nets stay held, as parts of their trees.
-set tree_nets {}
-foreach net [concat $clock_nets $reset_nets $enable_nets] {
-    dict set tree_nets [$net getName] 1
-}
-set free_nets {}
-foreach net [lsort -unique $touched] {
-    if {![dict exists $tree_nets [$net getName]]} {
-        dict set free_nets [$net getName] 1
-    }
-}
-set held {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-    }
-}
-foreach net [$block getNets] {
-    if {![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-}
-
+set tree_nets [concat $clock_nets $reset_nets $enable_nets]
 global_route -start_incremental
-repair_design -cap_margin $limit_margin_pct -slew_margin $limit_margin_pct
-repair_timing -setup -setup_margin $setup_margin_ns
-repair_timing -hold -hold_margin $eco_hold_margin_ns
-
-foreach object $held {
-    $object setDoNotTouch 0
-}
+repair_change $start_cells [lmap net [lsort -unique $touched] {
+    if {$net in $tree_nets} continue
+    set net
+}]
 
 # Cells that repair added or resized bring their nets into the route
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name] &&
-        [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} continue
-    if {[[$inst getMaster] getName] in $filler_cells} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend touched $net
-        }
-    }
-}
-legalize
+lappend touched {*}[changed_nets $start_cells]
+legalize $start_cells
 
 # ------------------------------------------------------------------------------
 # Final route and fill
 # ------------------------------------------------------------------------------
-route_touched eco_hold
+route_nets $touched $report_dir/eco_hold_drc.rpt
 filler_placement $filler_cells
 global_connect
 check_placement
@@ -680,106 +572,35 @@ check_placement
 # ------------------------------------------------------------------------------
 read_extraction eco_hold
 
-set new_cells {}
-set resized 0
-set moved 0
-set kept 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master in $filler_cells} continue
-    set name [$inst getName]
-    if {![dict exists $start_cells $name]} {
-        lappend new_cells $inst
-        continue
-    }
-    incr kept
-    lassign [dict get $start_cells $name] start_master x y
-    if {$start_master ne $master} {
-        incr resized
-    }
-    if {[list $x $y] ne [$inst getLocation]} {
-        incr moved
-        puts "eco_hold: $name of the start has moved"
-    }
-}
-set removed [expr {[dict size $start_cells] - $kept}]
-
-# Paths through the outputs of the new cells
-set new_pins {}
-foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend new_pins [get_pins [$iterm getName]]
-        }
-    }
-}
-
-proc worst_through {delay pins} {
-    set worst ""
-    foreach path [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 -endpoint_path_count 1] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-        }
-    }
-    if {$worst eq ""} {
-        error "eco_hold: no $delay path runs through the new cells"
-    }
-    return $worst
-}
-
-proc drc_count {file} {
-    if {![file exists $file]} {
-        error "eco_hold: no route report $file"
-    }
-    set in [open $file]
-    set text [read $in]
-    close $in
-    set count 0
-    foreach line [split $text \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr count
-        }
-    }
-    if {!$count && [string trim $text] ne ""} {
-        error "eco_hold: route report $file lists no violation that can be read"
-    }
-    return $count
-}
-set markers [drc_count $report_dir/eco_hold_drc.rpt]
-
-set antennas [check_antennas -report_file $report_dir/eco_hold_antenna.rpt]
-
-set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
-set hold  [expr {[sta::worst_slack_cmd min] * 1e9}]
-set out [open $report_dir/eco_hold.rpt w]
-puts $out [format "%-24s %d" cells_added [llength $new_cells]]
-puts $out [format "%-24s %d" cells_resized $resized]
-puts $out [format "%-24s %d" cells_moved $moved]
-puts $out [format "%-24s %d" cells_removed $removed]
-puts $out [format "%-24s %d" scan_chain $field_chain]
-puts $out [format "%-24s %d" scan_chain_length [llength $flops]]
-puts $out [format "%-24s %d" drc_markers $markers]
-puts $out [format "%-24s %d" antenna_violations $antennas]
-puts $out [format "%-24s %.3f" setup_wns_start_ns $setup_before]
-puts $out [format "%-24s %.3f" setup_wns_ns $setup]
-puts $out [format "%-24s %.3f" setup_worst_new_ns [worst_through max $new_pins]]
-puts $out [format "%-24s %.3f" hold_wns_start_ns $hold_before]
-puts $out [format "%-24s %.3f" hold_wns_ns $hold]
-puts $out [format "%-24s %.3f" hold_worst_new_ns [worst_through min $new_pins]]
-close $out
+set counts    [change_counts $start_cells]
+set new_cells [dict get $counts added]
+set new_pins  [output_pins $new_cells]
+set markers   [drc_count $report_dir/eco_hold_drc.rpt]
+set antennas  [check_antennas -report_file $report_dir/eco_hold_antenna.rpt]
+write_figures $report_dir/eco_hold.rpt [dict create \
+    cells_added        [llength $new_cells] \
+    cells_resized      [dict get $counts resized] \
+    cells_moved        [dict get $counts moved] \
+    cells_removed      [dict get $counts removed] \
+    scan_chain         $field_chain \
+    scan_chain_length  [llength $flops] \
+    drc_markers        $markers \
+    antenna_violations $antennas \
+    setup_wns_start_ns [format %.3f $setup_before] \
+    setup_wns_ns       [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] \
+    setup_worst_new_ns [format %.3f [worst_through max $new_pins]] \
+    hold_wns_start_ns  [format %.3f $hold_before] \
+    hold_wns_ns        [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] \
+    hold_worst_new_ns  [format %.3f [worst_through min $new_pins]]]
 foreach {kind delay} {setup max hold min} {
     report_checks -path_delay $delay -through $new_pins -group_path_count 10 -endpoint_path_count 1 \
         -fields {slew capacitance fanout} -digits 3 > $report_dir/eco_hold_$kind.rpt
 }
-set in [open $report_dir/eco_hold.rpt]
-foreach line [split [string trimright [read $in]] \n] {
-    puts "eco_hold: $line"
-}
-close $in
 
-if {[llength $new_cells] + $resized > $added_limit || $moved > $moved_limit || $removed} {
-    error "eco_hold: [llength $new_cells] added, $resized resized, $moved moved and $removed removed, over the limits"
+if {[llength $new_cells] + [dict get $counts resized] > $eco_changed_limit ||
+    [dict get $counts moved] > $eco_moved_limit || [dict get $counts removed]} {
+    error "eco_hold: [llength $new_cells] added, [dict get $counts resized] resized, [dict get $counts moved] moved\
+        and [dict get $counts removed] removed, over the limits"
 }
 if {$markers || $antennas} {
     error "eco_hold: $markers routing violations and $antennas antenna violations are left"
@@ -795,18 +616,7 @@ foreach inst $new_cells {
         }
     }
 }
-set change_nets [lmap net [lsort -unique $touched] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set net
-}]
-set violations [limit_violations $change_nets $report_dir/eco_hold_limits.rpt]
-puts "eco_hold: [llength $change_nets] nets of the change checked for slew, capacitance and fanout"
-if {[llength $violations]} {
-    foreach violation $violations {
-        puts "eco_hold: over a limit at $violation"
-    }
-    error "eco_hold: [llength $violations] pins of the change's nets break a slew, capacitance or fanout limit"
-}
+check_limits $touched $report_dir/eco_hold_limits.rpt
 
 # ------------------------------------------------------------------------------
 # Results
