@@ -26,8 +26,7 @@ build/$(1)/synth.v: build/$(1)/synth.hash | build/$(1)/design.json
 # ------------------------------------------------------------------------------
 build/$(1)/final.odb: build/$(1)/stage.hash | build/$(1)/start.odb
 	FLOW_BUILD=build/$(1) FLOW_HOOKS=$(PNR_HOOKS) SYNTH_NETLIST=build/$(1)/synth.v ECO_START=$($(2)_START) \
-	$(if $($(2)_CONE),ECO_CONE_NETLIST=build/$(1)/cone.v) \
-	$(if $($(2)_PATCH_CONES),ECO_CONE_TABLES=build/$(1)/cone_tables.tcl) \
+	ECO_CONE_TABLES=build/$(1)/cone_tables.tcl \
 	    $(PNR_TOOL) -exit $($(2)_SCRIPT) > build/$(1)/stage.log 2>&1 \
 	    || { tail -20 build/$(1)/stage.log; rm -f $$@; exit 1; }
 	@grep "^eco_" build/$(1)/stage.log || true
