@@ -1,0 +1,65 @@
+#!/bin/bash
+# ==============================================================================
+# run.sh : frequency-loop stores of release 1.0 and the working tree
+# ==============================================================================
+# Usage: run.sh [BUILD_FOLDER]
+set -euo pipefail
+
+bench=stores_frequency_loop
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${1:-$root/build/unit/$bench}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+# STORES_RTL can point the working-tree side at another RTL folder
+rtl=${STORES_RTL:-$root/rtl}
+source "$here/../stores_siso/stores.sh"
+
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
+rm -f "$build"/*.log
+
+release10 "$root" "$build/release10" frequency_loop npusch_constants clock_gate
+pair_bench "$root/tests/unit/frequency_loop/tb_frequency_loop.sv" "$build/tb_frequency_loop.sv" \
+  frequency_loop 1 u_dut
+pair_bench "$root/tests/unit/combiner/tb_front_end.sv" "$build/tb_front_end.sv" \
+  frequency_loop 1 u_frequency_loop
+
+current=()
+for name in npusch_constants sincos_table allocation_control ingress channel_estimator \
+            frequency_loop combiner clock_gate sram_512x64 sram_256x64; do
+  current+=("$rtl/$name.sv")
+done
+modules=(
+  "${current[@]}"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  "$build"/release10/*.sv +incdir+"$here/../stores_siso" "$here/frequency_loop_pair.sv"
+)
+sram=(
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+)
+
+build_bench loop tb_frequency_loop "${modules[@]}" "$build/tb_frequency_loop.sv"
+build_bench front_end tb_front_end "${modules[@]}" "${sram[@]}" "$build/tb_front_end.sv"
+
+# The loop bench's vectors, a longer set of them, then the front end with
+# its activations
+logs=()
+vector_sets=("--seed 1" "--count 2000 --seed 2")
+for index in "${!vector_sets[@]}"; do
+  python3 "$root/tests/unit/frequency_loop/vectors.py" "$build/loop_vectors_$index" ${vector_sets[$index]} \
+    || stop "the loop vectors were not written"
+  run_bench "loop_$index" loop tb_frequency_loop +vectors="$build/loop_vectors_$index"
+  logs+=("$build/loop_$index.log")
+done
+
+vector_sets=("--seed 1" "--allocations 24 --seed 3")
+for index in "${!vector_sets[@]}"; do
+  python3 "$root/tests/unit/combiner/vectors.py" "$build/vectors_$index" ${vector_sets[$index]} \
+    || stop "the front-end vectors were not written"
+  run_bench "front_end_$index" front_end tb_front_end +vectors="$build/vectors_$index"
+  logs+=("$build/front_end_$index.log")
+done
+
+verdict "${#logs[@]}" "${logs[@]}"

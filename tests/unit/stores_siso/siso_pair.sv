@@ -1,0 +1,115 @@
+// ============================================================================
+// siso_pair.sv : release 1.0 SISO beside the working tree's
+// ============================================================================
+module siso_pair #(
+  parameter int METRIC_WIDTH = 11,
+  parameter int SEGMENT_MAX  = 112
+) (
+  input  logic                               clk,
+  input  logic                               reset_n,
+  input  logic                               scan_en,
+
+  input  logic [8:0]                         segment_length,
+  input  logic                               half,
+  input  logic                               first_iteration,
+  input  logic                               first_segment,
+  input  logic                               last_segment,
+
+  input  logic                               start,
+  input  logic signed [5:0]                  systematic,
+  input  logic signed [5:0]                  parity,
+  input  logic signed [7:0]                  apriori,
+
+  input  logic [7:0][METRIC_WIDTH-1:0]       alpha_neighbour,
+  input  logic [7:0][METRIC_WIDTH-1:0]       beta_neighbour,
+  output logic [7:0][METRIC_WIDTH-1:0]       alpha_boundary,
+  output logic [7:0][METRIC_WIDTH-1:0]       beta_boundary,
+
+  output logic                               window_next,
+  output logic                               result_valid,
+  output logic signed [7:0]                  extrinsic,
+  output logic                               decision,
+  output logic                               finished
+);
+
+  // ---------------------------------------------------------------------------
+  // Both versions
+  // ---------------------------------------------------------------------------
+  logic [7:0][METRIC_WIDTH-1:0] reference_alpha_boundary;
+  logic [7:0][METRIC_WIDTH-1:0] reference_beta_boundary;
+  logic                         reference_window_next;
+  logic                         reference_result_valid;
+  logic signed [7:0]            reference_extrinsic;
+  logic                         reference_decision;
+  logic                         reference_finished;
+
+  siso_release10 #(
+    .METRIC_WIDTH (METRIC_WIDTH),
+    .SEGMENT_MAX  (SEGMENT_MAX)
+  ) u_reference (
+    .*,
+    .alpha_boundary (reference_alpha_boundary),
+    .beta_boundary  (reference_beta_boundary),
+    .window_next    (reference_window_next),
+    .result_valid   (reference_result_valid),
+    .extrinsic      (reference_extrinsic),
+    .decision       (reference_decision),
+    .finished       (reference_finished)
+  );
+
+  siso #(
+    .METRIC_WIDTH (METRIC_WIDTH),
+    .SEGMENT_MAX  (SEGMENT_MAX)
+  ) u_current (.*);
+
+  // ---------------------------------------------------------------------------
+  // Stores
+  // ---------------------------------------------------------------------------
+  localparam int WINDOWS_MAX = (SEGMENT_MAX + 31) / 32;
+
+  localparam int INPUT_LIFO  = 0;
+  localparam int ALPHA_LIFO  = 1;
+  localparam int BETA_STORE  = 2;
+  localparam int ALPHA_STORE = 3;
+  localparam int STORES      = 4;
+
+  string store_name [STORES] = '{"input_lifo", "alpha_lifo", "beta_store", "alpha_store"};
+
+  `include "store_compare.svh"
+
+  // Values and write enables are taken just before the edge, as the flops
+  // of both versions see them.
+  always @(posedge clk) begin
+    cycles++;
+
+    if (u_reference.forward_active) written[INPUT_LIFO]++;
+    if (u_reference.forward_valid) written[ALPHA_LIFO]++;
+    if (u_reference.branch_valid && u_reference.branch_last) written[BETA_STORE]++;
+    if (u_reference.forward_done) written[ALPHA_STORE]++;
+
+    // Release 1.0 has no scan_en, so only functional mode compares
+    if (scan_en !== 1'b0) report("input scan_en", -1, -1, 0, scan_en);
+    compare_port("alpha_boundary", reference_alpha_boundary, alpha_boundary);
+    compare_port("beta_boundary", reference_beta_boundary, beta_boundary);
+    compare_port("window_next", reference_window_next, window_next);
+    compare_port("result_valid", reference_result_valid, result_valid);
+    compare_port("extrinsic", reference_extrinsic, extrinsic);
+    compare_port("decision", reference_decision, decision);
+    compare_port("finished", reference_finished, finished);
+
+    for (int entry = 0; entry < 32; entry++) begin
+      compare_store(INPUT_LIFO, entry, -1, u_reference.input_lifo[entry], u_current.input_lifo[entry]);
+      compare_store(ALPHA_LIFO, entry, -1, u_reference.alpha_lifo[entry], u_current.alpha_lifo[entry]);
+    end
+    for (int side = 0; side < 2; side++) begin
+      for (int window = 0; window < WINDOWS_MAX; window++) begin
+        compare_store(BETA_STORE, side, window, u_reference.beta_store[side][window],
+                      u_current.beta_store[side][window]);
+      end
+      compare_store(ALPHA_STORE, side, -1, u_reference.alpha_store[side], u_current.alpha_store[side]);
+    end
+
+    close_cycle();
+  end
+
+endmodule
