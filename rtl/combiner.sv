@@ -118,8 +118,7 @@ module combiner (
     end
   end
 
-  // Each allocation has a gate per source of its parameters. The gate is the
-  // only load enable of these registers, so each loads in its write cycle alone.
+  // Each allocation has a gate per source of its parameters
   logic [23:0] estimate_write;
   logic [23:0] estimate_clk;
   logic [23:0] loop_write;
@@ -144,14 +143,18 @@ module combiner (
     );
 
     always_ff @(posedge estimate_clk[n]) begin
-      param_average[n]    <= average_stored;
-      param_slot[n]       <= estimate_slot;
-      param_scrambling[n] <= estimate_scrambling;
+      if (estimate_write[n]) begin
+        param_average[n]    <= average_stored;
+        param_slot[n]       <= estimate_slot;
+        param_scrambling[n] <= estimate_scrambling;
+      end
     end
 
     always_ff @(posedge loop_clk[n]) begin
-      param_theta[n]     <= loop_base_theta;
-      param_frequency[n] <= loop_next_frequency;
+      if (loop_write[n]) begin
+        param_theta[n]     <= loop_base_theta;
+        param_frequency[n] <= loop_next_frequency;
+      end
     end
   end
 
@@ -256,20 +259,22 @@ module combiner (
   );
 
   always_ff @(posedge job_clk) begin
-    c1_average         <= param_average[job_allocation];
-    c1_slot            <= param_slot[job_allocation];
-    c1_scrambling      <= param_scrambling[job_allocation][job_symbol];
-    c1_theta           <= param_theta[job_allocation];
-    c1_frequency       <= param_frequency[job_allocation];
-    c1_shift           <= desc_input_shift[job_allocation];
-    c1_scs             <= desc_scs[job_allocation];
-    c1_absent          <= job_absent;
-    c1_track           <= track_read;
-    c1_row_last        <= row_count - 4'd1;
-    c1_null_count      <= 5'({row_count, 5'd0} - block_length);
-    c1_copy_last       <= 2'((3'd1 << desc_slot_repeat[job_allocation]) - 3'd1);
-    c1_codeword_last   <= desc_slots[job_allocation] - 8'd1;
-    c1_repetition_last <= desc_repetitions[job_allocation];
+    if (job_start) begin
+      c1_average         <= param_average[job_allocation];
+      c1_slot            <= param_slot[job_allocation];
+      c1_scrambling      <= param_scrambling[job_allocation][job_symbol];
+      c1_theta           <= param_theta[job_allocation];
+      c1_frequency       <= param_frequency[job_allocation];
+      c1_shift           <= desc_input_shift[job_allocation];
+      c1_scs             <= desc_scs[job_allocation];
+      c1_absent          <= job_absent;
+      c1_track           <= track_read;
+      c1_row_last        <= row_count - 4'd1;
+      c1_null_count      <= 5'({row_count, 5'd0} - block_length);
+      c1_copy_last       <= 2'((3'd1 << desc_slot_repeat[job_allocation]) - 3'd1);
+      c1_codeword_last   <= desc_slots[job_allocation] - 8'd1;
+      c1_repetition_last <= desc_repetitions[job_allocation];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -382,7 +387,7 @@ module combiner (
       if (activate_pulse[n]) begin
         track[n] <= '{current: '0, at_start: 1'b1, slot_start: '0, copy: 2'd0,
                       codeword_slot: 8'd0, repetition: 8'd0};
-      end else begin
+      end else if (at[2] & (at_allocation[2] == 5'(n))) begin
         track[n] <= track_write;
       end
     end
@@ -449,12 +454,16 @@ module combiner (
   assign symbol_offset = 4'(symbol_index) - 4'(dmrs_symbol);
 
   always_ff @(posedge stage_clk[2]) begin
-    phase_at[2] <= 10'(16'(c1_theta + 16'(signed'(c1_frequency) * symbol_offset)) >> 6);
+    if (at[1]) begin
+      phase_at[2] <= 10'(16'(c1_theta + 16'(signed'(c1_frequency) * symbol_offset)) >> 6);
+    end
   end
 
   for (genvar k = 3; k <= 6; k++) begin : g_phase_carry
     always_ff @(posedge stage_clk[k]) begin
-      phase_at[k] <= phase_at[k - 1];
+      if (at[k - 1]) begin
+        phase_at[k] <= phase_at[k - 1];
+      end
     end
   end
 
@@ -647,55 +656,73 @@ module combiner (
   // --------------------------------------------------------------------------
   // Carried job fields
   // --------------------------------------------------------------------------
-  // Entry k of each field loads only with at[k - 1], on the gate of its stage
+  // Entry k of each field loads with at[k - 1], on the gate of its stage
   always_ff @(posedge stage_clk[2]) begin
-    scrambling_at[2] <= c1_scrambling;
-    symbol_odd_at[2] <= at_symbol[1][0];
-    shift_at[2]      <= c1_shift;
+    if (at[1]) begin
+      scrambling_at[2] <= c1_scrambling;
+      symbol_odd_at[2] <= at_symbol[1][0];
+      shift_at[2]      <= c1_shift;
+    end
   end
 
   always_ff @(posedge stage_clk[3]) begin
-    stale_at[3] <= c2_absent | (slot_read_data[63:59] != c2_slot);
+    if (at[2]) begin
+      stale_at[3] <= c2_absent | (slot_read_data[63:59] != c2_slot);
+    end
   end
 
   always_ff @(posedge stage_clk[4]) begin
-    complete_at[4] <= c3_complete;
+    if (at[3]) begin
+      complete_at[4] <= c3_complete;
+    end
   end
 
   always_ff @(posedge stage_clk[5]) begin
-    address_at[5] <= word_address;
-    field_at[5]   <= field_index;
+    if (at[4]) begin
+      address_at[5] <= word_address;
+      field_at[5]   <= field_index;
+    end
   end
 
   for (genvar k = 3; k <= 10; k++) begin : g_symbol_carry
     always_ff @(posedge stage_clk[k]) begin
-      scrambling_at[k] <= scrambling_at[k - 1];
-      symbol_odd_at[k] <= symbol_odd_at[k - 1];
+      if (at[k - 1]) begin
+        scrambling_at[k] <= scrambling_at[k - 1];
+        symbol_odd_at[k] <= symbol_odd_at[k - 1];
+      end
     end
   end
 
   for (genvar k = 3; k <= 12; k++) begin : g_shift_carry
     always_ff @(posedge stage_clk[k]) begin
-      shift_at[k] <= shift_at[k - 1];
+      if (at[k - 1]) begin
+        shift_at[k] <= shift_at[k - 1];
+      end
     end
   end
 
   for (genvar k = 4; k <= 12; k++) begin : g_stale_carry
     always_ff @(posedge stage_clk[k]) begin
-      stale_at[k] <= stale_at[k - 1];
+      if (at[k - 1]) begin
+        stale_at[k] <= stale_at[k - 1];
+      end
     end
   end
 
   for (genvar k = 5; k <= 13; k++) begin : g_complete_carry
     always_ff @(posedge stage_clk[k]) begin
-      complete_at[k] <= complete_at[k - 1];
+      if (at[k - 1]) begin
+        complete_at[k] <= complete_at[k - 1];
+      end
     end
   end
 
   for (genvar k = 6; k <= 13; k++) begin : g_address_carry
     always_ff @(posedge stage_clk[k]) begin
-      address_at[k] <= address_at[k - 1];
-      field_at[k]   <= field_at[k - 1];
+      if (at[k - 1]) begin
+        address_at[k] <= address_at[k - 1];
+        field_at[k]   <= field_at[k - 1];
+      end
     end
   end
 
@@ -801,7 +828,7 @@ module combiner (
         desc_stale[n] <= 16'd0;
       end else if (activate_pulse[n]) begin
         desc_stale[n] <= 16'd0;
-      end else begin
+      end else if (stale_job & (at_allocation[12] == 5'(n)) & (desc_stale[n] != 16'hffff)) begin
         desc_stale[n] <= stale_next;
       end
     end

@@ -146,9 +146,11 @@ module siso #(
   );
 
   always_ff @(posedge start_clk) begin
-    backward_end    <= {1'b0, segment_length} + 10'd32;
-    last_window     <= 4'((segment_length - 9'd1) >> 5);
-    last_window_top <= 5'(segment_length - 9'd1);
+    if (start) begin
+      backward_end    <= {1'b0, segment_length} + 10'd32;
+      last_window     <= 4'((segment_length - 9'd1) >> 5);
+      last_window_top <= 5'(segment_length - 9'd1);
+    end
   end
 
   assign forward_active = start || (running && cycle < {1'b0, segment_length});
@@ -212,17 +214,22 @@ module siso #(
   logic [6:0][M-1:0] alpha_normalized;
 
   for (genvar slot = 0; slot < 32; slot++) begin : g_input_lifo
+    logic entry_write;
     logic entry_clk;
+
+    assign entry_write = forward_active && forward_slot == 5'(slot);
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (forward_active && forward_slot == 5'(slot)),
+      .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      input_lifo[slot] <= {input_systematic_apriori, parity};
+      if (entry_write) begin
+        input_lifo[slot] <= {input_systematic_apriori, parity};
+      end
     end
   end
 
@@ -233,17 +240,22 @@ module siso #(
   end
 
   for (genvar slot = 0; slot < 32; slot++) begin : g_alpha_lifo
+    logic entry_write;
     logic entry_clk;
+
+    assign entry_write = forward_valid && forward_slot_delayed == 5'(slot);
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (forward_valid && forward_slot_delayed == 5'(slot)),
+      .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      alpha_lifo[slot] <= alpha_normalized;
+      if (entry_write) begin
+        alpha_lifo[slot] <= alpha_normalized;
+      end
     end
   end
 
@@ -309,22 +321,29 @@ module siso #(
   assign forward_done = forward_valid && !forward_active;
 
   for (genvar half_number = 0; half_number < 2; half_number++) begin : g_alpha_store
+    logic entry_write;
     logic entry_clk;
+
+    assign entry_write = forward_done && half == 1'(half_number);
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (forward_done && half == 1'(half_number)),
+      .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      alpha_store[half_number] <= alpha_next;
+      if (entry_write) begin
+        alpha_store[half_number] <= alpha_next;
+      end
     end
   end
 
   always_ff @(posedge start_clk) begin
-    beta_captured <= beta_neighbour;
+    if (start) begin
+      beta_captured <= beta_neighbour;
+    end
   end
 
   assign alpha_boundary = alpha_store[half];
@@ -452,18 +471,23 @@ module siso #(
   // Window w of a half is written once, at its last backward step
   for (genvar half_number = 0; half_number < 2; half_number++) begin : g_beta_store
     for (genvar window = 0; window < WINDOWS_MAX; window++) begin : g_window
+      logic entry_write;
       logic entry_clk;
+
+      assign entry_write = branch_valid && branch_last && half == 1'(half_number)
+                        && branch_window == WINDOW_BITS'(window);
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (branch_valid && branch_last && half == 1'(half_number)
-                      && branch_window == WINDOW_BITS'(window)),
+        .enable      (entry_write),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        beta_store[half_number][window] <= beta_next;
+        if (entry_write) begin
+          beta_store[half_number][window] <= beta_next;
+        end
       end
     end
   end

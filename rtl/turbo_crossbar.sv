@@ -129,21 +129,26 @@ module turbo_crossbar #(
 
   // Three gates per bank: read address, write port and decision
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic read_address_load;
+    logic write_port_load;
     logic read_clk;
     logic write_clk;
     logic decision_clk;
 
+    assign read_address_load = |read_hit[bank];
+    assign write_port_load   = bank_write_busy[bank]
+                            || (load_write_accept && load_write_position[8:7] == 2'(bank));
+
     clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (|read_hit[bank]),
+      .enable      (read_address_load),
       .test_enable (scan_en),
       .gated_clk   (read_clk)
     );
 
     clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (bank_write_busy[bank]
-                    || (load_write_accept && load_write_position[8:7] == 2'(bank))),
+      .enable      (write_port_load),
       .test_enable (scan_en),
       .gated_clk   (write_clk)
     );
@@ -156,24 +161,30 @@ module turbo_crossbar #(
     );
 
     always_ff @(posedge read_clk) begin
-      bank_read_address[bank] <= {buffer_q, read_row[bank]};
+      if (read_address_load) begin
+        bank_read_address[bank] <= {buffer_q, read_row[bank]};
+      end
     end
 
     always_ff @(posedge write_clk) begin
-      if (bank_write_busy[bank]) begin
-        bank_write_address[bank] <= {buffer_q, write_row[bank]};
-        bank_write_data[bank]    <= {12'd0, write_value[bank], 12'd0};
-        bank_write_mask[bank]    <= EXTRINSIC_MASK;
-      end else begin
-        bank_write_address[bank] <= {load_buffer, load_write_position[6:0]};
-        bank_write_data[bank]    <= load_write_data;
-        bank_write_mask[bank]    <= load_write_mask;
+      if (write_port_load) begin
+        if (bank_write_busy[bank]) begin
+          bank_write_address[bank] <= {buffer_q, write_row[bank]};
+          bank_write_data[bank]    <= {12'd0, write_value[bank], 12'd0};
+          bank_write_mask[bank]    <= EXTRINSIC_MASK;
+        end else begin
+          bank_write_address[bank] <= {load_buffer, load_write_position[6:0]};
+          bank_write_data[bank]    <= load_write_data;
+          bank_write_mask[bank]    <= load_write_mask;
+        end
       end
     end
 
     always_ff @(posedge decision_clk) begin
-      decision_row[bank] <= write_row[bank];
-      decision_bit[bank] <= write_flag[bank];
+      if (bank_write_busy[bank]) begin
+        decision_row[bank] <= write_row[bank];
+        decision_bit[bank] <= write_flag[bank];
+      end
     end
   end
 

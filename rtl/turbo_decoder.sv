@@ -94,26 +94,34 @@ module turbo_decoder #(
   assign queue_pop  = load_start || drop;
 
   for (genvar entry = 0; entry < 24; entry++) begin : g_queue_entry
+    logic entry_write;
     logic entry_clk;
+
+    assign entry_write = block_push && queue_write == 5'(entry);
 
     clock_gate u_gate (
       .clk         (gated_clk),
-      .enable      (block_push && queue_write == 5'(entry)),
+      .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      queue_entry[entry] <= block_allocation;
+      if (entry_write) begin
+        queue_entry[entry] <= block_allocation;
+      end
     end
   end
 
   // Pointers and count move only on a push or a pop
+  logic queue_update;
   logic queue_clk;
+
+  assign queue_update = block_push || queue_pop;
 
   clock_gate u_queue_gate (
     .clk         (gated_clk),
-    .enable      (block_push || queue_pop),
+    .enable      (queue_update),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
   );
@@ -123,7 +131,7 @@ module turbo_decoder #(
       queue_read   <= '0;
       queue_write  <= '0;
       queued_count <= '0;
-    end else begin
+    end else if (queue_update) begin
       if (block_push) begin
         queue_write <= (queue_write == 5'd23) ? 5'd0 : queue_write + 5'd1;
       end
@@ -262,26 +270,28 @@ module turbo_decoder #(
   );
 
   always_ff @(posedge parameter_clk) begin
-    decode_length         <= load_length;
-    decode_quarter        <= load_quarter;
-    decode_segment        <= load_length >> SISO_SHIFT;
-    decode_increment      <= load_increment;
-    decode_start_position <= load_start_position;
-    decode_start_gap      <= load_start_gap;
-    decode_allocation     <= load_region_allocation;
-    decode_absent         <= load_absent;
-    decode_early_stop     <= early_stop;
-    if (iter_limit == 4'd0) begin
-      decode_limit <= 4'd1;
-    end else if (iter_limit > 4'd8) begin
-      decode_limit <= 4'd8;
-    end else begin
-      decode_limit <= iter_limit;
+    if (decode_start) begin
+      decode_length         <= load_length;
+      decode_quarter        <= load_quarter;
+      decode_segment        <= load_length >> SISO_SHIFT;
+      decode_increment      <= load_increment;
+      decode_start_position <= load_start_position;
+      decode_start_gap      <= load_start_gap;
+      decode_allocation     <= load_region_allocation;
+      decode_absent         <= load_absent;
+      decode_early_stop     <= early_stop;
+      if (iter_limit == 4'd0) begin
+        decode_limit <= 4'd1;
+      end else if (iter_limit > 4'd8) begin
+        decode_limit <= 4'd8;
+      end else begin
+        decode_limit <= iter_limit;
+      end
+      quarter_base[0] <= 9'd0;
+      quarter_base[1] <= {2'd0, load_quarter};
+      quarter_base[2] <= {1'b0, load_quarter, 1'b0};
+      quarter_base[3] <= {2'd0, load_quarter} + {1'b0, load_quarter, 1'b0};
     end
-    quarter_base[0] <= 9'd0;
-    quarter_base[1] <= {2'd0, load_quarter};
-    quarter_base[2] <= {1'b0, load_quarter, 1'b0};
-    quarter_base[3] <= {2'd0, load_quarter} + {1'b0, load_quarter, 1'b0};
   end
 
   // ---------------------------------------------------------------------------
@@ -464,18 +474,23 @@ module turbo_decoder #(
     end
 
     for (genvar slot = 0; slot < 2; slot++) begin : g_capture
+      logic entry_write;
       logic entry_clk;
+
+      assign entry_write = issuing && window_end && issue_count[5] == 1'(slot);
 
       clock_gate u_gate (
         .clk         (gated_clk),
-        .enable      (issuing && window_end && issue_count[5] == 1'(slot)),
+        .enable      (entry_write),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        capture_position[slot] <= forward_position;
-        capture_gap[slot]      <= previous_gap;
+        if (entry_write) begin
+          capture_position[slot] <= forward_position;
+          capture_gap[slot]      <= previous_gap;
+        end
       end
     end
 
@@ -610,11 +625,14 @@ module turbo_decoder #(
   end
 
   for (genvar octet = 0; octet < 56; octet++) begin : g_result_octet
+    logic byte_write;
     logic octet_clk;
+
+    assign byte_write = decisions_clear || |decision_set[8*octet +: 8];
 
     clock_gate u_gate (
       .clk         (gated_clk),
-      .enable      (decisions_clear || |decision_set[8*octet +: 8]),
+      .enable      (byte_write),
       .test_enable (scan_en),
       .gated_clk   (octet_clk)
     );
@@ -622,7 +640,7 @@ module turbo_decoder #(
     always_ff @(posedge octet_clk or negedge reset_n) begin
       if (!reset_n) begin
         result_bits[8*octet +: 8] <= '0;
-      end else begin
+      end else if (byte_write) begin
         result_bits[8*octet +: 8] <= decisions_clear ? '0
                                    : (result_bits[8*octet +: 8] | decision_set[8*octet +: 8]);
       end
@@ -653,7 +671,9 @@ module turbo_decoder #(
   );
 
   always_ff @(posedge crc_clk) begin
-    crc_byte <= result_bits[8 * crc_index +: 8];
+    if (crc_feed) begin
+      crc_byte <= result_bits[8 * crc_index +: 8];
+    end
   end
 
   crc24a_check u_crc (
@@ -694,7 +714,7 @@ module turbo_decoder #(
       result_absent     <= 1'b0;
       result_iterations <= '0;
       result_k          <= '0;
-    end else begin
+    end else if (block_finish) begin
       result_allocation <= decode_allocation;
       result_crc_ok     <= crc_zero && !decode_absent;
       result_absent     <= decode_absent;

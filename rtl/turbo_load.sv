@@ -95,17 +95,21 @@ module turbo_load #(
   );
 
   always_ff @(posedge start_clk) begin
-    allocation_q     <= allocation;
-    write_buffer     <= buffer;
-    absent_threshold <= absent_min;
-    region_base      <= {allocation, 7'd0} + {3'd0, allocation, 4'd0};
+    if (start) begin
+      allocation_q     <= allocation;
+      write_buffer     <= buffer;
+      absent_threshold <= absent_min;
+      region_base      <= {allocation, 7'd0} + {3'd0, allocation, 4'd0};
+    end
   end
 
   always_ff @(posedge parameter_clk) begin
-    block_length <= k_limited;
-    quarter      <= k_limited[8:2];
-    factor_one   <= desc_f1[allocation_q];
-    factor_two   <= desc_f2[allocation_q];
+    if (parameters_pending) begin
+      block_length <= k_limited;
+      quarter      <= k_limited[8:2];
+      factor_one   <= desc_f1[allocation_q];
+      factor_two   <= desc_f2[allocation_q];
+    end
   end
 
   assign region_allocation = allocation_q;
@@ -196,68 +200,81 @@ module turbo_load #(
   end
 
   // The setup registers rest from SETUP_DONE until the next start
+  logic setup_update;
+  logic first_gap_load;
+  logic increment_load;
   logic setup_clk;
   logic first_gap_clk;
   logic increment_clk;
 
+  assign setup_update   = setup_state != SETUP_DONE;
+  assign first_gap_load = setup_state == SETUP_GAP_BANK && setup_value < {3'd0, quarter};
+  assign increment_load = setup_state == SETUP_STEP_BANK && setup_value < {3'd0, quarter};
+
   clock_gate u_setup_gate (
     .clk         (clk),
-    .enable      (setup_state != SETUP_DONE),
+    .enable      (setup_update),
     .test_enable (scan_en),
     .gated_clk   (setup_clk)
   );
 
   clock_gate u_first_gap_gate (
     .clk         (clk),
-    .enable      (setup_state == SETUP_GAP_BANK && setup_value < {3'd0, quarter}),
+    .enable      (first_gap_load),
     .test_enable (scan_en),
     .gated_clk   (first_gap_clk)
   );
 
   clock_gate u_increment_gate (
     .clk         (clk),
-    .enable      (setup_state == SETUP_STEP_BANK && setup_value < {3'd0, quarter}),
+    .enable      (increment_load),
     .test_enable (scan_en),
     .gated_clk   (increment_clk)
   );
 
   always_ff @(posedge setup_clk) begin
-    case (setup_state)
-      SETUP_IDLE: begin
-        setup_value <= {1'b0, factor_one} + {1'b0, factor_two};
-        setup_bank  <= '0;
-      end
-      SETUP_GAP_MODULO, SETUP_STEP_MODULO: begin
-        if (setup_value >= {1'b0, block_length}) begin
-          setup_value <= setup_value - {1'b0, block_length};
-        end
-      end
-      SETUP_GAP_BANK: begin
-        if (setup_value >= {3'd0, quarter}) begin
-          setup_value <= setup_value - {3'd0, quarter};
-          setup_bank  <= setup_bank + 2'd1;
-        end else begin
-          setup_value <= {factor_two, 1'b0};
+    if (setup_update) begin
+      case (setup_state)
+        SETUP_IDLE: begin
+          setup_value <= {1'b0, factor_one} + {1'b0, factor_two};
           setup_bank  <= '0;
         end
-      end
-      SETUP_STEP_BANK: begin
-        if (setup_value >= {3'd0, quarter}) begin
-          setup_value <= setup_value - {3'd0, quarter};
-          setup_bank  <= setup_bank + 2'd1;
+        SETUP_GAP_MODULO, SETUP_STEP_MODULO: begin
+          if (setup_value >= {1'b0, block_length}) begin
+            setup_value <= setup_value - {1'b0, block_length};
+          end
         end
-      end
-      default: begin
-      end
-    endcase
+        SETUP_GAP_BANK: begin
+          if (setup_value >= {3'd0, quarter}) begin
+            setup_value <= setup_value - {3'd0, quarter};
+            setup_bank  <= setup_bank + 2'd1;
+          end else begin
+            setup_value <= {factor_two, 1'b0};
+            setup_bank  <= '0;
+          end
+        end
+        SETUP_STEP_BANK: begin
+          if (setup_value >= {3'd0, quarter}) begin
+            setup_value <= setup_value - {3'd0, quarter};
+            setup_bank  <= setup_bank + 2'd1;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
   end
 
   always_ff @(posedge first_gap_clk) begin
-    first_gap <= {setup_bank, setup_value[6:0]};
+    if (first_gap_load) begin
+      first_gap <= {setup_bank, setup_value[6:0]};
+    end
   end
 
   always_ff @(posedge increment_clk) begin
-    increment <= {setup_bank, setup_value[6:0]};
+    if (increment_load) begin
+      increment <= {setup_bank, setup_value[6:0]};
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -290,8 +307,11 @@ module turbo_load #(
     end
   end
 
+  logic read_update;
   logic address_clk;
   logic read_clk;
+
+  assign read_update = start || issue;
 
   clock_gate u_address_gate (
     .clk         (clk),
@@ -302,14 +322,16 @@ module turbo_load #(
 
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (start || issue),
+    .enable      (read_update),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always_ff @(posedge address_clk) begin
-    load_address <= region_base + {6'd0, read_word}
-                  + ((read_stream == 2'd0) ? 12'd0 : (read_stream == 2'd1) ? 12'd48 : 12'd96);
+    if (issue) begin
+      load_address <= region_base + {6'd0, read_word}
+                    + ((read_stream == 2'd0) ? 12'd0 : (read_stream == 2'd1) ? 12'd48 : 12'd96);
+    end
   end
 
   always_ff @(posedge read_clk or negedge reset_n) begin
@@ -318,13 +340,13 @@ module turbo_load #(
       read_word        <= '0;
       read_first_index <= '0;
       reads_issued     <= 1'b0;
-    end else if (start) begin
-      read_stream      <= '0;
-      read_word        <= '0;
-      read_first_index <= '0;
-      reads_issued     <= 1'b0;
-    end else begin
-      if (read_stream == 2'd0) begin
+    end else if (read_update) begin
+      if (start) begin
+        read_stream      <= '0;
+        read_word        <= '0;
+        read_first_index <= '0;
+        reads_issued     <= 1'b0;
+      end else if (read_stream == 2'd0) begin
         read_stream <= 2'd1;
       end else if (more_words) begin
         read_stream      <= (read_stream == 2'd1) ? 2'd0 : 2'd2;
@@ -392,35 +414,43 @@ module turbo_load #(
   // A returning word goes to the head when the head is free in this cycle,
   // else behind it. A pop of one moves the second word up.
   logic head_free;
+  logic head_write;
+  logic tail_write;
   logic head_clk;
   logic tail_clk;
 
-  assign head_free = queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop_one) || queue_pop_two;
+  assign head_free  = queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop_one) || queue_pop_two;
+  assign head_write = queue_pop_one || (load_data_valid && head_free);
+  assign tail_write = load_data_valid && !head_free;
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (queue_pop_one || (load_data_valid && head_free)),
+    .enable      (head_write),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   clock_gate u_tail_gate (
     .clk         (clk),
-    .enable      (load_data_valid && !head_free),
+    .enable      (tail_write),
     .test_enable (scan_en),
     .gated_clk   (tail_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (load_data_valid && head_free) begin
-      queue_word[0] <= load_data[59:0];
-    end else begin
-      queue_word[0] <= queue_word[1];
+    if (head_write) begin
+      if (load_data_valid && head_free) begin
+        queue_word[0] <= load_data[59:0];
+      end else begin
+        queue_word[0] <= queue_word[1];
+      end
     end
   end
 
   always_ff @(posedge tail_clk) begin
-    queue_word[1] <= load_data[59:0];
+    if (tail_write) begin
+      queue_word[1] <= load_data[59:0];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -473,21 +503,28 @@ module turbo_load #(
     .gap            (gap)
   );
 
+  logic pass_update;
+  logic work_update;
+  logic sum_update;
   logic pass_clk;
   logic work_clk;
   logic field_clk;
   logic sum_clk;
 
+  assign pass_update = start || abandoning || work_load || take_field;
+  assign work_update = work_load || take_field;
+  assign sum_update  = start || take_field;
+
   clock_gate u_pass_gate (
     .clk         (clk),
-    .enable      (start || abandoning || work_load || take_field),
+    .enable      (pass_update),
     .test_enable (scan_en),
     .gated_clk   (pass_clk)
   );
 
   clock_gate u_work_gate (
     .clk         (clk),
-    .enable      (work_load || take_field),
+    .enable      (work_update),
     .test_enable (scan_en),
     .gated_clk   (work_clk)
   );
@@ -501,7 +538,7 @@ module turbo_load #(
 
   clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (start || take_field),
+    .enable      (sum_update),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
@@ -512,17 +549,17 @@ module turbo_load #(
       work_fields     <= '0;
       write_index     <= '0;
       writes_finished <= 1'b0;
-    end else if (start) begin
-      second_pass     <= 1'b0;
-      work_fields     <= '0;
-      write_index     <= '0;
-      writes_finished <= 1'b0;
-    end else if (abandoning) begin
-      work_fields <= '0;
-    end else if (work_load) begin
-      work_fields <= 4'd10;
-    end else begin
-      if (pass_end) begin
+    end else if (pass_update) begin
+      if (start) begin
+        second_pass     <= 1'b0;
+        work_fields     <= '0;
+        write_index     <= '0;
+        writes_finished <= 1'b0;
+      end else if (abandoning) begin
+        work_fields <= '0;
+      end else if (work_load) begin
+        work_fields <= 4'd10;
+      end else if (pass_end) begin
         work_fields     <= '0;
         write_index     <= '0;
         second_pass     <= 1'b1;
@@ -535,12 +572,14 @@ module turbo_load #(
   end
 
   always_ff @(posedge work_clk) begin
-    if (work_load) begin
-      work_systematic <= queue_word[0];
-      work_parity     <= second_pass ? queue_word[0] : queue_word[1];
-    end else begin
-      work_systematic <= {6'd0, work_systematic[59:6]};
-      work_parity     <= {6'd0, work_parity[59:6]};
+    if (work_update) begin
+      if (work_load) begin
+        work_systematic <= queue_word[0];
+        work_parity     <= second_pass ? queue_word[0] : queue_word[1];
+      end else begin
+        work_systematic <= {6'd0, work_systematic[59:6]};
+        work_parity     <= {6'd0, work_parity[59:6]};
+      end
     end
   end
 
@@ -555,13 +594,15 @@ module turbo_load #(
   end
 
   always_ff @(posedge field_clk) begin
-    write_position <= position;
-    if (second_pass) begin
-      write_data <= {6'd0, work_parity[5:0], 20'd0};
-      write_mask <= 32'hFFF0_0000;
-    end else begin
-      write_data <= {12'd0, 8'd0, work_parity[5:0], work_systematic[5:0]};
-      write_mask <= 32'h000F_FFFF;
+    if (take_field) begin
+      write_position <= position;
+      if (second_pass) begin
+        write_data <= {6'd0, work_parity[5:0], 20'd0};
+        write_mask <= 32'hFFF0_0000;
+      end else begin
+        write_data <= {12'd0, 8'd0, work_parity[5:0], work_systematic[5:0]};
+        write_mask <= 32'h000F_FFFF;
+      end
     end
   end
 
@@ -573,11 +614,13 @@ module turbo_load #(
   assign parity_magnitude     = work_parity[5] ? 6'(-work_parity[5:0]) : work_parity[5:0];
 
   always_ff @(posedge sum_clk) begin
-    if (start) begin
-      magnitude_sum <= '0;
-    end else begin
-      magnitude_sum <= magnitude_sum + {10'd0, parity_magnitude}
-                     + (second_pass ? 16'd0 : {10'd0, systematic_magnitude});
+    if (sum_update) begin
+      if (start) begin
+        magnitude_sum <= '0;
+      end else begin
+        magnitude_sum <= magnitude_sum + {10'd0, parity_magnitude}
+                       + (second_pass ? 16'd0 : {10'd0, systematic_magnitude});
+      end
     end
   end
 
@@ -588,18 +631,23 @@ module turbo_load #(
   end
 
   for (genvar siso = 0; siso < SISO_COUNT; siso++) begin : g_start_point
+    logic entry_write;
     logic entry_clk;
+
+    assign entry_write = take_field && second_pass && write_index == 9'(siso * segment);
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (take_field && second_pass && write_index == 9'(siso * segment)),
+      .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      start_position[siso] <= position;
-      start_gap[siso]      <= gap;
+      if (entry_write) begin
+        start_position[siso] <= position;
+        start_gap[siso]      <= gap;
+      end
     end
   end
 
