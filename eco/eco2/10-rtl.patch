@@ -1,6 +1,6 @@
---- a/rtl/register_file.sv	2026-12-24 03:08:11.201212138 +0000
-+++ b/rtl/register_file.sv	2026-12-24 03:08:20.861850937 +0000
-@@ -36,6 +36,7 @@
+--- a/rtl/register_file.sv	2026-12-24 16:17:44.000000000 +0000
++++ b/rtl/register_file.sv	2026-12-24 16:17:56.563471270 +0000
+@@ -37,6 +37,7 @@
    output logic [3:0]        kp_shift,
    output logic [3:0]        ki_shift,
    output logic [3:0]        avg_shift,
@@ -8,7 +8,7 @@
    output logic [15:0]       absent_min,
  
    // Descriptor fields
-@@ -98,7 +99,7 @@
+@@ -99,7 +100,7 @@
  
    localparam logic [31:0] ID_VALUE          = 32'h4E50_5232;
    localparam logic [4:0]  CONTROL_RESET     = 5'h18;
@@ -17,7 +17,7 @@
    localparam logic [15:0] ABSENT_MIN_RESET  = 16'h0100;
  
    localparam logic [1:0]  OKAY              = 2'b00;
-@@ -246,25 +247,25 @@
+@@ -273,25 +274,25 @@
    // Global registers
    // --------------------------------------------------------------------------
    logic [4:0]  control_value;
@@ -28,7 +28,7 @@
 -  assign loop_value    = {avg_shift, ki_shift, kp_shift};
 +  assign loop_value    = {hold_threshold, avg_shift, ki_shift, kp_shift};
  
-   always_ff @(posedge axil_clk or negedge axil_reset_n) begin
+   always_ff @(posedge gated_clk or negedge axil_reset_n) begin
      if (!axil_reset_n) begin
 -      {early_stop, iter_limit}        <= CONTROL_RESET;
 -      {avg_shift, ki_shift, kp_shift} <= LOOP_RESET;
@@ -51,7 +51,7 @@
        end
      end
    end
-@@ -417,7 +418,7 @@
+@@ -442,7 +443,7 @@
        case (read_word)
          ID_WORD:           read_value = ID_VALUE;
          CONTROL_WORD:      read_value = {27'd0, control_value};
@@ -60,8 +60,8 @@
          ABSENT_MIN_WORD:   read_value = {16'd0, absent_min};
          STATUS_WORD:       read_value = {25'd0, queued_count, decoder_busy, core_reset};
          DROP_COUNT_WORD:   read_value = {16'd0, drop_count};
---- a/rtl/frequency_loop.sv	2026-12-24 03:08:11.200845502 +0000
-+++ b/rtl/frequency_loop.sv	2026-12-24 03:08:30.457487416 +0000
+--- a/rtl/frequency_loop.sv	2026-12-24 16:17:44.000000000 +0000
++++ b/rtl/frequency_loop.sv	2026-12-24 16:17:54.076605560 +0000
 @@ -10,6 +10,7 @@
  
    input  logic [3:0]         kp_shift,
@@ -94,8 +94,8 @@
        error             <= phase_error;
        correlation       <= correlation_next;
      end
---- a/rtl/npusch_rx.sv	2026-12-24 03:08:11.200998257 +0000
-+++ b/rtl/npusch_rx.sv	2026-12-24 03:08:25.705947069 +0000
+--- a/rtl/npusch_rx.sv	2026-12-24 16:17:44.000000000 +0000
++++ b/rtl/npusch_rx.sv	2026-12-24 16:17:54.076930077 +0000
 @@ -112,6 +112,7 @@
    logic [3:0]         kp_shift;
    logic [3:0]         ki_shift;
@@ -104,7 +104,7 @@
    logic [15:0]        absent_min;
  
    logic [23:0]        desc_scs;
-@@ -171,6 +172,7 @@
+@@ -172,6 +173,7 @@
      .kp_shift            (kp_shift),
      .ki_shift            (ki_shift),
      .avg_shift           (avg_shift),
@@ -112,7 +112,7 @@
      .absent_min          (absent_min),
      .desc_scs            (desc_scs),
      .desc_carrier        (desc_carrier),
-@@ -392,6 +394,7 @@
+@@ -394,6 +396,7 @@
      .scan_en                (scan_en),
      .kp_shift               (kp_shift),
      .ki_shift               (ki_shift),
