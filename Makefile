@@ -64,17 +64,20 @@ ci: model-test unit bench xcheck place check_floorplan early route route_check e
 # ------------------------------------------------------------------------------
 # Kit DRC with every rule
 # ------------------------------------------------------------------------------
-# The kit's deck with its extra rules and density rules on the base GDS. The
-# extra rules ran for 3.8 hours at this die size, so this is run by hand and
-# not by make signoff. The deck exits 1 on markers, which the count reports.
+# The kit's deck with its extra rules and density rules on the GDS of one
+# revision (REVISION=base, eco1 or eco2). The extra rules ran for 3.8 hours
+# at this die size, so this is run by hand and not by make signoff. The deck
+# exits 1 on markers, which the count reports.
 KIT_DRC       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-KIT_DRC_BUILD := build/kit_drc
+REVISION      ?= base
+KIT_DRC_GDS   := $(if $(filter base,$(REVISION)),$(FLOW_BUILD),build/$(REVISION))/final.gds
+KIT_DRC_BUILD := build/kit_drc/$(REVISION)
 
 .PHONY: kit_drc
-kit_drc: $(FLOW_BUILD)/final.gds
+kit_drc: $(KIT_DRC_GDS)
 	@rm -rf $(KIT_DRC_BUILD)
 	@mkdir -p $(KIT_DRC_BUILD)
-	timeout 21600 $(PYTHON) $(KIT_DRC) --path=$(abspath $(FLOW_BUILD)/final.gds) --topcell=$(DESIGN_TOP) \
+	timeout 21600 $(PYTHON) $(KIT_DRC) --path=$(abspath $(KIT_DRC_GDS)) --topcell=$(DESIGN_TOP) \
 	    --mp=6 --run_dir=$(abspath $(KIT_DRC_BUILD))/run > $(KIT_DRC_BUILD)/drc.log 2>&1; \
 	    status=$$?; [ $$status -le 1 ] || { tail -5 $(KIT_DRC_BUILD)/drc.log; echo "kit_drc: the deck stopped, exit $$status"; exit 1; }
 	@grep -q "DRC run for maximum ruleSet completed" $(KIT_DRC_BUILD)/run/final_$(DESIGN_TOP)_sg13g2_maximal.log \

@@ -143,7 +143,7 @@ check_floorplan: $(FLOW_BUILD)/detail_place.odb
 STATIC_STAGES ?= detail_place global_route
 
 .PHONY: static_report
-static_report:
+static_report: $(if $(filter final,$(STATIC_STAGES)),$(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef)
 	@mkdir -p $(FLOW_BUILD)/reports
 	@for stage in $(STATIC_STAGES); do \
 	    test -f $(FLOW_BUILD)/$$stage.odb || { echo "static_report: no $(FLOW_BUILD)/$$stage.odb"; exit 1; }; \
