@@ -117,6 +117,50 @@ proc strongest_with_room {nets place} {
     lindex $ranked 0 0
 }
 
+# The leaf nets of the clock gate above a leaf net: every net below the
+# gate's output, through buffers and inverters, that clocks a register
+proc gate_leaves {net} {
+    set gate ""
+    for {set step 0} {$step < 32 && $gate eq ""} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "eco_hold: clock net [$net getName] has no driving cell"
+        }
+        if {[[$driver getMaster] getName] eq $::clock_gate_master} {
+            set gate $driver
+        } else {
+            set net [[$driver getFirstInput] getNet]
+        }
+    }
+    if {$gate eq ""} {
+        error "eco_hold: no clock gate above clock net [$net getName]"
+    }
+    set leaves {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending candidate]
+        set clocks_register 0
+        foreach iterm [$candidate getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential]} {
+                set clocks_register 1
+            } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+                lappend pending [[[$iterm getInst] findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] getNet]
+            }
+        }
+        if {$clocks_register} {
+            lappend leaves $candidate
+        }
+    }
+    return $leaves
+}
+
 # ------------------------------------------------------------------------------
 # Start state
 # ------------------------------------------------------------------------------
@@ -296,8 +340,14 @@ set clock_nets  [lsort -unique $clock_nets]
 set reset_nets  [lsort -unique $reset_nets]
 set enable_nets [lsort -unique $enable_nets]
 
+# Where the field's own leaves are full, the flops join the nearest leaves
+# with room below the same gate, whose tree is balanced as one.
+set gate_nets [gate_leaves [lindex $clock_nets 0]]
 foreach flop $thresholds {
-    attach $flop CLK [strongest_with_room $clock_nets $field_center]
+    if {[catch {strongest_with_room $clock_nets $field_center} leaf]} {
+        set leaf [nearest_with_room $gate_nets $field_center]
+    }
+    attach $flop CLK $leaf
 }
 
 # ------------------------------------------------------------------------------

@@ -233,7 +233,7 @@ proc make_driver {name location loads kind} {
     }
     set index [incr ::tree_index($name)]
     set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] ${name}_tree_$index]
-    set net [odb::dbNet_create [ord::get_db_block] ${name}_tree_$index]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_branch_$index]
     [signal_pin $cell output] connect $net
     foreach load $loads {
         [lindex $load 2] connect $net
@@ -488,7 +488,7 @@ proc make_tie {value pins index} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster [dict get $::tie_cells $value]]
     set tie [odb::dbInst_create $block $master tie_${value}_$index]
-    set net [odb::dbNet_create $block tie_${value}_$index]
+    set net [odb::dbNet_create $block tied_${value}_$index]
     [signal_pin $tie output] connect $net
     foreach pin $pins {
         [lindex $pin 2] connect $net
