@@ -113,7 +113,53 @@ L11  Frozen comparison and start database of      moderate Each stepping's confi
 L12  CORRELATION at slot 0 unstated in 12.2       minor    Both fields read zero until the second DMRS      Existing tb runs
 ==== ============================================ ======== ================================================ =============================================
 
-4. Close to the limit
+4. Low-power revision
+=====================
+
+The power section of the plan (10.2 and 10.3) was read against the
+requirements, the rest of the plan and the interface specification before
+the gates of release 1.1 were built. The cases found are listed in the
+following table, each with its fix.
+
+==== ============================================ ======== ================================================ =============================================
+ID   Failing case                                 Severity Fix                                              Covered by
+==== ============================================ ======== ================================================ =============================================
+P1   The idle limit was taken from the projected  serious  Full load is the load window of the workload     Own idle-power check on the 1.1 routed
+     workload average, and no idle estimate was            test, standard cells only, as the check          database of each stepping
+     given for 1.1                                         measures it; the idle estimate counts the free
+                                                           tree's leaves (plan 10.3)
+P2   The count of free leaves did not add up      minor    Leaves counted by query on the 1.1 synthesis:    Own clock-gating check (leaves of the
+                                                           21 gates and 137 flops stay on free trees        free trees)
+P3   Savings rows miscomputed, and beta_store     minor    Table recomputed; beta_store holds 2 x 14        Instance power table of the 1.1 sign-off
+     holds 28 windows, not 8                               windows of 88 bits (plan 10.2)                   run, by store
+P4   A gate for 77 flops needs buffers below it   moderate The tree builder buffers below each gate         Own clock-tree check (insertion, skew and
+     under the fanout limit of 8, which deepens            within the fanout limit; insertion and the       each share at the slow corner)
+     the tree                                              skew shares are measured again on 1.1
+P5   A store that keeps its enable under its      moderate Stores under an entry gate have no enable of     Synthesis report of inferred gates
+     entry gate gets a second gate in series               their own; synthesis infers no gate below an
+                                                           instantiated one
+P6   Useful skew of the tree builder could        moderate Skew bound of 0.3 ns at the tree builder, as     Own clock-tree check and the sign-off
+     exceed what the skew shares leave                     in 1.0; enables are met in logic                 clock check
+P7   AXI4-Lite handshake registers behind the     serious  The root gate is opened by the port valids       Register-file unit bench (first access after
+     register-file gate would miss a request               themselves, ahead of their registers             reset, withdrawn requests); tb run registers
+     while it is closed
+P8   A core-reset sampler behind the gate goes    serious  The sampler, the phase flag and the              tb run resets; register-file unit bench
+     stale while the bus is idle                           synchronizers stay on the free clocks
+P9   A strobe to clk set as the response ends     moderate Each strobe rises with bvalid, which holds       Assertion in the register file; tb run
+     would never be cleared                                the gate open; an assertion checks it            registers
+P10  An unreset read flag behind the wrapper's    moderate The read flag stays on the free clock as in      Own four-state run on the netlist
+     gate stays unknown after reset                        1.0, and the gate opens only for read data
+P11  Enables that leave out the activation        moderate Each gate's enable is the store's whole write    Store benches against 1.0 (tests/unit/stores_*);
+     clear would keep old counts                           condition, clears included                       tb run reuse
+P12  The second late change needs room for ten    serious  The register file's flops sit under its root     ECO 2 stage and sign-off fanout on its
+     flops on an existing gate's leaves                    gate's tree in 1.1; the stage joins its flops    database
+                                                           to leaves with room, found by query
+P13  Flops that the late change names itself      minor    The stage names its flops as synthesis of the    Equivalence of the ECO 2 netlist with its
+     stay unpaired in equivalence                          changed RTL does                                 RTL
+==== ============================================ ======== ================================================ =============================================
+
+5. Close to the limit
+
 =====================
 
 The first late change costs about 50 to 70 cells in each SISO, because the

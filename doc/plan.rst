@@ -123,31 +123,35 @@ and loaded with 20 fF.
 
 Data flows west to east. The units, their memories, their planned sizes
 and their measured sizes at SISO_COUNT = 1 are listed below. The measured
-figures are each unit synthesized alone in run R001, with register-level
-clock gating.
+figures are the cells of each unit in the synthesis of the whole design
+at release 1.1 (run R012), which add up to its 129,717 cells.
 
 =================== ========================================================== ============== ======= ========
 Unit (module)       Function                                                   Memory         Planned Measured
 =================== ========================================================== ============== ======= ========
-ingress             handshake, allocation lookup, slot-buffer writes,          slot buffer    4,000   6,503
+ingress             handshake, allocation lookup, slot-buffer writes,          slot buffer    4,000   7,954
                     DMRS dispatch, allocation states
-channel_estimator   DMRS strip, derotation, averaging                          context table  6,000   8,994
-frequency_loop      correlation, CORDIC, second-order loop, NCO                context table  9,000   6,991
-combiner            MRC, derotation, pi/2 removal, descrambling, accumulation  combine banks  16,000  25,010
-turbo_decoder       load, SISOs, QPP address generators, crossbar, CRC-24A     turbo banks    52,000  23,552
-stream_output       header and payload beats, output register slice                           2,000   968
-register_file       AXI4-Lite slave, registers, 24 descriptors                                9,000   10,799
-(top)               clock gates, synchronizers, scan, ties                                    5,000
+channel_estimator   DMRS strip, derotation, averaging                          context table  6,000   11,596
+frequency_loop      correlation, CORDIC, second-order loop, NCO                context table  9,000   8,923
+combiner            MRC, derotation, pi/2 removal, descrambling, accumulation  combine banks  16,000  37,182
+turbo_decoder       load, SISO (30,762 cells), QPP address generators,         turbo banks    52,000  41,556
+                    crossbar, CRC-24A
+stream_output       header and payload beats, output register slice                           2,000   1,060
+register_file       AXI4-Lite slave, registers, 24 descriptors                                9,000   17,886
+allocation_control  allocation states and region release                                      (top)   826
+SRAM wrappers       output registers and their gates of the 13 macros                         (top)   1,293
+(top)               synchronizers, phase flag, scan, ties                                     5,000   1,441
 =================== ========================================================== ============== ======= ========
 
 The planned sizes were made for SISO_COUNT = 4, where the turbo decoder
 gave 62,785 cells. The front end (ingress, channel estimator, frequency
-loop and combiner, 47,498 cells together against 35,000 planned) and the
+loop and combiner, 65,655 cells together against 35,000 planned) and the
 register file are larger than planned because they keep the state of
 each of the 24 allocations in flops (the combiner holds 24 x 167 bits of
 slot parameters, and the register file reads about 4,000 bits through its
-read multiplexer). The whole design gave 134,216 cells in R001 and
-129,709 in the synthesis of the frozen RTL (R004).
+read multiplexer). The whole design gave 134,216 cells in R001, 129,709
+in the synthesis of the 1.0 RTL (R004) and 129,717 at 1.1 (R012), whose
+gates replace no load enable (section 10.3).
 
 An RE is taken by the ingress and looked up by carrier and tone. A data RE
 is written to the slot buffer; a DMRS RE goes to the channel estimator and
@@ -526,14 +530,131 @@ TopMetal2 stays empty. The static drop is at most 2.5% on each rail.
 10. Clock tree and power
 ========================
 
+10.1 Clock tree
+---------------
+
 The clock ports sit at the middle of the south edge. Each unit has a root
-clock gate placed at its centroid, enabled only while the unit has work,
-and synthesis adds register-level gates from the enables, so that at least
-90% of the flops sit behind a gate. The tree holds insertion delay within
-3.0 ns and skew within 0.6 ns at every register and macro clock pin, with
-the axil_clk tree balanced to clk within 0.3 ns. IHP's fanout limit of 8
-binds the tree. With no allocation active, only the trunk, the AXI4-Lite
-slave and the gate enables toggle.
+clock gate placed at its centroid, enabled only while the unit has work.
+Below it, stores that are written a word at a time have a gate for each
+word (section 10.3), and synthesis adds register-level gates from the
+remaining enables, so that at least 90% of the flops sit behind a gate.
+The tree holds insertion delay within 3.0 ns and skew within 0.6 ns at
+every register and macro clock pin, with the axil_clk tree balanced to clk
+within 0.3 ns. IHP's fanout limit of 8 binds the tree.
+
+10.2 Power of release 1.0
+-------------------------
+
+Power is judged at the typical corner over the workload test (sections
+13 and 7.6), with the activity of the routed netlist. Release 1.0 drew
+68.84 mW, and release 1.1 must draw at most 55.0 mW, 20% less. The groups
+of the sign-off power report are listed in the following table.
+
+======================= ======== =========================================================
+Group                   mW       Content
+======================= ======== =========================================================
+Sequential              41.29    21,743 flops
+Clock                   17.98    tree buffers and 729 clock gates
+Combinational           7.30     logic and repair buffers
+Macros                  2.27     13 SRAMs
+Total                   68.84
+======================= ======== =========================================================
+
+A flop clocked in every cycle draws 5.4 uW at the typical corner, whether
+or not its data changes (u_rst_sync_core and u_phase_flag, which have no
+gate, measure 5.4 to 7.0 uW). The largest stores draw 1.8 to 2.6 uW a flop,
+the figure of a flop whose clock runs whenever its unit works, although
+they load one word at a time. Their gate is the unit's root gate, because
+synthesis infers no gate below an instantiated one, so their load enables
+stayed multiplexers. The gated part of the tree (12.9 mW of the 17.98 mW) follows the
+same duty and adds about a third to each store's own power. The stores are
+listed in the following table, from the instance power table of the 1.0
+sign-off run (R011).
+
+=============================== ====== ===== ========================================= =========
+Store                           Flops  mW    Written                                   Gate in 1.0
+=============================== ====== ===== ========================================= =========
+u_siso.alpha_lifo               2,464  6.42  one of 32 entries a cycle, forward pass   unit
+u_siso.beta_store               2,464  6.22  one of 28 entries at each window's end    unit
+u_combiner.param_average        2,688  4.77  one of 24 allocations at each DMRS        unit
+u_combiner.track                984    1.75  the job's allocation, once a job          unit
+u_siso.input_lifo               480    1.28  one of 32 entries a cycle, forward pass   unit
+u_turbo_decoder.result_bits     448    1.18  one bit a decision, cleared a block       unit
+u_combiner.desc_stale           384    0.77  one of 24 allocations                     unit
+u_combiner.param_frequency      384    0.72  one of 24 allocations at each DMRS        unit
+u_combiner.param_theta          384    0.65  one of 24 allocations at each DMRS        unit
+u_ingress.slots_received        384    0.64  one of 24 allocations at a slot's end     unit
+=============================== ====== ===== ========================================= =========
+
+The window stores of the SISO are addressed, not shifting. alpha_lifo and
+input_lifo hold 32 entries, one for each step of a window. The forward
+pass writes the entry of its step, and the backward pass reads the same
+index in the same cycle, which returns the older entry, so one store
+serves the window being pushed and the window being read back. Each entry
+is written once in 32 cycles, yet in 1.0 all 32 are clocked in every
+cycle of a decode. beta_store holds the 88-bit boundary metrics of each window of
+both halves (2 x 14 entries) and is written once a window.
+
+With no allocation active, the unit root gates are closed, and the idle
+window of the workload test measured 5.93 mW of standard-cell power, 5.14
+mW of it in the clock (R011, own idle-power check), 10.7% of the 55.13 mW
+that the standard cells draw under load. What still toggles is the part of
+the tree that no gate stops: it runs to 729 gate cells and 318 flops. Of
+these, 583 gates and 176 flops are in the register file on axil_clk,
+inferred register-level gates with no root gate above them, and each SRAM
+wrapper's read-data gates and read flag sit on clk, 139 gates and 13 flops.
+The remaining leaves are the seven unit root gates, 116 ingress flops at
+the RE port, the synchronizers, the phase flag, five stream-output flops
+and the macros' clock pins.
+
+10.3 Power plan of release 1.1
+------------------------------
+
+Every store of the table above gets a gate for each entry, allocation or
+byte, through the clock_gate wrapper, clocked from its unit's gated clock
+and enabled by exactly that word's write condition, with scan_en as its
+test enable. A word's flops are then clocked only in the cycles in which
+it is written. Each register keeps its 1.0 load condition under the
+gate, and the gate is opened by that same signal, so a store's function
+does not rest on its gate and the cell area stays that of 1.0 (a starting
+utilization of 56% in the locked outline). Register names and widths are
+kept, and no flop is added or removed. The register file gets a root gate on axil_clk, open only
+while a transaction, a pending response or an event from the clk domain
+can change it, and each SRAM wrapper gets one gate for its registers,
+enabled by the macro's enable or a pending read. The macros' clock pins
+stay on the ungated clock, because their clock-to-output binds the read
+path.
+
+The saving of a store is estimated as 1.3 times its flop power (the flop
+and its share of the gated tree) times the share of cycles in which it is
+not written. A gate cell costs about 1.2 uW in each cycle that its clock
+runs. The estimates are listed in the following table.
+
+=========================================== ========== =====================================
+Change                                      Saving mW  Basis
+=========================================== ========== =====================================
+alpha_lifo, input_lifo per entry (32 each)  9.7        1.3 x 7.70 x 31/32
+beta_store per entry (28)                   7.8        1.3 x 6.22 x 27/28
+param_average, frequency, theta per alloc   7.7        1.3 x 6.14 x 23/24
+track, desc_stale, slots_received per alloc 3.9        1.3 x 3.16 x 23/24
+result_bits per byte (56)                   1.5        1.3 x 1.18 x 55/56
+New gates (about 400, behind unit gates)    -0.3       1.2 uW at about half duty
+=========================================== ========== =====================================
+
+The sum of 30 mW would take the workload to about 39 mW. The goal of 55.0
+mW therefore holds even if only the SISO stores and param_average reach
+their estimate.
+
+The idle share is judged as the own idle-power check measures it: the
+standard-cell power of the idle window of the workload test over that of
+its load window, both at the typical corner on the routed netlist. In 1.0
+the load window drew 55.13 mW of standard-cell power, 83% of the workload's
+average. At the same ratio the load window of 1.1 draws about 30 mW, so
+idle power must stay within about 4.5 mW. Idle power is almost all in the
+free tree, whose leaves fall from 1,060 to about 60 (the unit, wrapper and
+register-file root gates, the RE port gate, the synchronizers, the phase
+flag, the SRAM wrappers' read flags and the macros' clock pins). Idle power
+is therefore estimated at 1 to 2 mW, 3% to 7% of the load.
 
 11. Scan
 ========
