@@ -72,13 +72,14 @@ KIT_DRC       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 REVISION      ?= base
 KIT_DRC_GDS   := $(if $(filter base,$(REVISION)),$(FLOW_BUILD),build/$(REVISION))/final.gds
 KIT_DRC_BUILD := build/kit_drc/$(REVISION)
+KIT_DRC_PARTS ?= 6
 
 .PHONY: kit_drc
 kit_drc: $(KIT_DRC_GDS)
 	@rm -rf $(KIT_DRC_BUILD)
 	@mkdir -p $(KIT_DRC_BUILD)
 	timeout 21600 $(PYTHON) $(KIT_DRC) --path=$(abspath $(KIT_DRC_GDS)) --topcell=$(DESIGN_TOP) \
-	    --mp=6 --run_dir=$(abspath $(KIT_DRC_BUILD))/run > $(KIT_DRC_BUILD)/drc.log 2>&1; \
+	    --mp=$(KIT_DRC_PARTS) --run_dir=$(abspath $(KIT_DRC_BUILD))/run > $(KIT_DRC_BUILD)/drc.log 2>&1; \
 	    status=$$?; [ $$status -le 1 ] || { tail -5 $(KIT_DRC_BUILD)/drc.log; echo "kit_drc: the deck stopped, exit $$status"; exit 1; }
 	@grep -q "DRC run for maximum ruleSet completed" $(KIT_DRC_BUILD)/run/final_$(DESIGN_TOP)_sg13g2_maximal.log \
 	    || { echo "kit_drc: the extra rules did not finish"; exit 1; }

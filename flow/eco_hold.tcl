@@ -117,48 +117,58 @@ proc strongest_with_room {nets place} {
     lindex $ranked 0 0
 }
 
-# The leaf nets of the clock gate above a leaf net: every net below the
-# gate's output, through buffers and inverters, that clocks a register
-proc gate_leaves {net} {
-    set gate ""
-    for {set step 0} {$step < 32 && $gate eq ""} {incr step} {
+# The leaf nets of the tree that a leaf net belongs to: the tree's root is
+# the first cell above it that is neither a buffer nor an inverter (a clock
+# gate, a reset's bypass mux) or a port, and a leaf is any net below the
+# root, through buffers and inverters, that reaches a register
+proc repeater {inst} {
+    set name [[$inst getMaster] getName]
+    expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]}
+}
+
+proc tree_leaves {net} {
+    for {set step 0} {$step < 64} {incr step} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq ""} {
-            error "eco_hold: clock net [$net getName] has no driving cell"
-        }
-        if {[[$driver getMaster] getName] eq $::clock_gate_master} {
-            set gate $driver
-        } else {
-            set net [[$driver getFirstInput] getNet]
-        }
-    }
-    if {$gate eq ""} {
-        error "eco_hold: no clock gate above clock net [$net getName]"
+        if {$driver eq "" || ![repeater $driver]} break
+        set net [[$driver getFirstInput] getNet]
     }
     set leaves {}
-    set pending [list [[$gate findITerm GCLK] getNet]]
+    set pending [list $net]
     while {[llength $pending]} {
         set pending [lassign $pending candidate]
-        set clocks_register 0
+        set reaches_register 0
         foreach iterm [$candidate getITerms] {
             if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[$master isSequential]} {
-                set clocks_register 1
-            } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
-                lappend pending [[[$iterm getInst] findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] getNet]
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                set reaches_register 1
+            } elseif {[repeater $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend pending [$output getNet]
+                    }
+                }
             }
         }
-        if {$clocks_register} {
+        if {$reaches_register} {
             lappend leaves $candidate
         }
     }
     return $leaves
+}
+
+# Of a tree's leaves near a place, one with room: the given leaves first,
+# then the nearest leaf of the same tree
+proc leaf_with_room {nets place} {
+    if {[catch {nearest_with_room $nets $place} leaf]} {
+        set leaf [nearest_with_room [tree_leaves [lindex $nets 0]] $place]
+    }
+    return $leaf
 }
 
 # ------------------------------------------------------------------------------
@@ -192,8 +202,13 @@ proc add_cell {master name} {
     return $inst
 }
 
+# The designed trees of scan_en and the resets are held against repair, and
+# are freed only for the moment that a new flop joins one of their leaves.
 proc attach {inst pin net} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm $pin] connect $net
+    $net setDoNotTouch $held
     lappend ::touched $net
 }
 
@@ -342,10 +357,9 @@ set enable_nets [lsort -unique $enable_nets]
 
 # Where the field's own leaves are full, the flops join the nearest leaves
 # with room below the same gate, whose tree is balanced as one.
-set gate_nets [gate_leaves [lindex $clock_nets 0]]
 foreach flop $thresholds {
     if {[catch {strongest_with_room $clock_nets $field_center} leaf]} {
-        set leaf [nearest_with_room $gate_nets $field_center]
+        set leaf [nearest_with_room [tree_leaves [lindex $clock_nets 0]] $field_center]
     }
     attach $flop CLK $leaf
 }
@@ -454,8 +468,8 @@ for {set round 0} {$round < 40} {incr round} {
 
 foreach flop $thresholds {
     set place [center $flop]
-    attach $flop RESET_B [nearest_with_room $reset_nets $place]
-    attach $flop SCE     [nearest_with_room $enable_nets $place]
+    attach $flop RESET_B [leaf_with_room $reset_nets $place]
+    attach $flop SCE     [leaf_with_room $enable_nets $place]
 }
 
 # ------------------------------------------------------------------------------
