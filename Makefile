@@ -56,9 +56,10 @@ bench:
 
 # The test command of the README: the model, the unit benches, the testbench,
 # the flow at full size through routing with its checks, the early sign-off
-# on the placed design, the equivalence of the last netlist with the RTL, and
+# on the placed design, the static-net trees, the equivalence of the last
+# netlist with the RTL, and
 # both late changes with their tests and equivalence
-ci: model-test unit bench xcheck place check_floorplan early route route_check equivalence \
+ci: model-test unit bench xcheck place check_floorplan early route route_check static_report equivalence \
     ecos $(foreach eco,$(ECOS),$(eco)_tests $(eco)_equivalence)
 
 # ------------------------------------------------------------------------------

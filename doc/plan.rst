@@ -660,7 +660,11 @@ is therefore estimated at 1 to 2 mW, 3% to 7% of the load.
 ========
 
 Every flop is a mux-D scan flop, and every clock gate has its test enable
-tied to scan_en. There are 16 chains of at most 1,400 flops, balanced
+tied to scan_en. scan_en and the output of each reset's scan_mode bypass
+drive designed buffer trees of fanout 8 at most and depth 8 at most,
+built by clusters of their sinks after scan stitching and held against
+repair, and every tie cell sits beside a cluster of at most four loads
+with no buffer behind it (flow/static_trees.tcl). There are 16 chains of at most 1,400 flops, balanced
 within 10%. No chain mixes clock domains or ends on a synchronizer's first
 stage. Flops are swapped after the floorplan and stitched by location
 after global placement.
@@ -718,8 +722,10 @@ which the scripted stage finds by their hierarchical name. Synthesis keeps
 the module's border in every SISO (tools/synth.tcl), and the stage stops
 with an error if it finds no such cone. The new cone
 is synthesized from the changed module alone, with the same libraries and
-cell restrictions as the base, and its ports are joined to the nets that
-the old cone's ports were on. Its cells are placed legally in the old
+cell restrictions as the base, and the stage reads it as a table of mapped
+cells. The old cone is found by the fan-in and fan-out of the changed
+registers, and each port bit of the new cone is joined to its register's
+net by bus index. Its cells are placed legally in the old
 cone's region, whose density cap of 65% leaves the room. The old cone has
 about 60 cells and the new one is expected to have 100 to 150, with no
 flop, so no clock sink or scan flop is added. At SISO_COUNT = 1 there is
@@ -776,8 +782,12 @@ bits [21:16] (threshold bits [9:4]).
 
 The ten new threshold flops sit in the register file with the other
 LOOP_CONTROL fields. They take their clock from the leaf nets of the same
-clock gate as those fields, which opens on a write to LOOP_CONTROL, each
-on a leaf with room under the fanout limit of 8, and they join the
+clock gate as those fields, each on a leaf with room under the fanout
+limit of 8. In 1.0 that gate opened on a write to LOOP_CONTROL. In 1.1 it
+is the register file's root gate, whose leaves next to the fields are full,
+so each flop takes the nearest leaf with room of that gate's tree, and its
+reset and scan enable the nearest leaf with room of their designed trees
+(section 11). The flops join the
 scan chain on axil_clk that holds those fields, next to its nearest
 flop, so the chain grows by ten and stays within 1,400 flops and the 10%
 balance. Their reset is the register reset (axil_rst_n), like the other
@@ -811,7 +821,10 @@ The top-level testbench plays cases that the reference model generates and
 compares every decoded block, status read and port event with the model bit
 for bit. Its twelve runs are listed in design.json. Unit testbenches in
 tests/unit cover the SISO, the combiner, the frequency loop, the register
-file, the stream output and the turbo decoder, and tests/model checks the
+file, the stream output and the turbo decoder. The store benches
+(tests/unit/stores_*) run each unit that 1.1 gates beside its 1.0 source,
+taken from git at commit 0ecfbd7, and compare every output and every
+gated store in each cycle, and tests/model checks the
 model against the arithmetic of sections 6 and 7. The sign-off command
 measures the testbench's coverage and its mutants.
 
