@@ -168,13 +168,13 @@ module combiner (
   logic [2:1][2:0]          at_symbol;
 
   // Job fields indexed by cycle
-  logic                     scrambling_at [2:10];
-  logic                     symbol_odd_at [2:10];
-  logic [3:0]               shift_at      [2:12];
-  logic                     stale_at      [3:12];
-  logic                     complete_at   [4:13];
-  logic [11:0]              address_at    [5:13];
-  logic [3:0]               field_at      [5:13];
+  logic [10:2]              scrambling_at;
+  logic [10:2]              symbol_odd_at;
+  logic [12:2][3:0]         shift_at;
+  logic [12:3]              stale_at;
+  logic [13:4]              complete_at;
+  logic [13:5][11:0]        address_at;
+  logic [13:5][3:0]         field_at;
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -204,7 +204,7 @@ module combiner (
   // --------------------------------------------------------------------------
   // Cycle 0: parameters and position state
   // --------------------------------------------------------------------------
-  track_t     track [24];
+  track_t [23:0] track;
   track_t     track_read;
   track_t     track_write;
   position_t  first_position;
@@ -443,7 +443,7 @@ module combiner (
   logic [2:0]         dmrs_symbol;
   logic [2:0]         symbol_index;
   logic signed [3:0]  symbol_offset;
-  logic [9:0]         phase_at [2:6];
+  logic [6:2][9:0]    phase_at;
   logic signed [11:0] table_cosine;
   logic signed [11:0] table_sine;
   logic signed [11:0] c7_cosine;

@@ -208,8 +208,8 @@ module siso #(
   // older entry, so one 32-entry store serves the window being read back and
   // the window being pushed. Each entry has its own clock gate, opened only in
   // the cycle that writes it.
-  logic [14:0]       input_lifo [32];
-  logic [6:0][M-1:0] alpha_lifo [32];
+  logic [31:0][14:0] input_lifo;
+  logic [31:0][6:0][M-1:0] alpha_lifo;
   logic [7:0][M-1:0] alpha;
   logic [6:0][M-1:0] alpha_normalized;
 
@@ -313,8 +313,8 @@ module siso #(
   // ---------------------------------------------------------------------------
   // Boundary metrics for the next iteration
   // ---------------------------------------------------------------------------
-  metric_vector_t alpha_store [2];
-  metric_vector_t beta_store  [2][WINDOWS_MAX];
+  metric_vector_t [1:0] alpha_store;
+  metric_vector_t [1:0][WINDOWS_MAX-1:0] beta_store;
   metric_vector_t beta_captured;
   logic           forward_done;
 

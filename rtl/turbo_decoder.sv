@@ -77,7 +77,7 @@ module turbo_decoder #(
   // ---------------------------------------------------------------------------
   // Block queue
   // ---------------------------------------------------------------------------
-  logic [4:0] queue_entry [24];
+  logic [23:0][4:0] queue_entry;
   logic [4:0] queue_read;
   logic [4:0] queue_write;
   logic [4:0] queue_head;
