@@ -34,7 +34,7 @@ report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/eco_h
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ns
+repair_timing -setup -setup_margin $eco_setup_margin_ns
 repair_timing -hold -hold_margin $eco_hold_margin_ns
 detailed_placement
 check_placement

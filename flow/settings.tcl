@@ -243,6 +243,10 @@ set hold_margin_ns        0.1
 # Hold repair on extracted wires needs only a small margin over the checks
 set eco_hold_margin_ns    0.03
 
+# Sign-off's own extraction read setup 0.04 ns worse than this stage's in
+# 1.0, so repair on extracted wires keeps 0.1 ns in hand
+set eco_setup_margin_ns   0.1
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
