@@ -11,7 +11,7 @@ them load one word at a time. Release 1.1 must draw at most 55.0 mW with
 the idle share held within 15%, and its static high-fanout nets (scan_en,
 the two resets and the constants) must be designed trees rather than the
 chains that repair had strung. This run builds the 1.1 base from the RTL
-frozen at 8a6aed2 with the flow of commit 9d349ad, and measures it against
+frozen at 9b01e2f with the flow of that commit, and measures it against
 the 1.0 layout (R011).
 
 2. Changes
@@ -27,6 +27,21 @@ each SRAM wrapper a gate for its read data. Synthesis gives 547 gates
 the load conditions gave 101,009 cells and a starting utilization of
 0.525, because the gates had replaced about 11,000 hold multiplexers. The
 outline is locked, so the conditions were kept: 129,717 cells and 0.559.
+
+The first sign-off run of this base stopped in its rtl check, which reads
+the RTL as a netlist:
+
+::
+
+    read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+
+An unpacked array whose entries are written under different gated clocks
+reads as a memory with one write port per clock, which cannot be mapped
+to flops. The 14 such stores (alpha_lifo, input_lifo, alpha_store and
+beta_store of the SISO, the decoder's queue_entry, the combiner's track
+and its eight stage registers) were declared as packed arrays with the
+same names, widths and indices at 9b01e2f, which moved the RTL freeze
+there. The figures below are of that RTL.
 
 The new stage static_nets (flow/static_trees.tcl) finds scan_en, the
 output of each reset's scan_mode bypass and the tie nets by query after
