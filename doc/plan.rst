@@ -124,33 +124,33 @@ and loaded with 20 fF.
 Data flows west to east. The units, their memories, their planned sizes
 and their measured sizes at SISO_COUNT = 1 are listed below. The measured
 figures are the cells of each unit in the synthesis of the whole design
-at release 1.1 (run R012), which add up to its 129,717 cells.
+at release 1.1 (run R012), which add up to its 129,411 cells.
 
 =================== ========================================================== ============== ======= ========
 Unit (module)       Function                                                   Memory         Planned Measured
 =================== ========================================================== ============== ======= ========
-ingress             handshake, allocation lookup, slot-buffer writes,          slot buffer    4,000   7,954
+ingress             handshake, allocation lookup, slot-buffer writes,          slot buffer    4,000   7,927
                     DMRS dispatch, allocation states
-channel_estimator   DMRS strip, derotation, averaging                          context table  6,000   11,596
-frequency_loop      correlation, CORDIC, second-order loop, NCO                context table  9,000   8,923
-combiner            MRC, derotation, pi/2 removal, descrambling, accumulation  combine banks  16,000  37,182
-turbo_decoder       load, SISO (30,762 cells), QPP address generators,         turbo banks    52,000  41,556
+channel_estimator   DMRS strip, derotation, averaging                          context table  6,000   11,517
+frequency_loop      correlation, CORDIC, second-order loop, NCO                context table  9,000   8,927
+combiner            MRC, derotation, pi/2 removal, descrambling, accumulation  combine banks  16,000  37,160
+turbo_decoder       load, SISO (30,750 cells), QPP address generators,         turbo banks    52,000  41,504
                     crossbar, CRC-24A
-stream_output       header and payload beats, output register slice                           2,000   1,060
-register_file       AXI4-Lite slave, registers, 24 descriptors                                9,000   17,886
-allocation_control  allocation states and region release                                      (top)   826
-SRAM wrappers       output registers and their gates of the 13 macros                         (top)   1,293
+stream_output       header and payload beats, output register slice                           2,000   1,053
+register_file       AXI4-Lite slave, registers, 24 descriptors                                9,000   17,763
+allocation_control  allocation states and region release                                      (top)   827
+SRAM wrappers       output registers and their gates of the 13 macros                         (top)   1,292
 (top)               synchronizers, phase flag, scan, ties                                     5,000   1,441
 =================== ========================================================== ============== ======= ========
 
 The planned sizes were made for SISO_COUNT = 4, where the turbo decoder
 gave 62,785 cells. The front end (ingress, channel estimator, frequency
-loop and combiner, 65,655 cells together against 35,000 planned) and the
+loop and combiner, 65,531 cells together against 35,000 planned) and the
 register file are larger than planned because they keep the state of
 each of the 24 allocations in flops (the combiner holds 24 x 167 bits of
 slot parameters, and the register file reads about 4,000 bits through its
 read multiplexer). The whole design gave 134,216 cells in R001, 129,709
-in the synthesis of the 1.0 RTL (R004) and 129,717 at 1.1 (R012), whose
+in the synthesis of the 1.0 RTL (R004) and 129,411 at 1.1 (R012), whose
 gates replace no load enable (section 10.3).
 
 An RE is taken by the ingress and looked up by carrier and tone. A data RE

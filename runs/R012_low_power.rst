@@ -26,7 +26,7 @@ each SRAM wrapper a gate for its read data. Synthesis gives 547 gates
 50 in the ingress and 25 in the frequency loop. A first synthesis without
 the load conditions gave 101,009 cells and a starting utilization of
 0.525, because the gates had replaced about 11,000 hold multiplexers. The
-outline is locked, so the conditions were kept: 129,717 cells and 0.559.
+outline is locked, so the conditions were kept: 129,411 cells and 0.559.
 
 The first sign-off run of this base stopped in its rtl check, which reads
 the RTL as a netlist:
