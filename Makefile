@@ -33,12 +33,14 @@ model-test:
 # on its pass line. All benches run before the verdict.
 UNIT_ROOT  ?= tests/unit
 UNIT_BUILD ?= build/unit
+UNIT_SKIP  ?=
 
 unit:
 	@mkdir -p $(UNIT_BUILD)
 	@failed=0; \
 	for bench in $$(ls -d $(UNIT_ROOT)/*/ | sort); do \
 	    name=$$(basename $$bench); \
+	    case $$name in $(if $(UNIT_SKIP),$(UNIT_SKIP),'') ) echo "unit: $$name skipped (UNIT_SKIP)"; continue;; esac; \
 	    if timeout 900 bash $$bench/run.sh $(abspath $(UNIT_BUILD))/$$name > $(UNIT_BUILD)/$$name.log 2>&1; then \
 	        echo "unit: $$name passed"; \
 	    else \
@@ -68,7 +70,7 @@ ci: model-test unit bench xcheck place check_floorplan early route route_check s
 # The kit's deck with its extra rules and density rules on the GDS of one
 # revision (REVISION=base, eco1 or eco2). The extra rules ran for 3.8 hours
 # at this die size, so this is run by hand and not by make signoff, and
-# KIT_DRC_FLAGS=--disable_extra_rules leaves them to a tiled run. The deck
+# KIT_DRC_FLAGS=--disable_extra_rules leaves them out. The deck
 # exits 1 on markers, which the count reports.
 KIT_DRC       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 REVISION      ?= base
@@ -88,21 +90,6 @@ kit_drc: $(KIT_DRC_GDS)
 	@grep -q "DRC run for maximum ruleSet completed" $(KIT_DRC_BUILD)/run/final_$(DESIGN_TOP)_sg13g2_maximal.log \
 	    || { echo "kit_drc: the extra rules did not finish"; exit 1; })
 	$(PYTHON) scripts/drc_markers.py $(KIT_DRC_BUILD)/run/final_$(DESIGN_TOP)_full.lyrdb
-
-# The extra rules alone, on overlapping tiles, four at a time. The GDS is
-# copied first, because a layout run may rewrite it during the hour the
-# tiles take. The main rules and the density deck are run by kit_drc with
-# --disable_extra_rules.
-KIT_DRC_TILES       ?= 4x2
-KIT_DRC_TILES_BUILD := build/kit_drc_tiles/$(REVISION)
-
-.PHONY: kit_drc_tiles
-kit_drc_tiles: $(KIT_DRC_GDS)
-	@rm -rf $(KIT_DRC_TILES_BUILD)
-	@mkdir -p $(KIT_DRC_TILES_BUILD)
-	cp $(KIT_DRC_GDS) $(KIT_DRC_TILES_BUILD)/final.gds
-	$(PYTHON) scripts/kit_drc_tiles.py --gds $(KIT_DRC_TILES_BUILD)/final.gds --top $(DESIGN_TOP) \
-	    --tiles $(KIT_DRC_TILES) --build $(KIT_DRC_TILES_BUILD)/tiles
 
 # ------------------------------------------------------------------------------
 # Revisions

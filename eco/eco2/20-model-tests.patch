@@ -888,7 +888,7 @@ diff -ruN -x cases -x __pycache__ eco1/tests/unit/register_file/tb_register_file
 -  register_file u_register_file (.*);
 +  // Connected by name, so that an output the bench does not use can stay open
 +  register_file u_register_file (
-+    .axil_clk (axil_clk), .axil_reset_n (axil_reset_n), .s_axil_awaddr (s_axil_awaddr),
++    .axil_clk (axil_clk), .axil_reset_n (axil_reset_n), .scan_en (scan_en), .s_axil_awaddr (s_axil_awaddr),
 +    .s_axil_awvalid (s_axil_awvalid), .s_axil_awready (s_axil_awready), .s_axil_wdata (s_axil_wdata),
 +    .s_axil_wstrb (s_axil_wstrb), .s_axil_wvalid (s_axil_wvalid), .s_axil_wready (s_axil_wready),
 +    .s_axil_bresp (s_axil_bresp), .s_axil_bvalid (s_axil_bvalid), .s_axil_bready (s_axil_bready),
