@@ -53,19 +53,20 @@ are held against later repair.
 3. Result
 =========
 
-Power at the typical corner over the workload (sign-off power check, the
-1.0 figures from R011) is compared in the following table.
+Power at the typical corner over the workload (sign-off power check of the
+clean run R014, the 1.0 figures from R011) is compared in the following
+table.
 
 =============================== ========= =========
 Group or store                  1.0 (mW)  1.1 (mW)
 =============================== ========= =========
-Sequential                      41.29     10.88
-Clock (tree and gates)          17.98     6.34
-Combinational                   7.30      6.90
+Sequential                      41.29     10.94
+Clock (tree and gates)          17.98     6.48
+Combinational                   7.30      6.78
 Macros                          2.27      2.27
-Total                           68.84     26.40
-u_siso.alpha_lifo               6.43      0.42
-u_siso.beta_store               6.22      0.03
+Total                           68.84     26.46
+u_siso.alpha_lifo               6.43      0.43
+u_siso.beta_store               6.22      0.05
 u_siso.input_lifo               1.28      0.09
 u_combiner.param_average        4.77      0.03
 u_combiner.track                1.75      0.02
@@ -77,7 +78,7 @@ u_ingress.slots_received        0.64      0.00
 =============================== ========= =========
 
 The stores fell by more than the plan's estimate of 30 mW in total, and
-the flops outside them fell too: 41.29 mW went to 10.88 mW, because the
+the flops outside them fell too: 41.29 mW went to 10.94 mW, because the
 decoder's and the load's group gates also stop their pipelines and
 parameters between blocks. The store rows come from
 scripts/power_table.py on the instance tables of both runs.
@@ -110,15 +111,17 @@ strobes of the stores, which reach every hold multiplexer of their word
 1,401 are on long wires, most of them from the combine banks' outputs,
 309 on paths within 1 ns of their limit and 350 elsewhere.
 
-Timing at the final stage (own route check, extracted): setup at the slow
-corner +0.249 ns (1.0: +0.219 ns with the same check), hold at the fast
-corner +0.076 ns, shift setup +23.378 ns. Router DRC, opens and antennas
+Timing of this base at sign-off (R014): setup at the slow corner +0.186 ns
+(1.0: +0.178 ns), hold at the fast corner +0.078 ns, shift setup +22.903
+ns. The static-net figures above were read on the database of the same
+flow before the stores were packed and before the last repair kept 0.1 ns
+in hand, and were not read again on the final one. Router DRC, opens and antennas
 are 0, and the floorplan check passes at a starting utilization of 0.559.
 
 4. Not checked here
 ===================
 
 Idle power, the clock tree, the late changes and the sign-off of the whole
-configuration are judged in the clean run R013. The power note of the
+configuration are judged in the clean run R014. The power note of the
 sign-off command applies: the activity comes from a run without cell
 delays, so glitch power is left out, as in 1.0.
