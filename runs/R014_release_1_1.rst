@@ -83,9 +83,23 @@ and the combiner's stage gates removed (skew 0.645 ns, latest alpha_lifo).
 None was kept. The cause is the depth of the gated branches, so the next
 step is a designed placement of the nested gates at their sink clusters.
 
-5. Not finished at the time of this record
-==========================================
+5. Late changes and what was not finished
+=========================================
 
-The sign-off runs and own checks of npusch_rx-eco1 and npusch_rx-eco2 were
-still running. The release bars (--release) were not applied, and the
-kit's DRC with every rule was not run on the 1.1 GDS of either stepping.
+The bench runs of both late changes failed, so make skipped their own
+checks (floorplan, clock tree, A_DOUT load, scan shift, unknowns, gating,
+idle power, equivalence):
+
+::
+
+    stores_combiner: commit 0ecfbd7 (release 1.0) is not in /work/release11/build/eco1/src
+    FAIL at 29269.0 ns: gated clock runs in scan shift
+
+The store benches take release 1.0 from git, which the changed copies do
+not carry, and they hold the base's units to 1.0, whose function a late
+change alters on purpose; the copies now skip them. The second change's
+bench patch named the register file's ports as in 1.0 and left scan_en
+open; it now connects it. With both fixes (518797b) eco2_tests passes.
+The sign-off runs of npusch_rx-eco1 and npusch_rx-eco2 were still running
+when this record was written, the release bars were not applied, and the
+kit DRC with every rule was not run on the 1.1 GDS of either stepping.

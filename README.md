@@ -7,24 +7,26 @@ pi/2-BPSK allocations, combines the antennas, accumulates soft bits over
 repetitions in seven combine banks and turbo-decodes each transport block
 of up to 448 bits (LTE rate 1/3, QPP interleaver, max-log-MAP, CRC-24A
 early termination). Decoded blocks leave on a 32-bit AXI4-Stream port, and
-allocations are configured over AXI4-Lite. The block is flat: 152,776
-cells after routing (129,709 synthesized, SISO_COUNT = 1) and 13 SRAM
+allocations are configured over AXI4-Lite. The block is flat: 153,168
+cells after routing (129,398 synthesized, SISO_COUNT = 1) and 13 SRAM
 macros on a die of 3090.24 x 2385.18 um. It ships in two steppings:
 stepping A (the base) and stepping B, which carries both late changes
 (extrinsic scaling by 11/16, integrator hold below a correlation
 threshold) as ECOs on the routed base database.
 
-**Release 1.0.** The figures below come from the clean run R011: a
-clone of commit 380e286 with an empty build folder, which built and signed
-off the base with `make -j 2 signoff`, and continued at commit a77f447
-(a make rule for the ECO start, no change of any input) for both late
-changes. The base database is built from the RTL frozen at ace67e8, and
-the late changes start from it. The release bars (`signoff run --release`)
-were then applied to each configuration on the same build, and each gave
-SIGNOFF PASS with nothing open (29 checks on the base, 30 on each late
-change). Commit acad5d4 and later rebuild the same databases byte for byte.
+**Release 1.1 (low power).** Commit bc791df was built from a clean clone
+with an empty build folder by `make -j 2 signoff SIGNOFF_FLAGS=--record`
+(run R014). The base gave SIGNOFF PASS with 29 checks, the lock check
+included, at 26.46 mW of workload power against the 55.0 mW goal (68.84
+mW in 1.0). Release 1.1 is not yet closed: the own clock-tree check fails
+on the clk skew, the late changes' own checks and the release bars were
+not completed, and the kit DRC with every rule was not run on the 1.1
+GDS (see Status). Release 1.0 rebuilds from commit 0ecfbd7, whose figures
+(clean run R011) stand in the 1.0 column below.
 
 ![Layout by unit](doc/layout.png)
+
+The picture is that of release 1.0.
 
 ## Targets and results
 
@@ -32,72 +34,59 @@ Each figure names the check and the run that made it. "Sign-off" is the
 installed `signoff` command, "own" a check of this project (make target in
 brackets). Stepping B is the database that carries both late changes.
 
-| Target | Limit | Stepping A (base) | Stepping B | Source |
+| Target | Limit | 1.0 base (R011) | 1.1 base (R014) | Source |
 |---|---|---|---|---|
-| Setup at the slow corner, extracted, 5% OCV | 0 ns at 8.0 ns | +0.178 ns (SRAM read of u_slot_buffer) | +0.178 ns | sign-off slack, R011 |
-| Hold at the fast corner | 0 ns | +0.071 ns | +0.070 ns | sign-off slack, R011 |
-| Scan shift, both clocks at 40 ns (setup, hold) | 0 ns | +20.106 ns, +0.071 ns | +19.634 ns, +0.070 ns | sign-off slack, R011 |
-| Delivery of 24 blocks of K = 448 at 8 iterations | 250,000 cycles (2 ms) | 192,886 cycles | 192,886 cycles | sign-off bench, R011 |
-| Clock insertion delay, clk and axil_clk (slow) | 3.0 ns | 2.348 and 2.299 ns | 2.353 and 2.312 ns | own (check_clock_tree), R011 |
-| Clock skew with OCV, clk and axil_clk (slow) | 0.6 ns | 0.486 and 0.216 ns | 0.486 and 0.224 ns | own (check_clock_tree), R011 |
-| Skew split of the plan: macro offset, leaf spread, OCV (clk, slow) | 0.15, 0.25, 0.2 ns | 0.133, 0.203, 0.150 ns | 0.135, 0.201, 0.150 ns | own (check_clock_tree), R011 |
-| axil_clk balanced to clk | 0.3 ns | 0.009 ns | 0.007 ns | own (check_clock_tree), R011 |
-| Static IR drop per rail | 2.5% | 0.13% (VDD), 0.05% (VSS) | 0.13% (VDD), 0.05% (VSS) | sign-off ir, R011 |
-| Power of the workload (typical corner) | | 68.8 mW | 68.9 mW | sign-off power, R011 |
-| Idle standard-cell power over full load | 15% | 10.7% (5.93 of 55.13 mW) | 10.8% (5.94 of 55.13 mW) | own (idle_power), R011 |
-| Flops behind clock gates | 90% | 98.5% | 98.5% | own (clock_gating), R011 |
-| A_DOUT load of the single-port SRAMs (slow) | 64 fF | 7.18 fF | 8.14 fF | own (check_macro_load), R011 |
-| Utilization at the floorplan, scan flops counted | 56% | 56.0%, core 3070.08 x 2362.50 um | same outline | own (check_floorplan), R011 |
-| Scan chains | 16, at most 1,400 flops, within 10% | 1,354 to 1,388 flops | 1,354 to 1,398 flops | own (check_floorplan, scan_shift), R011 |
-| Instances added or resized, and moved, per ECO | 300 and 800 | | 101 and 0 (ECO 1), 104 and 0 (ECO 2) | sign-off frozen and goals, R011 |
-| Macros, pins, outline and clock tree of the start | unchanged | | unchanged, 10 new sinks listed (ECO 2) | sign-off frozen, R011 |
-| Supply wires of the start | unchanged | | unchanged | own (ecoN_grid), R011 |
-| Equivalence with the RTL | proved | proved | proved, both changes | sign-off equiv and rtl, own (equivalence), R011 |
-| Router DRC, opens, antennas | 0 | 0 | 0 | own (route_check), sign-off routing and antenna, R011 |
-| DRC and LVS, kit decks | clean | pass (main rules) | pass (main rules) | sign-off drc and lvs, R011 |
-| Kit extra DRC and density rules | clean | 9,222 markers inside the kit's SRAMs, 135 density markers (no fill); none in the block's cells or wires | not run | make kit_drc, R010 |
-| RTL line and branch coverage | 90% | 99.96% and 99.93% | 99.96% and 99.93% | sign-off coverage, R011 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off mutants, R011 |
+| Power of the workload (typical corner) | 55.0 mW | 68.84 mW | 26.46 mW | sign-off power |
+| Idle standard-cell power over full load | 15% | 10.7% (5.93 of 55.13 mW) | 8.6% (1.96 of 22.73 mW) | own (idle_power) |
+| Setup at the slow corner, extracted, 5% OCV | 0 ns at 8.0 ns | +0.178 ns | +0.186 ns | sign-off slack |
+| Hold at the fast corner | 0 ns | +0.071 ns | +0.078 ns | sign-off slack |
+| Scan shift setup, slow | 0 ns at 40 ns | +20.106 ns | +22.903 ns | sign-off slack |
+| Delivery of 24 blocks of K = 448 | 250,000 cycles | 192,886 | 192,886 | sign-off bench |
+| clk insertion delay (slow) | 3.0 ns | 2.348 ns | 2.754 ns | own (check_clock_tree) |
+| clk skew with OCV (slow) | 0.6 ns | 0.486 ns | 0.613 ns (fails) | own (check_clock_tree) |
+| clk leaf spread, macro offset, OCV (slow) | 0.25, 0.15, 0.2 ns | 0.203, 0.133, 0.150 ns | 0.302 (fails), 0.134, 0.177 ns | own (check_clock_tree) |
+| axil_clk skew with OCV, balance to clk | 0.6, 0.3 ns | 0.216, 0.009 ns | 0.272, 0.117 ns | own (check_clock_tree) |
+| Static IR drop, VDD | 2.5% | 0.13% | 0.06% | sign-off ir |
+| Flops behind clock gates | 90% | 98.5% | 99.9% | own (clock_gating) |
+| Utilization at the floorplan, scan flops counted | 55% to 57% | 56.0% | 55.9% | own (check_floorplan) |
+| Scan chains | 16, at most 1,400, within 10% | 1,354 to 1,388 | 1,354 to 1,388 | own (check_floorplan, scan_shift) |
+| scan_en and reset trees, depth | 8 | 33, 43 and 34 | 7, 8 and 5 | make static_report (R012) |
+| Buffers behind tie cells | 0 | 2,880 | 0 | make static_report (R012) |
+| Mutants caught, all and control | 85% and 70% | 96.7%, 95% | 93.3%, 90% | sign-off mutants |
+| DRC and LVS, kit decks | clean | pass (main rules) | pass (main rules) | sign-off drc and lvs |
+| Cells added or resized, and moved, per ECO | 300 and 800 | 101/0, 104/0 | 102/0, 99/0 (stage reports, R013) | sign-off goals in 1.0 |
 
 ## Status
 
-Both revisions are signed off. In the clean run R011 the sign-off command
-gave SIGNOFF PASS on the base (npusch_rx, 28 checks), on the first late
-change (npusch_rx-eco1, 29) and on the database that carries both
-(npusch_rx-eco2, 29), and every own check passed on each of the
-three databases. signoff/pending is empty. RTL freeze is at commit ace67e8,
-with the outline fixed at a core of 3070.08 x 2362.50 um and a die of
-3090.24 x 2385.18 um.
+Closed in 1.1: the power plan and its review (plan 10, design review 4),
+per-entry, per-allocation and per-byte clock gates with each register's
+load condition kept, the register file's and SRAM wrappers' gates near the
+root, store benches against 1.0, the designed scan_en, reset and tie
+trees, the rewritten first late-change stage, and the base signed off
+(SIGNOFF PASS, 26.46 mW, idle share 8.6%, every own check but the clock
+tree).
 
-Closed: the specification, the plan and its reviews, the reference model
-and its cases, the RTL at SISO_COUNT = 1, the testbench with coverage and
-mutants, synthesis, scan, clock tree, routing and GDS, timing in both modes
-at every corner, IR drop, DRC and LVS with the kit's main rules,
-equivalence, gate-level simulation, idle power, both late changes as
-scripted ECOs on the routed database, and the hand-off views.
+Open, with the reason:
 
-The clock-tree skew is split as the plan derives it from the measured
-tree (0.15 ns macro offset, 0.25 ns leaf spread, 0.2 ns OCV within the
-0.6 ns limit). The first split gave the OCV 0.1 ns, which a tree on this
-die does not reach: a designed trunk to the centre of the sinks (R007) left
-the share at 0.133 ns against 0.150 ns and was not kept.
-
-Not met or not run, with the reason:
-
-- The kit's extra DRC rules and density rules (make kit_drc, R010, run once
-  on the base GDS and outside the sign-off) report 9,222 markers inside the
-  kit's SRAM layouts (Metal1 pin shapes off grid, Metal2 end caps in the
-  two-port row decoder) and 135 density markers, because the GDS carries no
-  metal fill. The block's own cells and wires have none. The release run
-  leaves the extra rules out above 10,000 cells.
-- The clock-tree check judges the single worst pair of latest and earliest
-  sink, which can move by 0.02 to 0.04 ns between runs. Over the 100 latest
-  and 100 earliest sinks the OCV share reached 0.179 ns (R007), within the
-  0.2 ns share.
-- Two mutants of the base are unobservable at the ports, and one of the
-  changed scaler is caught only by its unit bench (plan section 13). The
-  hold's qualification by s > 0 and the NCO phase that the held frequency
-  drives are not visible at the ports, and rest on the equivalence proofs.
+- Clock skew. The own clock-tree check fails on clk at the slow corner:
+  skew with OCV 0.613 ns against 0.6 ns and leaf spread 0.302 ns against
+  0.25 ns. The late sinks sit behind two levels of gates, which the tree
+  builder balances only coarsely; four trials moved the latest sink
+  without meeting the limit (R014). The sign-off command's own clock check
+  passes.
+- Late changes. Both stages ran on the 1.1 base (R013). In R014 their own
+  checks did not run, because their bench runs failed first: the store
+  benches need git, which the changed copies lack, and the second change's
+  bench patch left scan_en open. Both are fixed at 518797b, and eco2_tests
+  passes, but the own checks and sign-off of npusch_rx-eco1 and
+  npusch_rx-eco2 on 1.1 were not finished when this was written.
+- The release bars (`signoff run --release`) were not applied to 1.1.
+- The kit DRC with every rule (make kit_drc) was not run on the 1.1 GDS
+  of either stepping. In 1.0 (R010) it found markers only inside the kit's
+  SRAMs and density markers from the missing fill.
+- The layout picture is still that of 1.0.
+- The store benches take release 1.0 from git at run time, so they need
+  the repository's history.
 
 ## Building and testing
 
