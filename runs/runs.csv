@@ -17,3 +17,6 @@ R009,a77f447,1,eco2,152920,21753,,0.178,0.0,0.070,0,0,ECO 2 (integrator hold): 1
 R010,246afc1,1,kit_drc,152776,21743,4223606,,,,,9357,kit deck with extra and density rules: 9216 off-grid and 6 M2.c1 markers inside kit SRAMs, 135 density markers (no fill)
 R011,a77f447,1,signoff,152776,21743,4223606,0.178,0.0,0.071,0,0,clean run: SIGNOFF PASS on base (28), eco1 (29) and eco2 (29) with --record; every own check passes on each
 R011,a77f447,1,release,152920,21753,,0.178,0.0,0.070,0,0,signoff run --release on base (29 passed), eco1 (30) and eco2 (30): SIGNOFF PASS each, nothing open
+R012,9b01e2f,1,final,152375,21743,,0.002,0.0,0.084,0,0,1.1 base before the repair margin: gates per entry and designed static trees; route check setup +0.002 ns at slow
+R013,bc791df,1,eco2,,21753,,0.102,0.0,0.082,0,0,late changes on the 1.1 base: ECO 1 102 added 60 removed; ECO 2 99 added; 0 resized 0 moved
+R014,bc791df,1,signoff,153168,21743,2558571,0.186,0.0,0.078,0,0,clean run: base SIGNOFF PASS (29) at 26.46 mW with --record; own clock-tree check fails (clk skew 0.613 ns); ECO checks not run
