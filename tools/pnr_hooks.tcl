@@ -18,3 +18,15 @@ proc hook_clock_tree_options {} {
 proc hook_count_opens {} {
     check_wiring
 }
+
+# Trials of the clock trim: a buffer that overshoots is taken back with its
+# wires and parasitics
+proc hook_trial_begin {} {
+    begin_trial
+}
+proc hook_trial_undo {} {
+    end_trial -undo
+}
+proc hook_trial_keep {} {
+    end_trial -keep
+}
