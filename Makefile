@@ -70,7 +70,8 @@ ci: model-test unit bench xcheck place check_floorplan early route route_check s
 # The kit's deck with its extra rules and density rules on the GDS of one
 # revision (REVISION=base, eco1 or eco2). The extra rules ran for 3.8 hours
 # at this die size, so this is run by hand and not by make signoff, and
-# KIT_DRC_FLAGS=--disable_extra_rules leaves them out. The deck
+# KIT_DRC_FLAGS=--disable_extra_rules leaves them out; kit_drc_extra below
+# runs them on tiles side by side. The deck
 # exits 1 on markers, which the count reports.
 KIT_DRC       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 REVISION      ?= base
@@ -90,6 +91,21 @@ kit_drc: $(KIT_DRC_GDS)
 	@grep -q "DRC run for maximum ruleSet completed" $(KIT_DRC_BUILD)/run/final_$(DESIGN_TOP)_sg13g2_maximal.log \
 	    || { echo "kit_drc: the extra rules did not finish"; exit 1; })
 	$(PYTHON) scripts/drc_markers.py $(KIT_DRC_BUILD)/run/final_$(DESIGN_TOP)_full.lyrdb
+
+# The extra rules on tiles: the kit's deck sg13g2_maximal.drc, unchanged, on
+# KIT_DRC_TILES (columns x rows) of a copy of the GDS, each grown by a halo of
+# 32 um, four at a time. A marker counts in the tile that holds its centre.
+# Exits 1 on any marker and 2 on a tile that did not finish.
+KIT_DRC_TILES       ?= 4x2
+KIT_DRC_TILES_BUILD := build/kit_drc_tiles/$(REVISION)
+
+.PHONY: kit_drc_extra
+kit_drc_extra: $(KIT_DRC_GDS)
+	@rm -rf $(KIT_DRC_TILES_BUILD)
+	@mkdir -p $(KIT_DRC_TILES_BUILD)
+	cp $(KIT_DRC_GDS) $(KIT_DRC_TILES_BUILD)/final.gds
+	timeout 21600 $(PYTHON) scripts/kit_drc_tiles.py --gds $(KIT_DRC_TILES_BUILD)/final.gds --top $(DESIGN_TOP) \
+	    --tiles $(KIT_DRC_TILES) --build $(KIT_DRC_TILES_BUILD)/tiles --slots build/kit_drc_tiles/slots
 
 # ------------------------------------------------------------------------------
 # Revisions
