@@ -542,6 +542,24 @@ The tree holds insertion delay within 3.0 ns and skew within 0.6 ns at
 every register and macro clock pin, with the axil_clk tree balanced to clk
 within 0.3 ns. IHP's fanout limit of 8 binds the tree.
 
+The tree builder balances on its own wire estimate. That estimate takes
+the long clock wires as slower than they route: 82% of the routed clock
+wire lies on Metal4 and Metal5, with a mean resistance of 0.91 ohm/um
+against the 2.49 ohm/um of the kit's clock estimate. Sinks with long
+wires then arrive up to 0.3 ns earlier than the builder expected. With
+the gates of release 1.1, the registers of clk spread 0.302 ns at the
+slow corner after routing, although the builder had aimed for 0.197 ns
+(run R015). The builder's own settings did not change that: a wire value
+for the clock, a sharper slew aim and its evening-out of the routed tree
+were tried. So the ECO stage trims the routed tree on the extraction
+(flow/clock_trim.tcl). Before the driver of each early leaf it puts one
+buffer at a time, until every register arrives within 0.20 ns of the
+latest and every macro clock pin at most 0.10 ns ahead of the earliest
+register. That leaves 0.05 ns of each share to the last routing. A leaf
+is trimmed only if its driver drives clock sinks alone, and only if its
+latest sink stays at or before the latest register, so insertion delay
+does not change.
+
 10.2 Power of release 1.0
 -------------------------
 

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_trim.tcl]
 
 set_thread_count $thread_count
 load_corner_stage detail_route
@@ -33,6 +34,7 @@ report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/eco_h
 # ------------------------------------------------------------------------------
 remove_fillers
 global_route -start_incremental
+clock_trim clk
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin_ns
 repair_timing -hold -hold_margin $eco_hold_margin_ns

@@ -81,7 +81,7 @@ $(FLOW_BUILD)/global_route.hash:  $(FLOW_BUILD)/cts.hash           flow/global_r
 	$(write_stamp)
 $(FLOW_BUILD)/detail_route.hash:  $(FLOW_BUILD)/global_route.hash  flow/detail_route.tcl  $(ROUTE_INPUTS) FORCE
 	$(write_stamp)
-$(FLOW_BUILD)/eco.hash:           $(FLOW_BUILD)/detail_route.hash  flow/eco.tcl           $(ROUTE_INPUTS) FORCE
+$(FLOW_BUILD)/eco.hash:           $(FLOW_BUILD)/detail_route.hash  flow/eco.tcl flow/clock_trim.tcl $(ROUTE_INPUTS) FORCE
 	$(write_stamp)
 $(FLOW_BUILD)/final.hash:         $(FLOW_BUILD)/eco.hash           flow/final.tcl         $(ROUTE_INPUTS) FORCE
 	$(write_stamp)

@@ -232,6 +232,15 @@ set clock_tree_max_skew_ns 0.3
 # Delay added at the root of axil_clk comes in steps of this cell
 set clock_delay_cell      sg13g2_buf_2
 
+# Trim of the routed clk tree (clock_trim.tcl, in the ECO stage): registers
+# within this spread of the latest, which leaves 0.05 ns of the leaf-spread
+# target to the last routing, and macro clock pins at most this far ahead of
+# the earliest register, 0.05 ns inside the macro-offset target. The steps
+# come in the cell above.
+set clock_trim_spread_ns  0.20
+set clock_trim_macro_ns   0.10
+set clock_trim_rounds     6
+
 # Slew aimed at register clock pins at the slow corner. It comes to 99 ps at
 # the typical corner, under the 150 ps that sign-off allows there.
 set clock_slew_aim_ns     0.15
