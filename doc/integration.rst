@@ -44,12 +44,13 @@ rows and the SRAMs, which join the Metal1 rails and the SRAMs' Metal4 pins.
 The chip feeds the straps from TopMetal2 at every crossing.
 
 The static drop inside the block, with every strap fed and the workload's
-power (68.8 mW at the typical corner), is 0.13% on VDD and 0.05% on VSS
-(1.56 mV and 0.63 mV, sign-off run R006) against the block's limit of 2.5%
-per rail. The chip's own grid must therefore keep its drop at the straps
-within its budget less 0.13%, and at most 2.4% of the supply if the chip
-holds each block to the same 2.5%. Idle, the standard cells draw 5.9 mW
-of the 55.1 mW under load (10.7%, make idle_power).
+power (26.6 mW at the typical corner), is 0.06% on VDD and 0.06% on VSS
+(0.72 mV and 0.67 mV, sign-off run R016 of release 1.1) against the
+block's limit of 2.5% per rail. The chip's own grid must therefore keep
+its drop at the straps within its budget less 0.06%, and at most 2.44% of
+the supply if the chip holds each block to the same 2.5%. Idle, the
+standard cells draw 2.0 mW of the 22.8 mW under load (8.9%, make
+idle_power, R016).
 
 4. Clocks and resets
 ====================
@@ -57,7 +58,7 @@ of the 55.1 mW under load (10.7%, make idle_power).
 clk (125 MHz) and axil_clk (62.5 MHz) must come from one source with their
 rising edges aligned, because paths between the two domains are timed as
 single-cycle paths. The block's two trees are balanced to each other
-(mean register arrivals within 0.01 ns at the slow corner), so the chip's
+(mean register arrivals within 0.12 ns at the slow corner), so the chip's
 tree must deliver both clocks to the pins with their edges aligned to
 within the chip's own timing of the crossing. The insertion delay of each
 clock, from its pin to the registers and macros, is given in the
@@ -67,8 +68,8 @@ following table (make check_clock_tree on the base, both steppings within
 ========= ================== =================== ==================
 Clock     Latest, slow (ns)  Mean, slow (ns)     Latest, fast (ns)
 ========= ================== =================== ==================
-clk       2.348              2.127               0.976
-axil_clk  2.299              2.118               0.947
+clk       2.754              2.510               1.106
+axil_clk  2.827              2.624               1.175
 ========= ================== =================== ==================
 
 rst_n and axil_rst_n may be asserted and released at any time, and in any

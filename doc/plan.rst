@@ -674,6 +674,12 @@ register-file root gates, the RE port gate, the synchronizers, the phase
 flag, the SRAM wrappers' read flags and the macros' clock pins). Idle power
 is therefore estimated at 1 to 2 mW, 3% to 7% of the load.
 
+Measured on release 1.1 (clean run R016, with the clock trim of section
+10.1): the workload draws 26.60 mW, against the 39 mW estimate. Of that,
+10.94 mW is sequential, 6.61 mW clock tree, 6.79 mW combinational and
+2.27 mW macros. Idle, the standard cells draw 2.03 mW of the 22.83 mW
+under load (8.9%). Stepping B draws 26.64 mW, with an idle share of 8.9%.
+
 11. Scan
 ========
 
