@@ -100,15 +100,15 @@ L6   Plan 2.1 allows global fields to change      moderate Row for HOLD_THRESHOL
      only while allocations are Idle                       other LOOP_CONTROL fields on such a write
 L7   Byte-lane writes of the threshold are not    moderate Lane 1 writes bits [15:8], lane 2 bits [21:16]   tb run of the field's read-back with byte
      specified                                                                                              strobes
-L8   A multiplexer behind the theta adder would   moderate The multiplexer sits ahead of the register      Equivalence of the ECO 2 netlist with the
+L8   A multiplexer behind the theta adder would   moderate The multiplexer sits ahead of the register       Equivalence of the ECO 2 netlist with the
      leave 7 F on the unheld sum                           that takes F', which feeds theta, context,       changed RTL; theta itself is not seen at the
                                                            combiner and status                              ports (listed as a weakness)
-L9   Equality and weak-allocation tests pass      moderate Judging slots with sra(e, KI_SHIFT) not zero;   tb runs of the hold (stepping B)
+L9   Equality and weak-allocation tests pass      moderate Judging slots with sra(e, KI_SHIFT) not zero;    tb runs of the hold (stepping B)
      with <= or a wrong reset                              threshold CORRELATION + 1; each reset alone
-L10  Stepping B stacks the shipping change on     moderate None: the plan keeps the order of the           The ECO 2 stage finds its objects by query
+L10  Stepping B stacks the shipping change on     moderate None: the plan keeps the order of the            The ECO 2 stage finds its objects by query
      the one awaiting approval                             steppings; the hold stage would also apply to    and serves either start database
                                                            the base database
-L11  Frozen comparison and start database of      moderate Each stepping's configuration, start database   Sign-off frozen check of each ECO
+L11  Frozen comparison and start database of      moderate Each stepping's configuration, start database    Sign-off frozen check of each ECO
      each ECO not stated                                   and kept items stated in plan 12
 L12  CORRELATION at slot 0 unstated in 12.2       minor    Both fields read zero until the second DMRS      Existing tb runs
 ==== ============================================ ======== ================================================ =============================================
@@ -134,7 +134,9 @@ P3   Savings rows miscomputed, and beta_store     minor    Table recomputed; bet
      holds 28 windows, not 8                               windows of 88 bits (plan 10.2)                   run, by store
 P4   A gate for 77 flops needs buffers below it   moderate The tree builder buffers below each gate         Own clock-tree check (insertion, skew and
      under the fanout limit of 8, which deepens            within the fanout limit; insertion and the       each share at the slow corner)
-     the tree                                              skew shares are measured again on 1.1
+     the tree                                              skew shares are measured again on 1.1;
+                                                           after routing, the ECO stage trims the early
+                                                           leaves (plan 10.1, R015)
 P5   A store that keeps its enable under its      moderate Stores under an entry gate have no enable of     Synthesis report of inferred gates
      entry gate gets a second gate in series               their own; synthesis infers no gate below an
                                                            instantiated one

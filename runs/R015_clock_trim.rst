@@ -1,6 +1,6 @@
-=====================================
+======================================
 R015 Clock trim of the routed clk tree
-=====================================
+======================================
 
 1. Purpose
 ==========
