@@ -174,7 +174,22 @@ the project does not change either. They stand open in the README.
 7. Reruns of the tables that were killed
 ========================================
 
-When this record was first written, the angle table of the base and the
-density and nwell tables of stepping B were still running alone, as was
-the rest of the stepping-B main deck. Until their results are entered
-here, those tables count as not run.
+Each table that the kernel killed was run again alone on the same GDS,
+with the kit's run_drc.py and the same flags: --table=angle or
+--table=nwell, and --density_only for the density rules.
+
+=========================== ============ ===========================================
+Run                         Time         Markers
+=========================== ============ ===========================================
+Base, angle table           34 minutes   0
+Stepping B, main rules      96 minutes   9,216 metal1_pin_Offgrid, as on the base
+Stepping B, nwell table     10 minutes   0
+Stepping B, density rules   22 minutes   138: 8 global densities and 130 windows
+                                         (M1Fil.h to M5Fil.h)
+=========================== ============ ===========================================
+
+Stepping B's global densities are within 0.05% of the base's: Activ
+33.10%, Metal1 27.30%, Metal2 14.84%, Metal5 10.63%, TopMetal1 5.71%.
+So every main, density and extra rule of the kit has run on both
+steppings. Their markers are all in the kit's SRAM views (off-grid pins
+and M2.c1) or come from the missing fill (density).

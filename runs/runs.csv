@@ -21,4 +21,4 @@ R012,9b01e2f,1,final,152375,21743,,0.002,0.0,0.084,0,0,1.1 base before the repai
 R013,bc791df,1,eco2,,21753,,0.102,0.0,0.082,0,0,late changes on the 1.1 base: ECO 1 102 added 60 removed; ECO 2 99 added; 0 resized 0 moved
 R014,bc791df,1,signoff,153168,21743,2558571,0.186,0.0,0.078,0,0,clean run: base SIGNOFF PASS (29) at 26.46 mW with --record; own clock-tree check fails (clk skew 0.613 ns); ECO checks not run
 R015,dc11487,1,final,153509,21743,,0.102,0.0,0.084,0,0,clock trim of the routed clk tree: 129 buffers; leaf spread 0.302 to 0.200 ns and skew with OCV 0.613 to 0.467 ns at slow
-R016,dc11487,1,signoff,153509,21743,2561432,0.186,0.0,0.074,0,0,clean run: SIGNOFF PASS with --record and --release on base (29/30) eco1 (30/31) eco2 (30/31); every own check passes; 26.60 mW; kit DRC markers only in SRAM views and fill
+R016,dc11487,1,signoff,153509,21743,2561432,0.186,0.0,0.074,0,0,clean run: SIGNOFF PASS with --record and --release on base (29/30) eco1 (30/31) eco2 (30/31); every own check passes; 26.60 mW; kit DRC (all rules, both steppings) marks only SRAM views and missing fill

@@ -78,9 +78,10 @@ Open, with the reason:
   own views. The extra rules (make kit_drc_extra, on 4 x 2 tiles) gave 10
   M2.c1 markers on each stepping, all inside the row decoder of the kit's
   two-port SRAM (RM_IHPSG13_2P_ROWDEC6, turbo banks 0 to 3). None lies in
-  the block's own cells or wires. The main and density rules gave, on the base, 9,216 off-grid markers on
-  the Metal1 pins of the kit's single-port SRAMs (as in 1.0) and 139
-  density markers, because the GDS carries no fill (R016). The project does not change
+  the block's own cells or wires. The main and density rules gave 9,216 off-grid markers on each
+  stepping, on the Metal1 pins of the kit's single-port SRAMs (as in 1.0).
+  They also gave 139 density markers (base) and 138 (stepping B), because
+  the GDS carries no fill (R016). The project does not change
   kit views, so these markers stand. They are written here and are not a
   pass. On tiles the M2.c1 count depends on the tiling, so it cannot be
   compared with the untiled count of 1.0 (6).
