@@ -76,12 +76,12 @@ load_ff = 20.0
 figure = "bench_drain_cycles"
 max = 250000
 
-# Outline fixed at RTL freeze: die 3090.24 x 2385.18 um around a core of
-# 3070.08 x 2362.50 um (1.3:1, 56% starting utilization with scan flops counted)
+# Area-recovery revision: the outline is derived again at its RTL freeze
+# (1.3:1, 56% starting utilization with scan flops counted) and the die is
+# at most 7.05 mm2, 4.4% below the 7.3708 mm2 of the first two releases
 [[goal]]
 figure = "die_area_um2"
-min = 7370000
-max = 7371600
+max = 7050000
 
 # Low-power revision: workload power at the typical corner, 20% below the
 # 68.84 mW of the first release
