@@ -184,8 +184,20 @@ signoff_$(1): $(1)
 endef
 $(foreach eco,$(ECOS),$(eval $(call revision_rules,$(eco))))
 
-# The release bars on every revision. They compare the figures with the
-# record in runs/signoff.csv, which a run of make signoff with
-# SIGNOFF_FLAGS=--record writes.
-release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+# The record and the release bars, each in runs of its own on every
+# revision, one after the other, since the sign-off command takes the two
+# flags only apart. record writes runs/signoff.csv from the figures of this
+# build, and release compares the figures with that record.
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(foreach eco,$(ECOS),signoff/npusch_rx_$(eco).toml)
+
+.PHONY: record
+record release: route $(ECOS)
+	@mkdir -p $(VERDICTS)
+	@rm -f $(VERDICTS)/$@
+	@failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    $(SIGNOFF_LOCK) signoff run $$config -j 8 --$@; status=$$?; \
+	    echo "$@ $$(basename $$config .toml): exit $$status" | tee -a $(VERDICTS)/$@; \
+	    [ $$status = 0 ] || failed=1; \
+	done; \
+	exit $$failed
