@@ -143,18 +143,14 @@ module combiner (
     );
 
     always_ff @(posedge estimate_clk[n]) begin
-      if (estimate_write[n]) begin
-        param_average[n]    <= average_stored;
-        param_slot[n]       <= estimate_slot;
-        param_scrambling[n] <= estimate_scrambling;
-      end
+      param_average[n]    <= average_stored;
+      param_slot[n]       <= estimate_slot;
+      param_scrambling[n] <= estimate_scrambling;
     end
 
     always_ff @(posedge loop_clk[n]) begin
-      if (loop_write[n]) begin
-        param_theta[n]     <= loop_base_theta;
-        param_frequency[n] <= loop_next_frequency;
-      end
+      param_theta[n]     <= loop_base_theta;
+      param_frequency[n] <= loop_next_frequency;
     end
   end
 
@@ -259,22 +255,20 @@ module combiner (
   );
 
   always_ff @(posedge job_clk) begin
-    if (job_start) begin
-      c1_average         <= param_average[job_allocation];
-      c1_slot            <= param_slot[job_allocation];
-      c1_scrambling      <= param_scrambling[job_allocation][job_symbol];
-      c1_theta           <= param_theta[job_allocation];
-      c1_frequency       <= param_frequency[job_allocation];
-      c1_shift           <= desc_input_shift[job_allocation];
-      c1_scs             <= desc_scs[job_allocation];
-      c1_absent          <= job_absent;
-      c1_track           <= track_read;
-      c1_row_last        <= row_count - 4'd1;
-      c1_null_count      <= 5'({row_count, 5'd0} - block_length);
-      c1_copy_last       <= 2'((3'd1 << desc_slot_repeat[job_allocation]) - 3'd1);
-      c1_codeword_last   <= desc_slots[job_allocation] - 8'd1;
-      c1_repetition_last <= desc_repetitions[job_allocation];
-    end
+    c1_average         <= param_average[job_allocation];
+    c1_slot            <= param_slot[job_allocation];
+    c1_scrambling      <= param_scrambling[job_allocation][job_symbol];
+    c1_theta           <= param_theta[job_allocation];
+    c1_frequency       <= param_frequency[job_allocation];
+    c1_shift           <= desc_input_shift[job_allocation];
+    c1_scs             <= desc_scs[job_allocation];
+    c1_absent          <= job_absent;
+    c1_track           <= track_read;
+    c1_row_last        <= row_count - 4'd1;
+    c1_null_count      <= 5'({row_count, 5'd0} - block_length);
+    c1_copy_last       <= 2'((3'd1 << desc_slot_repeat[job_allocation]) - 3'd1);
+    c1_codeword_last   <= desc_slots[job_allocation] - 8'd1;
+    c1_repetition_last <= desc_repetitions[job_allocation];
   end
 
   // --------------------------------------------------------------------------
@@ -387,7 +381,7 @@ module combiner (
       if (activate_pulse[n]) begin
         track[n] <= '{current: '0, at_start: 1'b1, slot_start: '0, copy: 2'd0,
                       codeword_slot: 8'd0, repetition: 8'd0};
-      end else if (at[2] & (at_allocation[2] == 5'(n))) begin
+      end else begin
         track[n] <= track_write;
       end
     end
@@ -454,16 +448,12 @@ module combiner (
   assign symbol_offset = 4'(symbol_index) - 4'(dmrs_symbol);
 
   always_ff @(posedge stage_clk[2]) begin
-    if (at[1]) begin
-      phase_at[2] <= 10'(16'(c1_theta + 16'(signed'(c1_frequency) * symbol_offset)) >> 6);
-    end
+    phase_at[2] <= 10'(16'(c1_theta + 16'(signed'(c1_frequency) * symbol_offset)) >> 6);
   end
 
   for (genvar k = 3; k <= 6; k++) begin : g_phase_carry
     always_ff @(posedge stage_clk[k]) begin
-      if (at[k - 1]) begin
-        phase_at[k] <= phase_at[k - 1];
-      end
+      phase_at[k] <= phase_at[k - 1];
     end
   end
 
@@ -658,71 +648,53 @@ module combiner (
   // --------------------------------------------------------------------------
   // Entry k of each field loads with at[k - 1], on the gate of its stage
   always_ff @(posedge stage_clk[2]) begin
-    if (at[1]) begin
-      scrambling_at[2] <= c1_scrambling;
-      symbol_odd_at[2] <= at_symbol[1][0];
-      shift_at[2]      <= c1_shift;
-    end
+    scrambling_at[2] <= c1_scrambling;
+    symbol_odd_at[2] <= at_symbol[1][0];
+    shift_at[2]      <= c1_shift;
   end
 
   always_ff @(posedge stage_clk[3]) begin
-    if (at[2]) begin
-      stale_at[3] <= c2_absent | (slot_read_data[63:59] != c2_slot);
-    end
+    stale_at[3] <= c2_absent | (slot_read_data[63:59] != c2_slot);
   end
 
   always_ff @(posedge stage_clk[4]) begin
-    if (at[3]) begin
-      complete_at[4] <= c3_complete;
-    end
+    complete_at[4] <= c3_complete;
   end
 
   always_ff @(posedge stage_clk[5]) begin
-    if (at[4]) begin
-      address_at[5] <= word_address;
-      field_at[5]   <= field_index;
-    end
+    address_at[5] <= word_address;
+    field_at[5]   <= field_index;
   end
 
   for (genvar k = 3; k <= 10; k++) begin : g_symbol_carry
     always_ff @(posedge stage_clk[k]) begin
-      if (at[k - 1]) begin
-        scrambling_at[k] <= scrambling_at[k - 1];
-        symbol_odd_at[k] <= symbol_odd_at[k - 1];
-      end
+      scrambling_at[k] <= scrambling_at[k - 1];
+      symbol_odd_at[k] <= symbol_odd_at[k - 1];
     end
   end
 
   for (genvar k = 3; k <= 12; k++) begin : g_shift_carry
     always_ff @(posedge stage_clk[k]) begin
-      if (at[k - 1]) begin
-        shift_at[k] <= shift_at[k - 1];
-      end
+      shift_at[k] <= shift_at[k - 1];
     end
   end
 
   for (genvar k = 4; k <= 12; k++) begin : g_stale_carry
     always_ff @(posedge stage_clk[k]) begin
-      if (at[k - 1]) begin
-        stale_at[k] <= stale_at[k - 1];
-      end
+      stale_at[k] <= stale_at[k - 1];
     end
   end
 
   for (genvar k = 5; k <= 13; k++) begin : g_complete_carry
     always_ff @(posedge stage_clk[k]) begin
-      if (at[k - 1]) begin
-        complete_at[k] <= complete_at[k - 1];
-      end
+      complete_at[k] <= complete_at[k - 1];
     end
   end
 
   for (genvar k = 6; k <= 13; k++) begin : g_address_carry
     always_ff @(posedge stage_clk[k]) begin
-      if (at[k - 1]) begin
-        address_at[k] <= address_at[k - 1];
-        field_at[k]   <= field_at[k - 1];
-      end
+      address_at[k] <= address_at[k - 1];
+      field_at[k]   <= field_at[k - 1];
     end
   end
 
@@ -828,7 +800,7 @@ module combiner (
         desc_stale[n] <= 16'd0;
       end else if (activate_pulse[n]) begin
         desc_stale[n] <= 16'd0;
-      end else if (stale_job & (at_allocation[12] == 5'(n)) & (desc_stale[n] != 16'hffff)) begin
+      end else begin
         desc_stale[n] <= stale_next;
       end
     end

@@ -286,7 +286,7 @@ module frequency_loop
       end else if (activate_pulse[n]) begin
         desc_correlation[n] <= 10'd0;
         desc_frequency[n]   <= 16'd0;
-      end else if (finish_phase & (finish_allocation == 5'(n))) begin
+      end else begin
         desc_correlation[n] <= correlation;
         desc_frequency[n]   <= finish_frequency;
       end

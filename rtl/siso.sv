@@ -146,11 +146,9 @@ module siso #(
   );
 
   always_ff @(posedge start_clk) begin
-    if (start) begin
-      backward_end    <= {1'b0, segment_length} + 10'd32;
-      last_window     <= 4'((segment_length - 9'd1) >> 5);
-      last_window_top <= 5'(segment_length - 9'd1);
-    end
+    backward_end    <= {1'b0, segment_length} + 10'd32;
+    last_window     <= 4'((segment_length - 9'd1) >> 5);
+    last_window_top <= 5'(segment_length - 9'd1);
   end
 
   assign forward_active = start || (running && cycle < {1'b0, segment_length});
@@ -227,9 +225,7 @@ module siso #(
     );
 
     always_ff @(posedge entry_clk) begin
-      if (entry_write) begin
-        input_lifo[slot] <= {input_systematic_apriori, parity};
-      end
+      input_lifo[slot] <= {input_systematic_apriori, parity};
     end
   end
 
@@ -253,9 +249,7 @@ module siso #(
     );
 
     always_ff @(posedge entry_clk) begin
-      if (entry_write) begin
-        alpha_lifo[slot] <= alpha_normalized;
-      end
+      alpha_lifo[slot] <= alpha_normalized;
     end
   end
 
@@ -334,16 +328,12 @@ module siso #(
     );
 
     always_ff @(posedge entry_clk) begin
-      if (entry_write) begin
-        alpha_store[half_number] <= alpha_next;
-      end
+      alpha_store[half_number] <= alpha_next;
     end
   end
 
   always_ff @(posedge start_clk) begin
-    if (start) begin
-      beta_captured <= beta_neighbour;
-    end
+    beta_captured <= beta_neighbour;
   end
 
   assign alpha_boundary = alpha_store[half];
@@ -485,9 +475,7 @@ module siso #(
       );
 
       always_ff @(posedge entry_clk) begin
-        if (entry_write) begin
-          beta_store[half_number][window] <= beta_next;
-        end
+        beta_store[half_number][window] <= beta_next;
       end
     end
   end

@@ -56,9 +56,7 @@ module sram_256x64 (
   );
 
   always_ff @(posedge gated_clk) begin
-    if (read_issued) begin
-      read_data <= macro_dout;
-    end
+    read_data <= macro_dout;
   end
 
 endmodule

@@ -73,9 +73,7 @@ module sram_2p_256x32 (
   );
 
   always_ff @(posedge gated_clk) begin
-    if (read_issued) begin
-      read_data <= macro_dout_a;
-    end
+    read_data <= macro_dout_a;
   end
 
 endmodule

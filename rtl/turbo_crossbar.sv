@@ -161,30 +161,24 @@ module turbo_crossbar #(
     );
 
     always_ff @(posedge read_clk) begin
-      if (read_address_load) begin
-        bank_read_address[bank] <= {buffer_q, read_row[bank]};
-      end
+      bank_read_address[bank] <= {buffer_q, read_row[bank]};
     end
 
     always_ff @(posedge write_clk) begin
-      if (write_port_load) begin
-        if (bank_write_busy[bank]) begin
-          bank_write_address[bank] <= {buffer_q, write_row[bank]};
-          bank_write_data[bank]    <= {12'd0, write_value[bank], 12'd0};
-          bank_write_mask[bank]    <= EXTRINSIC_MASK;
-        end else begin
-          bank_write_address[bank] <= {load_buffer, load_write_position[6:0]};
-          bank_write_data[bank]    <= load_write_data;
-          bank_write_mask[bank]    <= load_write_mask;
-        end
+      if (bank_write_busy[bank]) begin
+        bank_write_address[bank] <= {buffer_q, write_row[bank]};
+        bank_write_data[bank]    <= {12'd0, write_value[bank], 12'd0};
+        bank_write_mask[bank]    <= EXTRINSIC_MASK;
+      end else begin
+        bank_write_address[bank] <= {load_buffer, load_write_position[6:0]};
+        bank_write_data[bank]    <= load_write_data;
+        bank_write_mask[bank]    <= load_write_mask;
       end
     end
 
     always_ff @(posedge decision_clk) begin
-      if (bank_write_busy[bank]) begin
-        decision_row[bank] <= write_row[bank];
-        decision_bit[bank] <= write_flag[bank];
-      end
+      decision_row[bank] <= write_row[bank];
+      decision_bit[bank] <= write_flag[bank];
     end
   end
 

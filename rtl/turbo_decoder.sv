@@ -107,9 +107,7 @@ module turbo_decoder #(
     );
 
     always_ff @(posedge entry_clk) begin
-      if (entry_write) begin
-        queue_entry[entry] <= block_allocation;
-      end
+      queue_entry[entry] <= block_allocation;
     end
   end
 
@@ -131,7 +129,7 @@ module turbo_decoder #(
       queue_read   <= '0;
       queue_write  <= '0;
       queued_count <= '0;
-    end else if (queue_update) begin
+    end else begin
       if (block_push) begin
         queue_write <= (queue_write == 5'd23) ? 5'd0 : queue_write + 5'd1;
       end
@@ -270,28 +268,26 @@ module turbo_decoder #(
   );
 
   always_ff @(posedge parameter_clk) begin
-    if (decode_start) begin
-      decode_length         <= load_length;
-      decode_quarter        <= load_quarter;
-      decode_segment        <= load_length >> SISO_SHIFT;
-      decode_increment      <= load_increment;
-      decode_start_position <= load_start_position;
-      decode_start_gap      <= load_start_gap;
-      decode_allocation     <= load_region_allocation;
-      decode_absent         <= load_absent;
-      decode_early_stop     <= early_stop;
-      if (iter_limit == 4'd0) begin
-        decode_limit <= 4'd1;
-      end else if (iter_limit > 4'd8) begin
-        decode_limit <= 4'd8;
-      end else begin
-        decode_limit <= iter_limit;
-      end
-      quarter_base[0] <= 9'd0;
-      quarter_base[1] <= {2'd0, load_quarter};
-      quarter_base[2] <= {1'b0, load_quarter, 1'b0};
-      quarter_base[3] <= {2'd0, load_quarter} + {1'b0, load_quarter, 1'b0};
+    decode_length         <= load_length;
+    decode_quarter        <= load_quarter;
+    decode_segment        <= load_length >> SISO_SHIFT;
+    decode_increment      <= load_increment;
+    decode_start_position <= load_start_position;
+    decode_start_gap      <= load_start_gap;
+    decode_allocation     <= load_region_allocation;
+    decode_absent         <= load_absent;
+    decode_early_stop     <= early_stop;
+    if (iter_limit == 4'd0) begin
+      decode_limit <= 4'd1;
+    end else if (iter_limit > 4'd8) begin
+      decode_limit <= 4'd8;
+    end else begin
+      decode_limit <= iter_limit;
     end
+    quarter_base[0] <= 9'd0;
+    quarter_base[1] <= {2'd0, load_quarter};
+    quarter_base[2] <= {1'b0, load_quarter, 1'b0};
+    quarter_base[3] <= {2'd0, load_quarter} + {1'b0, load_quarter, 1'b0};
   end
 
   // ---------------------------------------------------------------------------
@@ -487,10 +483,8 @@ module turbo_decoder #(
       );
 
       always_ff @(posedge entry_clk) begin
-        if (entry_write) begin
-          capture_position[slot] <= forward_position;
-          capture_gap[slot]      <= previous_gap;
-        end
+        capture_position[slot] <= forward_position;
+        capture_gap[slot]      <= previous_gap;
       end
     end
 
@@ -640,7 +634,7 @@ module turbo_decoder #(
     always_ff @(posedge octet_clk or negedge reset_n) begin
       if (!reset_n) begin
         result_bits[8*octet +: 8] <= '0;
-      end else if (byte_write) begin
+      end else begin
         result_bits[8*octet +: 8] <= decisions_clear ? '0
                                    : (result_bits[8*octet +: 8] | decision_set[8*octet +: 8]);
       end
@@ -671,9 +665,7 @@ module turbo_decoder #(
   );
 
   always_ff @(posedge crc_clk) begin
-    if (crc_feed) begin
-      crc_byte <= result_bits[8 * crc_index +: 8];
-    end
+    crc_byte <= result_bits[8 * crc_index +: 8];
   end
 
   crc24a_check u_crc (
@@ -714,7 +706,7 @@ module turbo_decoder #(
       result_absent     <= 1'b0;
       result_iterations <= '0;
       result_k          <= '0;
-    end else if (block_finish) begin
+    end else begin
       result_allocation <= decode_allocation;
       result_crc_ok     <= crc_zero && !decode_absent;
       result_absent     <= decode_absent;

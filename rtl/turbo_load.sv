@@ -95,21 +95,17 @@ module turbo_load #(
   );
 
   always_ff @(posedge start_clk) begin
-    if (start) begin
-      allocation_q     <= allocation;
-      write_buffer     <= buffer;
-      absent_threshold <= absent_min;
-      region_base      <= {allocation, 7'd0} + {3'd0, allocation, 4'd0};
-    end
+    allocation_q     <= allocation;
+    write_buffer     <= buffer;
+    absent_threshold <= absent_min;
+    region_base      <= {allocation, 7'd0} + {3'd0, allocation, 4'd0};
   end
 
   always_ff @(posedge parameter_clk) begin
-    if (parameters_pending) begin
-      block_length <= k_limited;
-      quarter      <= k_limited[8:2];
-      factor_one   <= desc_f1[allocation_q];
-      factor_two   <= desc_f2[allocation_q];
-    end
+    block_length <= k_limited;
+    quarter      <= k_limited[8:2];
+    factor_one   <= desc_f1[allocation_q];
+    factor_two   <= desc_f2[allocation_q];
   end
 
   assign region_allocation = allocation_q;
@@ -233,48 +229,42 @@ module turbo_load #(
   );
 
   always_ff @(posedge setup_clk) begin
-    if (setup_update) begin
-      case (setup_state)
-        SETUP_IDLE: begin
-          setup_value <= {1'b0, factor_one} + {1'b0, factor_two};
+    case (setup_state)
+      SETUP_IDLE: begin
+        setup_value <= {1'b0, factor_one} + {1'b0, factor_two};
+        setup_bank  <= '0;
+      end
+      SETUP_GAP_MODULO, SETUP_STEP_MODULO: begin
+        if (setup_value >= {1'b0, block_length}) begin
+          setup_value <= setup_value - {1'b0, block_length};
+        end
+      end
+      SETUP_GAP_BANK: begin
+        if (setup_value >= {3'd0, quarter}) begin
+          setup_value <= setup_value - {3'd0, quarter};
+          setup_bank  <= setup_bank + 2'd1;
+        end else begin
+          setup_value <= {factor_two, 1'b0};
           setup_bank  <= '0;
         end
-        SETUP_GAP_MODULO, SETUP_STEP_MODULO: begin
-          if (setup_value >= {1'b0, block_length}) begin
-            setup_value <= setup_value - {1'b0, block_length};
-          end
+      end
+      SETUP_STEP_BANK: begin
+        if (setup_value >= {3'd0, quarter}) begin
+          setup_value <= setup_value - {3'd0, quarter};
+          setup_bank  <= setup_bank + 2'd1;
         end
-        SETUP_GAP_BANK: begin
-          if (setup_value >= {3'd0, quarter}) begin
-            setup_value <= setup_value - {3'd0, quarter};
-            setup_bank  <= setup_bank + 2'd1;
-          end else begin
-            setup_value <= {factor_two, 1'b0};
-            setup_bank  <= '0;
-          end
-        end
-        SETUP_STEP_BANK: begin
-          if (setup_value >= {3'd0, quarter}) begin
-            setup_value <= setup_value - {3'd0, quarter};
-            setup_bank  <= setup_bank + 2'd1;
-          end
-        end
-        default: begin
-        end
-      endcase
-    end
+      end
+      default: begin
+      end
+    endcase
   end
 
   always_ff @(posedge first_gap_clk) begin
-    if (first_gap_load) begin
-      first_gap <= {setup_bank, setup_value[6:0]};
-    end
+    first_gap <= {setup_bank, setup_value[6:0]};
   end
 
   always_ff @(posedge increment_clk) begin
-    if (increment_load) begin
-      increment <= {setup_bank, setup_value[6:0]};
-    end
+    increment <= {setup_bank, setup_value[6:0]};
   end
 
   // ---------------------------------------------------------------------------
@@ -328,10 +318,8 @@ module turbo_load #(
   );
 
   always_ff @(posedge address_clk) begin
-    if (issue) begin
-      load_address <= region_base + {6'd0, read_word}
-                    + ((read_stream == 2'd0) ? 12'd0 : (read_stream == 2'd1) ? 12'd48 : 12'd96);
-    end
+    load_address <= region_base + {6'd0, read_word}
+                  + ((read_stream == 2'd0) ? 12'd0 : (read_stream == 2'd1) ? 12'd48 : 12'd96);
   end
 
   always_ff @(posedge read_clk or negedge reset_n) begin
@@ -340,7 +328,7 @@ module turbo_load #(
       read_word        <= '0;
       read_first_index <= '0;
       reads_issued     <= 1'b0;
-    end else if (read_update) begin
+    end else begin
       if (start) begin
         read_stream      <= '0;
         read_word        <= '0;
@@ -438,19 +426,15 @@ module turbo_load #(
   );
 
   always_ff @(posedge head_clk) begin
-    if (head_write) begin
-      if (load_data_valid && head_free) begin
-        queue_word[0] <= load_data[59:0];
-      end else begin
-        queue_word[0] <= queue_word[1];
-      end
+    if (load_data_valid && head_free) begin
+      queue_word[0] <= load_data[59:0];
+    end else begin
+      queue_word[0] <= queue_word[1];
     end
   end
 
   always_ff @(posedge tail_clk) begin
-    if (tail_write) begin
-      queue_word[1] <= load_data[59:0];
-    end
+    queue_word[1] <= load_data[59:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -549,7 +533,7 @@ module turbo_load #(
       work_fields     <= '0;
       write_index     <= '0;
       writes_finished <= 1'b0;
-    end else if (pass_update) begin
+    end else begin
       if (start) begin
         second_pass     <= 1'b0;
         work_fields     <= '0;
@@ -572,14 +556,12 @@ module turbo_load #(
   end
 
   always_ff @(posedge work_clk) begin
-    if (work_update) begin
-      if (work_load) begin
-        work_systematic <= queue_word[0];
-        work_parity     <= second_pass ? queue_word[0] : queue_word[1];
-      end else begin
-        work_systematic <= {6'd0, work_systematic[59:6]};
-        work_parity     <= {6'd0, work_parity[59:6]};
-      end
+    if (work_load) begin
+      work_systematic <= queue_word[0];
+      work_parity     <= second_pass ? queue_word[0] : queue_word[1];
+    end else begin
+      work_systematic <= {6'd0, work_systematic[59:6]};
+      work_parity     <= {6'd0, work_parity[59:6]};
     end
   end
 
@@ -594,15 +576,13 @@ module turbo_load #(
   end
 
   always_ff @(posedge field_clk) begin
-    if (take_field) begin
-      write_position <= position;
-      if (second_pass) begin
-        write_data <= {6'd0, work_parity[5:0], 20'd0};
-        write_mask <= 32'hFFF0_0000;
-      end else begin
-        write_data <= {12'd0, 8'd0, work_parity[5:0], work_systematic[5:0]};
-        write_mask <= 32'h000F_FFFF;
-      end
+    write_position <= position;
+    if (second_pass) begin
+      write_data <= {6'd0, work_parity[5:0], 20'd0};
+      write_mask <= 32'hFFF0_0000;
+    end else begin
+      write_data <= {12'd0, 8'd0, work_parity[5:0], work_systematic[5:0]};
+      write_mask <= 32'h000F_FFFF;
     end
   end
 
@@ -614,13 +594,11 @@ module turbo_load #(
   assign parity_magnitude     = work_parity[5] ? 6'(-work_parity[5:0]) : work_parity[5:0];
 
   always_ff @(posedge sum_clk) begin
-    if (sum_update) begin
-      if (start) begin
-        magnitude_sum <= '0;
-      end else begin
-        magnitude_sum <= magnitude_sum + {10'd0, parity_magnitude}
-                       + (second_pass ? 16'd0 : {10'd0, systematic_magnitude});
-      end
+    if (start) begin
+      magnitude_sum <= '0;
+    end else begin
+      magnitude_sum <= magnitude_sum + {10'd0, parity_magnitude}
+                     + (second_pass ? 16'd0 : {10'd0, systematic_magnitude});
     end
   end
 
@@ -644,10 +622,8 @@ module turbo_load #(
     );
 
     always_ff @(posedge entry_clk) begin
-      if (entry_write) begin
-        start_position[siso] <= position;
-        start_gap[siso]      <= gap;
-      end
+      start_position[siso] <= position;
+      start_gap[siso]      <= gap;
     end
   end
 
