@@ -57,6 +57,10 @@ close $out
 report_tns
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 3 > $report_dir/global_route_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 \
+    >> $report_dir/global_route_paths.rpt
 
 save_stage global_route
 
