@@ -35,6 +35,37 @@ foreach unit $root_gate_units {
     $gate setPlacementStatus PLACED
     puts [format "cts: %s at %.1f %.1f um, centroid of %d cells" [$gate getName] [dbu_to_um $x] [dbu_to_um $y] $count]
 }
+
+# ------------------------------------------------------------------------------
+# Nested clock gates
+# ------------------------------------------------------------------------------
+# A gate below a root gate starts at the centroid of the clock pins that it
+# drives, so that its leaves are short and alike and the tree builder need
+# not balance a long gated branch against the free ones.
+set nested 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne $clock_gate_master} continue
+    if {[string match "*.$root_gate_name" [$gate getName]]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + [$box xCenter]}]
+        set sum_y [expr {$sum_y + [$box yCenter]}]
+        incr count
+    }
+    if {$count == 0} continue
+    set master [$gate getMaster]
+    $gate setLocation [expr {round($sum_x / $count - [$master getWidth] / 2)}] \
+        [expr {round($sum_y / $count - [$master getHeight] / 2)}]
+    $gate setPlacementStatus PLACED
+    incr nested
+}
+puts "cts: $nested nested clock gates at the centroid of their sinks"
 detailed_placement
 
 # ------------------------------------------------------------------------------
