@@ -9,5 +9,4 @@
 ../../../rtl/clock_gate.sv
 ../../../rtl/sram_512x64.sv
 ../../../rtl/sram_256x64.sv
-sg13g2_slgcp_1.sv
 tb_front_end.sv

@@ -8,19 +8,26 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 build=${1:-$here/../../../build/unit/combiner}
 shift || true
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+# UNIT_RTL can point the bench at another RTL folder
+rtl=${UNIT_RTL:-$here/../../../rtl}
 
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
+rtl=$(cd "$rtl" && pwd)
+# files.f with its RTL lines taken from $rtl
+sed "s#^\.\./\.\./\.\./rtl/#$rtl/#" "$here/files.f" > "$build/files.f"
 python3 "$here/vectors.py" "$build/vectors" "$@"
 
 cd "$here"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module tb_front_end -f files.f \
+  --top-module tb_front_end -f "$build/files.f" \
   +define+FUNCTIONAL \
-  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   --Mdir "$build/obj" -o tb_front_end > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; exit 1; }
 

@@ -2,5 +2,4 @@
 ../../../rtl/register_file.sv
 ../../../rtl/phase_flag.sv
 ../../../rtl/clock_gate.sv
-sg13g2_slgcp_1.sv
 tb_register_file.sv

@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_stores_combiner.sv : random combiner traffic for the release 1.0 compare
+// tb_stores_combiner.sv : random combiner traffic for the release 1.1 compare
 // ============================================================================
 `timescale 1ns / 1ps
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// frequency_loop_pair.sv : frequency loop of release 1.0 and the working tree
+// frequency_loop_pair.sv : frequency loop of release 1.1 and the working tree
 // ============================================================================
 module frequency_loop_pair (
   input  logic               clk,
@@ -42,8 +42,10 @@ module frequency_loop_pair (
   logic [23:0][9:0]  reference_desc_correlation;
   logic [23:0][15:0] reference_desc_frequency;
 
-  frequency_loop_release10 u_reference (
+  // Both get the same scan_en
+  frequency_loop_release11 u_reference (
     .*,
+    .scan_en                (scan_en),
     .loop_update_valid      (reference_loop_update_valid),
     .loop_update_allocation (reference_loop_update_allocation),
     .loop_base_theta        (reference_loop_base_theta),
@@ -53,7 +55,10 @@ module frequency_loop_pair (
     .desc_frequency         (reference_desc_frequency)
   );
 
-  frequency_loop u_current (.*);
+  frequency_loop u_current (
+    .*,
+    .scan_en (scan_en)
+  );
 
   // ---------------------------------------------------------------------------
   // Stores
@@ -66,23 +71,24 @@ module frequency_loop_pair (
 
   `include "store_compare.svh"
 
-  // Values and write enables are taken just before the edge. A write needs
-  // the root gate of release 1.0 open as well.
+  // Values and enables are taken just before the edge. A store counts as
+  // written at each edge that its release 1.1 gate passes, which needs the
+  // root gate open as well.
   logic gate_open;
-  logic status_write;
 
-  assign gate_open    = u_reference.has_work;
-  assign status_write = |activate_pulse
-                     || (u_reference.finish_phase && u_reference.finish_allocation < 5'd24);
+  assign gate_open = u_reference.has_work;
 
   always @(posedge clk) begin
     cycles++;
 
-    if (gate_open && status_write) begin
+    if (gate_open && |u_reference.status_update) begin
       written[DESC_FREQUENCY]++;
       written[DESC_CORRELATION]++;
     end
 
+    // Only functional mode compares: in scan shift every gate is open, so a
+    // register that rests on its gate alone loads where 1.1 holds it
+    if (scan_en !== 1'b0) report("input scan_en", -1, -1, 0, scan_en);
     compare_port("loop_update_valid", reference_loop_update_valid, loop_update_valid);
     compare_port("loop_update_allocation", reference_loop_update_allocation, loop_update_allocation);
     compare_port("loop_base_theta", reference_loop_base_theta, loop_base_theta);

@@ -1,6 +1,6 @@
 #!/bin/bash
 # ==============================================================================
-# run.sh : frequency-loop stores of release 1.0 and the working tree
+# run.sh : frequency-loop stores of release 1.1 and the working tree
 # ==============================================================================
 # Usage: run.sh [BUILD_FOLDER]
 set -euo pipefail
@@ -18,7 +18,7 @@ mkdir -p "$build"
 build=$(cd "$build" && pwd)
 rm -f "$build"/*.log
 
-release10 "$root" "$build/release10" frequency_loop npusch_constants clock_gate
+release11 "$root" "$build/release11" frequency_loop npusch_constants clock_gate
 pair_bench "$root/tests/unit/frequency_loop/tb_frequency_loop.sv" "$build/tb_frequency_loop.sv" \
   frequency_loop 1 u_dut
 pair_bench "$root/tests/unit/combiner/tb_front_end.sv" "$build/tb_front_end.sv" \
@@ -32,7 +32,7 @@ done
 modules=(
   "${current[@]}"
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  "$build"/release10/*.sv +incdir+"$here/../stores_siso" "$here/frequency_loop_pair.sv"
+  "$build"/release11/*.sv +incdir+"$here/../stores_siso" "$here/frequency_loop_pair.sv"
 )
 sram=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"

@@ -1,5 +1,5 @@
 // ============================================================================
-// ingress_pair.sv : release 1.0 ingress beside the working tree's
+// ingress_pair.sv : release 1.1 ingress beside the working tree's
 // ============================================================================
 module ingress_pair (
   input  logic               clk,
@@ -70,8 +70,10 @@ module ingress_pair (
   logic              reference_job_absent;
   logic [23:0]       reference_ingress_busy;
 
-  ingress_release10 u_reference (
+  // Both get the same scan_en
+  ingress_release11 u_reference (
     .*,
+    .scan_en             (scan_en),
     .re_ready            (reference_re_ready),
     .drop_count          (reference_drop_count),
     .desc_slots_received (reference_desc_slots_received),
@@ -91,58 +93,60 @@ module ingress_pair (
     .ingress_busy        (reference_ingress_busy)
   );
 
-  ingress u_current (.*);
+  ingress u_current (
+    .*,
+    .scan_en (scan_en)
+  );
 
   // ---------------------------------------------------------------------------
   // Stores
   // ---------------------------------------------------------------------------
   localparam int SLOTS_RECEIVED = 0;
   localparam int CODEWORD_SLOT  = 1;
-  localparam int QUEUED         = 2;
-  localparam int WRITTEN        = 3;
-  localparam int STORES         = 4;
+  localparam int SEEN           = 2;
+  localparam int QUEUED         = 3;
+  localparam int WRITTEN        = 4;
+  localparam int DMRS_STORED    = 5;
+  localparam int DMRS_IN_FLIGHT = 6;
+  localparam int SLOT_READY     = 7;
+  localparam int PORT_GATE      = 8;
+  localparam int STORES         = 9;
 
-  string store_name [STORES] = '{"slots_received", "codeword_slot", "queued", "written"};
+  // port_gate holds every register behind that gate: port_data_i,
+  // port_data_q, port_carrier, port_tone and port_symbol
+  string store_name [STORES] = '{"slots_received", "codeword_slot", "seen", "queued", "written",
+                                 "dmrs_stored", "dmrs_in_flight", "slot_ready", "port_gate"};
 
   `include "store_compare.svh"
 
-  // Values and write enables are taken just before the edge. A write needs
-  // the root gate of release 1.0 open as well. queued and written are loaded
-  // on every gated edge in release 1.0, so a write there is an edge that
-  // gives some entry a new value.
+  // Values and enables are taken just before the edge. A store counts as
+  // written at each edge that its release 1.1 gate passes, which needs the
+  // root gate open as well, except for the port gate on clk. The count and
+  // state gates open on offers, which may leave an entry as it was.
   logic gate_open;
-  logic count_write;
-  logic queued_write;
-  logic written_write;
 
-  assign gate_open   = u_reference.has_work;
-  assign count_write = |activate_pulse || u_reference.dmrs_issue;
-
-  always_comb begin
-    queued_write  = 1'b0;
-    written_write = 1'b0;
-    for (int n = 0; n < 24; n++) begin
-      logic [5:0] queued_next;
-      logic [5:0] written_next;
-      queued_next  = alloc_active[n] ? (u_reference.queued[n] | u_reference.queued_set[n])
-                                       & ~u_reference.entry_clear[n] : 6'd0;
-      written_next = alloc_active[n] ? (u_reference.written[n] | u_reference.written_set[n])
-                                       & ~u_reference.entry_clear[n] : 6'd0;
-      queued_write  = queued_write || queued_next != u_reference.queued[n];
-      written_write = written_write || written_next != u_reference.written[n];
-    end
-  end
+  assign gate_open = u_reference.has_work;
 
   always @(posedge clk) begin
     cycles++;
 
-    if (gate_open && count_write) begin
+    if (gate_open && |u_reference.count_update) begin
       written[SLOTS_RECEIVED]++;
       written[CODEWORD_SLOT]++;
+      written[SEEN]++;
     end
-    if (gate_open && queued_write) written[QUEUED]++;
-    if (gate_open && written_write) written[WRITTEN]++;
+    if (gate_open && |u_reference.state_update) begin
+      written[QUEUED]++;
+      written[WRITTEN]++;
+      written[DMRS_STORED]++;
+      written[DMRS_IN_FLIGHT]++;
+      written[SLOT_READY]++;
+    end
+    if (u_reference.port_load) written[PORT_GATE]++;
 
+    // Only functional mode compares: in scan shift every gate is open, so a
+    // register that rests on its gate alone loads where 1.1 holds it
+    if (scan_en !== 1'b0) report("input scan_en", -1, -1, 0, scan_en);
     compare_port("re_ready", reference_re_ready, re_ready);
     compare_port("drop_count", reference_drop_count, drop_count);
     compare_port("desc_slots_received", reference_desc_slots_received, desc_slots_received);
@@ -165,9 +169,19 @@ module ingress_pair (
       compare_store(SLOTS_RECEIVED, entry, -1, u_reference.slots_received[entry],
                     u_current.slots_received[entry]);
       compare_store(CODEWORD_SLOT, entry, -1, u_reference.codeword_slot[entry], u_current.codeword_slot[entry]);
+      compare_store(SEEN, entry, -1, u_reference.seen[entry], u_current.seen[entry]);
       compare_store(QUEUED, entry, -1, u_reference.queued[entry], u_current.queued[entry]);
       compare_store(WRITTEN, entry, -1, u_reference.written[entry], u_current.written[entry]);
+      compare_store(DMRS_STORED, entry, -1, u_reference.dmrs_stored[entry], u_current.dmrs_stored[entry]);
+      compare_store(DMRS_IN_FLIGHT, entry, -1, u_reference.dmrs_in_flight[entry],
+                    u_current.dmrs_in_flight[entry]);
+      compare_store(SLOT_READY, entry, -1, u_reference.slot_ready[entry], u_current.slot_ready[entry]);
     end
+    compare_store(PORT_GATE, 0, -1,
+                  {u_reference.port_data_i, u_reference.port_data_q, u_reference.port_carrier,
+                   u_reference.port_tone, u_reference.port_symbol},
+                  {u_current.port_data_i, u_current.port_data_q, u_current.port_carrier,
+                   u_current.port_tone, u_current.port_symbol});
 
     close_cycle();
   end

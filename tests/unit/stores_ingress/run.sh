@@ -1,6 +1,6 @@
 #!/bin/bash
 # ==============================================================================
-# run.sh : ingress stores of release 1.0 and the working tree, side by side
+# run.sh : ingress stores of release 1.1 and the working tree, side by side
 # ==============================================================================
 # Usage: run.sh [BUILD_FOLDER]
 set -euo pipefail
@@ -18,7 +18,7 @@ mkdir -p "$build"
 build=$(cd "$build" && pwd)
 rm -f "$build"/*.log
 
-release10 "$root" "$build/release10" ingress clock_gate
+release11 "$root" "$build/release11" ingress clock_gate
 pair_bench "$root/tests/unit/combiner/tb_front_end.sv" "$build/tb_front_end.sv" ingress 1 u_ingress
 
 current=()
@@ -33,7 +33,7 @@ modules=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$build"/release10/*.sv +incdir+"$here/../stores_siso" "$here/ingress_pair.sv"
+  "$build"/release11/*.sv +incdir+"$here/../stores_siso" "$here/ingress_pair.sv"
 )
 
 build_bench front_end tb_front_end "${modules[@]}" "$build/tb_front_end.sv"

@@ -1,5 +1,5 @@
 // ============================================================================
-// register_file_pair.sv : release 1.0 register file beside the working tree's
+// register_file_pair.sv : release 1.1 register file beside the working tree's
 // ============================================================================
 module register_file_pair (
   input  logic              axil_clk,
@@ -100,8 +100,10 @@ module register_file_pair (
   logic              reference_drop_clear_strobe;
   logic [23:0]       reference_done_clear_strobe;
 
-  register_file_release10 u_reference (
+  // Both get the same scan_en
+  register_file_release11 u_reference (
     .*,
+    .scan_en           (scan_en),
     .s_axil_awready    (reference_s_axil_awready),
     .s_axil_wready     (reference_s_axil_wready),
     .s_axil_bresp      (reference_s_axil_bresp),
@@ -135,7 +137,10 @@ module register_file_pair (
     .done_clear_strobe (reference_done_clear_strobe)
   );
 
-  register_file u_current (.*);
+  register_file u_current (
+    .*,
+    .scan_en (scan_en)
+  );
 
   // ---------------------------------------------------------------------------
   // Stores
@@ -160,13 +165,14 @@ module register_file_pair (
 
   `include "store_compare.svh"
 
-  // Values and write enables are taken just before the edge. scan_en only
-  // holds the root gate open, so scan shift is compared too. Release 1.0
-  // loads the port, handshake and strobe registers on every edge. Its
-  // address, data and strobe samplers are only read after an edge that also
-  // sampled their valid high, so they are compared at those edges alone.
+  // Values and write enables are taken just before the edge. Release 1.1
+  // loads the port, handshake and strobe registers at every edge that its
+  // root gate passes, and the samplers too, so they are compared in every
+  // cycle like the other stores.
+  logic        gate_open;
   logic [23:0] fields_write;
 
+  assign gate_open    = u_reference.register_enable;
   assign fields_write = u_reference.fields_enable;
 
   function automatic logic field_written(input logic [2:0] field);
@@ -180,10 +186,12 @@ module register_file_pair (
   always @(posedge axil_clk) begin
     cycles++;
 
-    written[PORT_VALIDS]++;
-    written[PORT_SAMPLERS]++;
-    written[HANDSHAKE]++;
-    written[STROBES]++;
+    if (gate_open) begin
+      written[PORT_VALIDS]++;
+      written[PORT_SAMPLERS]++;
+      written[HANDSHAKE]++;
+      written[STROBES]++;
+    end
     if (global_written(6'd1)) written[CONTROL]++;
     if (global_written(6'd2)) written[LOOP_CONTROL]++;
     if (global_written(6'd3)) written[ABSENT_MIN]++;
@@ -192,6 +200,10 @@ module register_file_pair (
     if (field_written(3'd2)) written[DESC_LENGTH]++;
     if (field_written(3'd3)) written[DESC_C_INIT]++;
     if (field_written(3'd4)) written[DESC_COVER]++;
+
+    // Only functional mode compares: in scan shift every gate is open, so a
+    // register that rests on its gate alone loads where 1.1 holds it
+    if (scan_en !== 1'b0) report("input scan_en", -1, -1, 0, scan_en);
 
     compare_port("s_axil_awready", reference_s_axil_awready, s_axil_awready);
     compare_port("s_axil_wready", reference_s_axil_wready, s_axil_wready);
@@ -228,16 +240,10 @@ module register_file_pair (
     compare_store(PORT_VALIDS, 0, -1, u_reference.write_address_valid, u_current.write_address_valid);
     compare_store(PORT_VALIDS, 1, -1, u_reference.write_data_valid, u_current.write_data_valid);
     compare_store(PORT_VALIDS, 2, -1, u_reference.read_address_valid, u_current.read_address_valid);
-    if (u_reference.write_address_valid) begin
-      compare_store(PORT_SAMPLERS, 0, -1, u_reference.write_address, u_current.write_address);
-    end
-    if (u_reference.write_data_valid) begin
-      compare_store(PORT_SAMPLERS, 1, -1, u_reference.write_data, u_current.write_data);
-      compare_store(PORT_SAMPLERS, 2, -1, u_reference.write_strobe, u_current.write_strobe);
-    end
-    if (u_reference.read_address_valid) begin
-      compare_store(PORT_SAMPLERS, 3, -1, u_reference.read_address, u_current.read_address);
-    end
+    compare_store(PORT_SAMPLERS, 0, -1, u_reference.write_address, u_current.write_address);
+    compare_store(PORT_SAMPLERS, 1, -1, u_reference.write_data, u_current.write_data);
+    compare_store(PORT_SAMPLERS, 2, -1, u_reference.write_strobe, u_current.write_strobe);
+    compare_store(PORT_SAMPLERS, 3, -1, u_reference.read_address, u_current.read_address);
     compare_store(HANDSHAKE, 0, -1, u_reference.write_ready, u_current.write_ready);
     compare_store(HANDSHAKE, 1, -1, u_reference.write_ready_before, u_current.write_ready_before);
     compare_store(HANDSHAKE, 2, -1, u_reference.read_ready, u_current.read_ready);

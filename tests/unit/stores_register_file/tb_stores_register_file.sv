@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_stores_register_file.sv : random bus traffic for the release 1.0 compare
+// tb_stores_register_file.sv : random bus traffic for the release 1.1 compare
 // ============================================================================
 `timescale 1ns / 1ps
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// siso_pair.sv : release 1.0 SISO beside the working tree's
+// siso_pair.sv : release 1.1 SISO beside the working tree's
 // ============================================================================
 module siso_pair #(
   parameter int METRIC_WIDTH = 11,
@@ -43,11 +43,13 @@ module siso_pair #(
   logic                         reference_decision;
   logic                         reference_finished;
 
-  siso_release10 #(
+  // Both get the same scan_en
+  siso_release11 #(
     .METRIC_WIDTH (METRIC_WIDTH),
     .SEGMENT_MAX  (SEGMENT_MAX)
   ) u_reference (
     .*,
+    .scan_en        (scan_en),
     .alpha_boundary (reference_alpha_boundary),
     .beta_boundary  (reference_beta_boundary),
     .window_next    (reference_window_next),
@@ -60,7 +62,10 @@ module siso_pair #(
   siso #(
     .METRIC_WIDTH (METRIC_WIDTH),
     .SEGMENT_MAX  (SEGMENT_MAX)
-  ) u_current (.*);
+  ) u_current (
+    .*,
+    .scan_en (scan_en)
+  );
 
   // ---------------------------------------------------------------------------
   // Stores
@@ -71,14 +76,18 @@ module siso_pair #(
   localparam int ALPHA_LIFO  = 1;
   localparam int BETA_STORE  = 2;
   localparam int ALPHA_STORE = 3;
-  localparam int STORES      = 4;
+  localparam int START_GATE  = 4;
+  localparam int STORES      = 5;
 
-  string store_name [STORES] = '{"input_lifo", "alpha_lifo", "beta_store", "alpha_store"};
+  // start_gate holds every register behind that gate: backward_end,
+  // last_window, last_window_top and beta_captured
+  string store_name [STORES] = '{"input_lifo", "alpha_lifo", "beta_store", "alpha_store", "start_gate"};
 
   `include "store_compare.svh"
 
   // Values and write enables are taken just before the edge, as the flops
-  // of both versions see them.
+  // of both versions see them. A store counts as written at each edge that
+  // its release 1.1 gate passes.
   always @(posedge clk) begin
     cycles++;
 
@@ -86,8 +95,10 @@ module siso_pair #(
     if (u_reference.forward_valid) written[ALPHA_LIFO]++;
     if (u_reference.branch_valid && u_reference.branch_last) written[BETA_STORE]++;
     if (u_reference.forward_done) written[ALPHA_STORE]++;
+    if (u_reference.start) written[START_GATE]++;
 
-    // Release 1.0 has no scan_en, so only functional mode compares
+    // Only functional mode compares: in scan shift every gate is open, so a
+    // register that rests on its gate alone loads where 1.1 holds it
     if (scan_en !== 1'b0) report("input scan_en", -1, -1, 0, scan_en);
     compare_port("alpha_boundary", reference_alpha_boundary, alpha_boundary);
     compare_port("beta_boundary", reference_beta_boundary, beta_boundary);
@@ -108,6 +119,11 @@ module siso_pair #(
       end
       compare_store(ALPHA_STORE, side, -1, u_reference.alpha_store[side], u_current.alpha_store[side]);
     end
+    compare_store(START_GATE, 0, -1,
+                  {u_reference.backward_end, u_reference.last_window, u_reference.last_window_top,
+                   u_reference.beta_captured},
+                  {u_current.backward_end, u_current.last_window, u_current.last_window_top,
+                   u_current.beta_captured});
 
     close_cycle();
   end

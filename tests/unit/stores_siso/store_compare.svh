@@ -41,7 +41,7 @@
                         input logic [511:0] reference, input logic [511:0] current);
     mismatches++;
     if (mismatches <= 10) begin
-      $display("stores %s: cycle %0d: %s%s is %0h in the working tree, %0h in release 1.0",
+      $display("stores %s: cycle %0d: %s%s is %0h in the working tree, %0h in release 1.1",
                path, cycles, name, index_text(first, second), current, reference);
     end
   endtask

@@ -1,6 +1,6 @@
 #!/bin/bash
 # ==============================================================================
-# run.sh : SRAM wrapper stores of release 1.0 and the working tree
+# run.sh : SRAM wrapper stores of release 1.1 and the working tree
 # ==============================================================================
 # Usage: run.sh [BUILD_FOLDER]
 set -euo pipefail
@@ -18,7 +18,7 @@ mkdir -p "$build"
 build=$(cd "$build" && pwd)
 rm -f "$build"/*.log
 
-release10 "$root" "$build/release10" sram_512x64 sram_256x64 sram_2p_256x32 clock_gate
+release11 "$root" "$build/release11" sram_512x64 sram_256x64 sram_2p_256x32 clock_gate
 
 # The three wrappers under random accesses, with the kit's macro models
 build_bench random tb_stores_sram \
@@ -29,7 +29,7 @@ build_bench random tb_stores_sram \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$build"/release10/*.sv +incdir+"$here/../stores_siso" "$here/sram_pairs.sv" "$here/tb_stores_sram.sv"
+  "$build"/release11/*.sv +incdir+"$here/../stores_siso" "$here/sram_pairs.sv" "$here/tb_stores_sram.sv"
 run_bench random random tb_stores_sram
 
 verdict 3 "$build/random.log"

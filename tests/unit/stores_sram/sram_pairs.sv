@@ -1,5 +1,5 @@
 // ============================================================================
-// sram_pairs.sv : release 1.0 SRAM wrappers beside the working tree's
+// sram_pairs.sv : release 1.1 SRAM wrappers beside the working tree's
 // ============================================================================
 module sram_512x64_pair (
   input  logic        clk,
@@ -17,12 +17,17 @@ module sram_512x64_pair (
   // ---------------------------------------------------------------------------
   logic [63:0] reference_read_data;
 
-  sram_512x64_release10 u_reference (
+  // Both get the same scan_en
+  sram_512x64_release11 u_reference (
     .*,
+    .scan_en   (scan_en),
     .read_data (reference_read_data)
   );
 
-  sram_512x64 u_current (.*);
+  sram_512x64 u_current (
+    .*,
+    .scan_en (scan_en)
+  );
 
   // ---------------------------------------------------------------------------
   // Stores
@@ -37,7 +42,8 @@ module sram_512x64_pair (
 
   `include "store_compare.svh"
 
-  // Values and write enables are taken just before the edge
+  // Values and write enables are taken just before the edge. read_data is
+  // written when the release 1.1 read gate passes an edge.
   always @(posedge clk) begin
     cycles++;
 
@@ -45,7 +51,8 @@ module sram_512x64_pair (
     written[READ_ISSUED]++;
     if (u_reference.read_issued) written[READ_DATA]++;
 
-    // Release 1.0 has no scan_en, so only functional mode compares
+    // Only functional mode compares: in scan shift every gate is open, so a
+    // register that rests on its gate alone loads where 1.1 holds it
     if (scan_en !== 1'b0) report("input scan_en", -1, -1, 0, scan_en);
     compare_port("read_data", reference_read_data, read_data);
 
@@ -77,12 +84,17 @@ module sram_256x64_pair (
   // ---------------------------------------------------------------------------
   logic [63:0] reference_read_data;
 
-  sram_256x64_release10 u_reference (
+  // Both get the same scan_en
+  sram_256x64_release11 u_reference (
     .*,
+    .scan_en   (scan_en),
     .read_data (reference_read_data)
   );
 
-  sram_256x64 u_current (.*);
+  sram_256x64 u_current (
+    .*,
+    .scan_en (scan_en)
+  );
 
   // ---------------------------------------------------------------------------
   // Stores
@@ -97,7 +109,8 @@ module sram_256x64_pair (
 
   `include "store_compare.svh"
 
-  // Values and write enables are taken just before the edge
+  // Values and write enables are taken just before the edge. read_data is
+  // written when the release 1.1 read gate passes an edge.
   always @(posedge clk) begin
     cycles++;
 
@@ -105,7 +118,8 @@ module sram_256x64_pair (
     written[READ_ISSUED]++;
     if (u_reference.read_issued) written[READ_DATA]++;
 
-    // Release 1.0 has no scan_en, so only functional mode compares
+    // Only functional mode compares: in scan shift every gate is open, so a
+    // register that rests on its gate alone loads where 1.1 holds it
     if (scan_en !== 1'b0) report("input scan_en", -1, -1, 0, scan_en);
     compare_port("read_data", reference_read_data, read_data);
 
@@ -138,12 +152,17 @@ module sram_2p_256x32_pair (
   // ---------------------------------------------------------------------------
   logic [31:0] reference_read_data;
 
-  sram_2p_256x32_release10 u_reference (
+  // Both get the same scan_en
+  sram_2p_256x32_release11 u_reference (
     .*,
+    .scan_en   (scan_en),
     .read_data (reference_read_data)
   );
 
-  sram_2p_256x32 u_current (.*);
+  sram_2p_256x32 u_current (
+    .*,
+    .scan_en (scan_en)
+  );
 
   // ---------------------------------------------------------------------------
   // Stores
@@ -158,7 +177,8 @@ module sram_2p_256x32_pair (
 
   `include "store_compare.svh"
 
-  // Values and write enables are taken just before the edge
+  // Values and write enables are taken just before the edge. read_data is
+  // written when the release 1.1 read gate passes an edge.
   always @(posedge clk) begin
     cycles++;
 
@@ -166,7 +186,8 @@ module sram_2p_256x32_pair (
     written[READ_ISSUED]++;
     if (u_reference.read_issued) written[READ_DATA]++;
 
-    // Release 1.0 has no scan_en, so only functional mode compares
+    // Only functional mode compares: in scan shift every gate is open, so a
+    // register that rests on its gate alone loads where 1.1 holds it
     if (scan_en !== 1'b0) report("input scan_en", -1, -1, 0, scan_en);
     compare_port("read_data", reference_read_data, read_data);
 

@@ -1,6 +1,6 @@
 #!/bin/bash
 # ==============================================================================
-# run.sh : turbo decoder stores of release 1.0 and the working tree
+# run.sh : turbo decoder stores of release 1.1 and the working tree
 # ==============================================================================
 # Usage: run.sh [BUILD_FOLDER] [SISO_COUNT...], the chip's 1 and the unit bench's 4 by default
 set -euo pipefail
@@ -22,7 +22,7 @@ build=$(cd "$build" && pwd)
 rm -f "$build"/*.log
 
 names=(turbo_decoder turbo_load turbo_crossbar siso qpp_address crc24a_check extrinsic_scale clock_gate)
-release10 "$root" "$build/release10" "${names[@]}"
+release11 "$root" "$build/release11" "${names[@]}"
 pair_bench "$root/tests/unit/turbo_decoder/tb_turbo_decoder.sv" "$build/tb_turbo_decoder.sv" \
   turbo_decoder 1 u_turbo_decoder
 
@@ -38,7 +38,7 @@ for count in "${siso_counts[@]}"; do
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-    "$build"/release10/*.sv +incdir+"$here/../stores_siso" "$here/turbo_decoder_pair.sv" \
+    "$build"/release11/*.sv +incdir+"$here/../stores_siso" "$here/turbo_decoder_pair.sv" \
     "$build/tb_turbo_decoder.sv"
   run_bench "p$count" "p$count" tb_turbo_decoder
   logs+=("$build/p$count.log")

@@ -1,5 +1,5 @@
 // ============================================================================
-// turbo_decoder_pair.sv : release 1.0 turbo decoder beside the working tree's
+// turbo_decoder_pair.sv : release 1.1 turbo decoder beside the working tree's
 // ============================================================================
 module turbo_decoder_pair #(
   parameter int SISO_COUNT = 4
@@ -74,10 +74,12 @@ module turbo_decoder_pair #(
   logic [3:0][31:0] reference_bank_write_data;
   logic [3:0][31:0] reference_bank_write_mask;
 
-  turbo_decoder_release10 #(
+  // Both get the same scan_en
+  turbo_decoder_release11 #(
     .SISO_COUNT (P)
   ) u_reference (
     .*,
+    .scan_en                 (scan_en),
     .load_request            (reference_load_request),
     .load_address            (reference_load_address),
     .region_freed            (reference_region_freed),
@@ -101,36 +103,100 @@ module turbo_decoder_pair #(
 
   turbo_decoder #(
     .SISO_COUNT (P)
-  ) u_current (.*);
+  ) u_current (
+    .*,
+    .scan_en (scan_en)
+  );
 
   // ---------------------------------------------------------------------------
   // Stores
   // ---------------------------------------------------------------------------
-  // Four per SISO after the decoder's own, in the order of the SISO pair
-  localparam int RESULT_BITS = 0;
-  localparam int QUEUE_ENTRY = 1;
-  localparam int QUEUE_WORD  = 2;
-  localparam int SISO_FIRST  = 3;
-  localparam int STORES      = SISO_FIRST + 4 * P;
+  // The decoder's, the load's and the crossbar's, then five per SISO in the
+  // order of the SISO pair. A store named after a gate holds every register
+  // behind that gate (one gate per entry where it is indexed):
+  //   queue_gate                 queue_read, queue_write, queued_count
+  //   parameter_gate             decode_length to decode_early_stop, decode_limit, quarter_base
+  //   result_gate                result_allocation, result_crc_ok, result_absent,
+  //                              result_iterations, result_k
+  //   g_siso[].g_capture         capture_position, capture_gap, [SISO][slot]
+  //   u_load.start_gate          allocation_q, write_buffer, absent_threshold, region_base
+  //   u_load.parameter_gate      block_length, quarter, factor_one, factor_two
+  //   u_load.setup_gate          setup_value, setup_bank
+  //   u_load.read_gate           read_stream, read_word, read_first_index, reads_issued
+  //   u_load.pass_gate           second_pass, work_fields, write_index, writes_finished
+  //   u_load.work_gate           work_systematic, work_parity
+  //   u_load.field_gate          write_position, write_data, write_mask
+  //   u_load.g_start_point       start_position, start_gap, [SISO]
+  //   u_crossbar.g_bank.write_gate     bank_write_address, bank_write_data, bank_write_mask, [bank]
+  //   u_crossbar.g_bank.decision_gate  decision_row, decision_bit, [bank]
+  //   u_siso.start_gate          backward_end, last_window, last_window_top, beta_captured
+  localparam int RESULT_BITS         = 0;
+  localparam int QUEUE_ENTRY         = 1;
+  localparam int QUEUE_GATE          = 2;
+  localparam int PARAMETER_GATE      = 3;
+  localparam int CRC_BYTE            = 4;
+  localparam int RESULT_GATE         = 5;
+  localparam int CAPTURE             = 6;
+  localparam int LOAD_START_GATE     = 7;
+  localparam int LOAD_PARAMETER_GATE = 8;
+  localparam int LOAD_SETUP_GATE     = 9;
+  localparam int LOAD_FIRST_GAP      = 10;
+  localparam int LOAD_INCREMENT      = 11;
+  localparam int LOAD_ADDRESS        = 12;
+  localparam int LOAD_READ_GATE      = 13;
+  localparam int LOAD_QUEUE_WORD     = 14;
+  localparam int LOAD_PASS_GATE      = 15;
+  localparam int LOAD_WORK_GATE      = 16;
+  localparam int LOAD_FIELD_GATE     = 17;
+  localparam int LOAD_MAGNITUDE_SUM  = 18;
+  localparam int LOAD_START_POINT    = 19;
+  localparam int BANK_READ_ADDRESS   = 20;
+  localparam int BANK_WRITE_GATE     = 21;
+  localparam int BANK_DECISION_GATE  = 22;
+  localparam int SISO_FIRST          = 23;
+  localparam int SISO_STORES         = 5;
+  localparam int STORES              = SISO_FIRST + SISO_STORES * P;
 
   string store_name [STORES];
 
   initial begin
-    store_name[RESULT_BITS] = "result_bits";
-    store_name[QUEUE_ENTRY] = "queue_entry";
-    store_name[QUEUE_WORD]  = "u_load.queue_word";
+    store_name[RESULT_BITS]         = "result_bits";
+    store_name[QUEUE_ENTRY]         = "queue_entry";
+    store_name[QUEUE_GATE]          = "queue_gate";
+    store_name[PARAMETER_GATE]      = "parameter_gate";
+    store_name[CRC_BYTE]            = "crc_byte";
+    store_name[RESULT_GATE]         = "result_gate";
+    store_name[CAPTURE]             = "g_siso[].g_capture";
+    store_name[LOAD_START_GATE]     = "u_load.start_gate";
+    store_name[LOAD_PARAMETER_GATE] = "u_load.parameter_gate";
+    store_name[LOAD_SETUP_GATE]     = "u_load.setup_gate";
+    store_name[LOAD_FIRST_GAP]      = "u_load.first_gap";
+    store_name[LOAD_INCREMENT]      = "u_load.increment";
+    store_name[LOAD_ADDRESS]        = "u_load.load_address";
+    store_name[LOAD_READ_GATE]      = "u_load.read_gate";
+    store_name[LOAD_QUEUE_WORD]     = "u_load.queue_word";
+    store_name[LOAD_PASS_GATE]      = "u_load.pass_gate";
+    store_name[LOAD_WORK_GATE]      = "u_load.work_gate";
+    store_name[LOAD_FIELD_GATE]     = "u_load.field_gate";
+    store_name[LOAD_MAGNITUDE_SUM]  = "u_load.magnitude_sum";
+    store_name[LOAD_START_POINT]    = "u_load.g_start_point";
+    store_name[BANK_READ_ADDRESS]   = "u_crossbar.bank_read_address";
+    store_name[BANK_WRITE_GATE]     = "u_crossbar.g_bank.write_gate";
+    store_name[BANK_DECISION_GATE]  = "u_crossbar.g_bank.decision_gate";
     for (int siso = 0; siso < P; siso++) begin
-      store_name[SISO_FIRST + 4 * siso]     = $sformatf("g_siso[%0d].u_siso.input_lifo", siso);
-      store_name[SISO_FIRST + 4 * siso + 1] = $sformatf("g_siso[%0d].u_siso.alpha_lifo", siso);
-      store_name[SISO_FIRST + 4 * siso + 2] = $sformatf("g_siso[%0d].u_siso.beta_store", siso);
-      store_name[SISO_FIRST + 4 * siso + 3] = $sformatf("g_siso[%0d].u_siso.alpha_store", siso);
+      store_name[SISO_FIRST + SISO_STORES * siso]     = $sformatf("g_siso[%0d].u_siso.input_lifo", siso);
+      store_name[SISO_FIRST + SISO_STORES * siso + 1] = $sformatf("g_siso[%0d].u_siso.alpha_lifo", siso);
+      store_name[SISO_FIRST + SISO_STORES * siso + 2] = $sformatf("g_siso[%0d].u_siso.beta_store", siso);
+      store_name[SISO_FIRST + SISO_STORES * siso + 3] = $sformatf("g_siso[%0d].u_siso.alpha_store", siso);
+      store_name[SISO_FIRST + SISO_STORES * siso + 4] = $sformatf("g_siso[%0d].u_siso.start_gate", siso);
     end
   end
 
   `include "store_compare.svh"
 
-  // Values and write enables are taken just before the edge. A write needs
-  // the root gate of release 1.0 open as well.
+  // Values and enables are taken just before the edge. A store counts as
+  // written at each edge that its release 1.1 gate passes, which needs the
+  // root gate open as well.
   logic gate_open;
 
   assign gate_open = u_reference.unit_enable;
@@ -138,12 +204,30 @@ module turbo_decoder_pair #(
   always @(posedge clk) begin
     cycles++;
 
-    if (gate_open && u_reference.decision_update) written[RESULT_BITS]++;
-    if (gate_open && u_reference.block_push) written[QUEUE_ENTRY]++;
-    if (gate_open && (u_reference.u_load.queue_pop_one || u_reference.u_load.load_data_valid)) begin
-      written[QUEUE_WORD]++;
+    if (gate_open) begin
+      if (u_reference.decisions_clear || |u_reference.decision_set) written[RESULT_BITS]++;
+      if (u_reference.block_push) written[QUEUE_ENTRY]++;
+      if (u_reference.queue_update) written[QUEUE_GATE]++;
+      if (u_reference.decode_start) written[PARAMETER_GATE]++;
+      if (u_reference.crc_feed) written[CRC_BYTE]++;
+      if (u_reference.block_finish) written[RESULT_GATE]++;
+      if (u_reference.u_load.start) written[LOAD_START_GATE]++;
+      if (u_reference.u_load.parameters_pending) written[LOAD_PARAMETER_GATE]++;
+      if (u_reference.u_load.setup_update) written[LOAD_SETUP_GATE]++;
+      if (u_reference.u_load.first_gap_load) written[LOAD_FIRST_GAP]++;
+      if (u_reference.u_load.increment_load) written[LOAD_INCREMENT]++;
+      if (u_reference.u_load.issue) written[LOAD_ADDRESS]++;
+      if (u_reference.u_load.read_update) written[LOAD_READ_GATE]++;
+      if (u_reference.u_load.head_write || u_reference.u_load.tail_write) written[LOAD_QUEUE_WORD]++;
+      if (u_reference.u_load.pass_update) written[LOAD_PASS_GATE]++;
+      if (u_reference.u_load.work_update) written[LOAD_WORK_GATE]++;
+      if (u_reference.u_load.take_field) written[LOAD_FIELD_GATE]++;
+      if (u_reference.u_load.sum_update) written[LOAD_MAGNITUDE_SUM]++;
     end
 
+    // Only functional mode compares: in scan shift every gate is open, so a
+    // register that rests on its gate alone loads where 1.1 holds it
+    if (scan_en !== 1'b0) report("input scan_en", -1, -1, 0, scan_en);
     compare_port("load_request", reference_load_request, load_request);
     compare_port("load_address", reference_load_address, load_address);
     compare_port("region_freed", reference_region_freed, region_freed);
@@ -171,16 +255,98 @@ module turbo_decoder_pair #(
     for (int entry = 0; entry < 24; entry++) begin
       compare_store(QUEUE_ENTRY, entry, -1, u_reference.queue_entry[entry], u_current.queue_entry[entry]);
     end
+    compare_store(QUEUE_GATE, 0, -1,
+                  {u_reference.queue_read, u_reference.queue_write, u_reference.queued_count},
+                  {u_current.queue_read, u_current.queue_write, u_current.queued_count});
+    compare_store(PARAMETER_GATE, 0, -1,
+                  {u_reference.decode_length, u_reference.decode_quarter, u_reference.decode_segment,
+                   u_reference.decode_increment, u_reference.decode_start_position, u_reference.decode_start_gap,
+                   u_reference.decode_allocation, u_reference.decode_absent, u_reference.decode_early_stop,
+                   u_reference.decode_limit, u_reference.quarter_base},
+                  {u_current.decode_length, u_current.decode_quarter, u_current.decode_segment,
+                   u_current.decode_increment, u_current.decode_start_position, u_current.decode_start_gap,
+                   u_current.decode_allocation, u_current.decode_absent, u_current.decode_early_stop,
+                   u_current.decode_limit, u_current.quarter_base});
+    compare_store(CRC_BYTE, 0, -1, u_reference.crc_byte, u_current.crc_byte);
+    compare_store(RESULT_GATE, 0, -1,
+                  {u_reference.result_allocation, u_reference.result_crc_ok, u_reference.result_absent,
+                   u_reference.result_iterations, u_reference.result_k},
+                  {u_current.result_allocation, u_current.result_crc_ok, u_current.result_absent,
+                   u_current.result_iterations, u_current.result_k});
+
+    compare_store(LOAD_START_GATE, 0, -1,
+                  {u_reference.u_load.allocation_q, u_reference.u_load.write_buffer,
+                   u_reference.u_load.absent_threshold, u_reference.u_load.region_base},
+                  {u_current.u_load.allocation_q, u_current.u_load.write_buffer,
+                   u_current.u_load.absent_threshold, u_current.u_load.region_base});
+    compare_store(LOAD_PARAMETER_GATE, 0, -1,
+                  {u_reference.u_load.block_length, u_reference.u_load.quarter,
+                   u_reference.u_load.factor_one, u_reference.u_load.factor_two},
+                  {u_current.u_load.block_length, u_current.u_load.quarter,
+                   u_current.u_load.factor_one, u_current.u_load.factor_two});
+    compare_store(LOAD_SETUP_GATE, 0, -1, {u_reference.u_load.setup_value, u_reference.u_load.setup_bank},
+                  {u_current.u_load.setup_value, u_current.u_load.setup_bank});
+    compare_store(LOAD_FIRST_GAP, 0, -1, u_reference.u_load.first_gap, u_current.u_load.first_gap);
+    compare_store(LOAD_INCREMENT, 0, -1, u_reference.u_load.increment, u_current.u_load.increment);
+    compare_store(LOAD_ADDRESS, 0, -1, u_reference.u_load.load_address, u_current.u_load.load_address);
+    compare_store(LOAD_READ_GATE, 0, -1,
+                  {u_reference.u_load.read_stream, u_reference.u_load.read_word,
+                   u_reference.u_load.read_first_index, u_reference.u_load.reads_issued},
+                  {u_current.u_load.read_stream, u_current.u_load.read_word,
+                   u_current.u_load.read_first_index, u_current.u_load.reads_issued});
     for (int entry = 0; entry < 2; entry++) begin
-      compare_store(QUEUE_WORD, entry, -1, u_reference.u_load.queue_word[entry],
+      compare_store(LOAD_QUEUE_WORD, entry, -1, u_reference.u_load.queue_word[entry],
                     u_current.u_load.queue_word[entry]);
+    end
+    compare_store(LOAD_PASS_GATE, 0, -1,
+                  {u_reference.u_load.second_pass, u_reference.u_load.work_fields,
+                   u_reference.u_load.write_index, u_reference.u_load.writes_finished},
+                  {u_current.u_load.second_pass, u_current.u_load.work_fields,
+                   u_current.u_load.write_index, u_current.u_load.writes_finished});
+    compare_store(LOAD_WORK_GATE, 0, -1, {u_reference.u_load.work_systematic, u_reference.u_load.work_parity},
+                  {u_current.u_load.work_systematic, u_current.u_load.work_parity});
+    compare_store(LOAD_FIELD_GATE, 0, -1,
+                  {u_reference.u_load.write_position, u_reference.u_load.write_data, u_reference.u_load.write_mask},
+                  {u_current.u_load.write_position, u_current.u_load.write_data, u_current.u_load.write_mask});
+    compare_store(LOAD_MAGNITUDE_SUM, 0, -1, u_reference.u_load.magnitude_sum, u_current.u_load.magnitude_sum);
+    for (int siso = 0; siso < P; siso++) begin
+      compare_store(LOAD_START_POINT, siso, -1,
+                    {u_reference.u_load.start_position[siso], u_reference.u_load.start_gap[siso]},
+                    {u_current.u_load.start_position[siso], u_current.u_load.start_gap[siso]});
+    end
+
+    for (int bank = 0; bank < 4; bank++) begin
+      compare_store(BANK_READ_ADDRESS, bank, -1, u_reference.u_crossbar.bank_read_address[bank],
+                    u_current.u_crossbar.bank_read_address[bank]);
+      compare_store(BANK_WRITE_GATE, bank, -1,
+                    {u_reference.u_crossbar.bank_write_address[bank], u_reference.u_crossbar.bank_write_data[bank],
+                     u_reference.u_crossbar.bank_write_mask[bank]},
+                    {u_current.u_crossbar.bank_write_address[bank], u_current.u_crossbar.bank_write_data[bank],
+                     u_current.u_crossbar.bank_write_mask[bank]});
+      compare_store(BANK_DECISION_GATE, bank, -1,
+                    {u_reference.u_crossbar.decision_row[bank], u_reference.u_crossbar.decision_bit[bank]},
+                    {u_current.u_crossbar.decision_row[bank], u_current.u_crossbar.decision_bit[bank]});
+    end
+  end
+
+  // Write counts of the indexed gates, one per bank or SISO
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    always @(posedge clk) begin
+      if (gate_open && u_reference.u_crossbar.g_bank[bank].read_address_load) written[BANK_READ_ADDRESS]++;
+      if (gate_open && u_reference.u_crossbar.g_bank[bank].write_port_load) written[BANK_WRITE_GATE]++;
+      if (gate_open && u_reference.u_crossbar.bank_write_busy[bank]) written[BANK_DECISION_GATE]++;
     end
   end
 
   for (genvar siso = 0; siso < P; siso++) begin : g_siso
-    localparam int FIRST = SISO_FIRST + 4 * siso;
+    localparam int FIRST = SISO_FIRST + SISO_STORES * siso;
 
     always @(posedge clk) begin
+      if (gate_open && u_reference.u_load.g_start_point[siso].entry_write) written[LOAD_START_POINT]++;
+      if (gate_open && (u_reference.g_siso[siso].g_capture[0].entry_write
+                        || u_reference.g_siso[siso].g_capture[1].entry_write)) begin
+        written[CAPTURE]++;
+      end
       if (gate_open && u_reference.g_siso[siso].u_siso.forward_active) written[FIRST]++;
       if (gate_open && u_reference.g_siso[siso].u_siso.forward_valid) written[FIRST + 1]++;
       if (gate_open && u_reference.g_siso[siso].u_siso.branch_valid
@@ -188,7 +354,13 @@ module turbo_decoder_pair #(
         written[FIRST + 2]++;
       end
       if (gate_open && u_reference.g_siso[siso].u_siso.forward_done) written[FIRST + 3]++;
+      if (gate_open && u_reference.g_siso[siso].u_siso.start) written[FIRST + 4]++;
 
+      for (int slot = 0; slot < 2; slot++) begin
+        compare_store(CAPTURE, siso, slot,
+                      {u_reference.g_siso[siso].capture_position[slot], u_reference.g_siso[siso].capture_gap[slot]},
+                      {u_current.g_siso[siso].capture_position[slot], u_current.g_siso[siso].capture_gap[slot]});
+      end
       for (int entry = 0; entry < 32; entry++) begin
         compare_store(FIRST, entry, -1, u_reference.g_siso[siso].u_siso.input_lifo[entry],
                       u_current.g_siso[siso].u_siso.input_lifo[entry]);
@@ -203,6 +375,11 @@ module turbo_decoder_pair #(
         compare_store(FIRST + 3, side, -1, u_reference.g_siso[siso].u_siso.alpha_store[side],
                       u_current.g_siso[siso].u_siso.alpha_store[side]);
       end
+      compare_store(FIRST + 4, 0, -1,
+                    {u_reference.g_siso[siso].u_siso.backward_end, u_reference.g_siso[siso].u_siso.last_window,
+                     u_reference.g_siso[siso].u_siso.last_window_top, u_reference.g_siso[siso].u_siso.beta_captured},
+                    {u_current.g_siso[siso].u_siso.backward_end, u_current.g_siso[siso].u_siso.last_window,
+                     u_current.g_siso[siso].u_siso.last_window_top, u_current.g_siso[siso].u_siso.beta_captured});
     end
   end
 

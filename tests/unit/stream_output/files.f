@@ -2,5 +2,4 @@
 ../../../rtl/stream_output.sv
 ../../../rtl/phase_flag.sv
 ../../../rtl/clock_gate.sv
-sg13g2_slgcp_1.sv
 tb_stream_output.sv

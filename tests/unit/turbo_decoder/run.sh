@@ -9,12 +9,17 @@ here=$(cd "$(dirname "$0")" && pwd)
 build=${1:-$here/../../../build/unit/turbo_decoder}
 siso_count=${2:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+# UNIT_RTL can point the bench at another RTL folder
+rtl=${UNIT_RTL:-$here/../../../rtl}
 
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
+rtl=$(cd "$rtl" && pwd)
+# files.f with its RTL lines taken from $rtl
+sed "s#^\.\./\.\./\.\./rtl/#$rtl/#" "$here/files.f" > "$build/files.f"
 cd "$here"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module tb_turbo_decoder -GSISO_COUNT="$siso_count" -f files.f \
+  --top-module tb_turbo_decoder -GSISO_COUNT="$siso_count" -f "$build/files.f" \
   +define+FUNCTIONAL \
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
