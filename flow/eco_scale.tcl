@@ -83,21 +83,25 @@ set plans {}
 dict for {prefix named} $cones {
     # Registers that the cone reaches, and the cells that feed them. Of these,
     # repair cells with every input from the cone and every load in it
-    # belong to the cone too.
+    # belong to the cone too. Repair can chain such cells, so every candidate
+    # starts inside and is dropped once it touches a port or a cell that is
+    # neither in the cone nor still a candidate.
     set changed [get_fanout -from [output_pins $named] -endpoints_only]
-    set feeding [lmap cell [get_fanin -to $changed -only_cells] {
-        if {[get_full_name $cell] eq ""} continue
-        sta::sta_to_db_inst $cell
-    }]
     set inside {}
     foreach inst $named {
         dict set inside $inst 1
     }
-    set grown 1
-    while {$grown} {
-        set grown 0
-        foreach inst $feeding {
-            if {[dict exists $inside $inst] || [[$inst getMaster] isSequential]} continue
+    set candidates {}
+    foreach cell [get_fanin -to $changed -only_cells] {
+        if {[get_full_name $cell] eq ""} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {[dict exists $inside $inst] || [[$inst getMaster] isSequential]} continue
+        dict set candidates $inst 1
+    }
+    set dropped 1
+    while {$dropped} {
+        set dropped 0
+        foreach inst [dict keys $candidates] {
             set enclosed 1
             foreach pair [signal_nets $inst] {
                 lassign $pair iterm net
@@ -105,17 +109,21 @@ dict for {prefix named} $cones {
                     set enclosed 0
                 }
                 foreach other [$net getITerms] {
-                    if {$other eq $iterm || [dict exists $inside [$other getInst]]} continue
+                    set neighbour [$other getInst]
+                    if {$other eq $iterm || [dict exists $inside $neighbour] || [dict exists $candidates $neighbour]} continue
                     if {[$iterm isOutputSignal] || [$other isOutputSignal]} {
                         set enclosed 0
                     }
                 }
             }
-            if {$enclosed} {
-                dict set inside $inst 1
-                set grown 1
+            if {!$enclosed} {
+                dict unset candidates $inst
+                set dropped 1
             }
         }
+    }
+    foreach inst [dict keys $candidates] {
+        dict set inside $inst 1
     }
     set cells [dict keys $inside]
 
@@ -316,18 +324,35 @@ set rerouted [lmap name $rerouted {
 }]
 
 # ------------------------------------------------------------------------------
-# Repair, route and fill
+# Repair and first route
 # ------------------------------------------------------------------------------
 # The new nets are timed on estimates, since the old cone's parasitics no
-# longer apply. Repair keeps a margin for what routing adds, and the checks
-# below judge the extracted result.
+# longer apply. The start's parasitics hold no wire for the new nets, so the
+# placement estimate times every net for this first repair.
 legalize $start
-repair_change $start [lmap iterm [concat {*}[lmap inst $new_cells { $inst getITerms }]] {
+set new_nets [lmap iterm [concat {*}[lmap inst $new_cells { $inst getITerms }]] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     $iterm getNet
 }]
+estimate_parasitics -placement
+repair_change $start $new_nets
 legalize $start
+route_nets [concat $rerouted [changed_nets $start]] $report_dir/eco_scale_first_drc.rpt
+read_extraction eco_scale
 
+# ------------------------------------------------------------------------------
+# Repair on the extraction
+# ------------------------------------------------------------------------------
+# The routed cone came out up to 1.1 ns slower than its estimate on the
+# 1.2 base, so its cells are sized again on the extracted wires and their
+# nets routed anew.
+global_route -start_incremental
+set new_nets [lmap iterm [concat {*}[lmap inst [dict get [change_counts $start] added] { $inst getITerms }]] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    $iterm getNet
+}]
+repair_change $start $new_nets
+legalize $start
 route_nets [concat $rerouted [changed_nets $start]] $report_dir/eco_scale_drc.rpt
 filler_placement $filler_cells
 global_connect
