@@ -356,10 +356,45 @@ set reset_nets  [lsort -unique $reset_nets]
 set enable_nets [lsort -unique $enable_nets]
 
 # Where the field's own leaves are full, the flops join the nearest leaves
-# with room below the same gate, whose tree is balanced as one.
+# with room below the same gate, whose tree is balanced as one. Where every
+# leaf is full, the nearest leaf buffer whose input has room gets a copy
+# beside it, a new leaf at the same depth.
+set leaf_copies   0
+set copied_leaves {}
 foreach flop $thresholds {
-    if {[catch {strongest_with_room $clock_nets $field_center} leaf]} {
-        set leaf [nearest_with_room [tree_leaves [lindex $clock_nets 0]] $field_center]
+    if {[catch {strongest_with_room $clock_nets $field_center} leaf] &&
+        [catch {nearest_with_room [concat [tree_leaves [lindex $clock_nets 0]] $copied_leaves] $field_center} leaf]} {
+        set best ""
+        foreach net [tree_leaves [lindex $clock_nets 0]] {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set buffer [$iterm getInst]
+                set input [[$buffer getFirstInput] getNet]
+                if {[load_count $input] >= $fanout_limit} continue
+                set gap [distance [center $buffer] $field_center]
+                if {$best eq "" || $gap < $best_gap} {
+                    set best $buffer
+                    set best_gap $gap
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "eco_hold: no leaf buffer of the field's tree has room at its input"
+        }
+        incr leaf_copies
+        set copy [add_cell [[$best getMaster] getName] u_register_file.eco_leaf_$leaf_copies]
+        $copy setLocation {*}[$best getLocation]
+        $copy setPlacementStatus PLACED
+        attach $copy [[[$best getFirstInput] getMTerm] getName] [[$best getFirstInput] getNet]
+        set leaf [odb::dbNet_create $block u_register_file.eco_leaf_net_$leaf_copies]
+        $leaf setSigType CLOCK
+        foreach iterm [$best getITerms] {
+            if {[$iterm isOutputSignal]} {
+                attach $copy [[$iterm getMTerm] getName] $leaf
+            }
+        }
+        lappend copied_leaves $leaf
+        puts "eco_hold: leaf buffer [$best getName] copied for the field's flops"
     }
     attach $flop CLK $leaf
 }
