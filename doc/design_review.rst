@@ -168,3 +168,50 @@ The first late change costs about 50 to 70 cells in each SISO, because the
 kit has no full-adder cell, which is 200 to 280 of the 300 instances
 allowed. The base scaler forms three_e as a named intermediate, and a trial
 synthesis of the changed scaler counts its cells before RTL freeze.
+
+5. Area-recovery revision
+=========================
+
+The area and floorplan sections of the plan (9.1 to 9.5) and the RTL
+change of release 1.2 were read against the interface specification and
+the rest of the plan, with the RTL and the layout scripts at hand, before
+the 1.2 outline was frozen. The cases found are listed in the following
+table, each with its fix.
+
+==== ============================================ ======== ================================================ =============================================
+ID   Failing case                                 Severity Fix                                              Covered by
+==== ============================================ ======== ================================================ =============================================
+A1   The outline was derived anew by every        serious  The core is frozen at 2972.64 x 2286.90 um       Own floorplan check (utilization and aspect);
+     floorplan run, so a larger netlist would              (6,193 sites by 605 rows) in the settings,       sign-off goals (die_area_um2) on each stepping
+     move every macro and could break the die              with the plan's figures in 9.2
+     goal
+A2   No proof holds 1.2 to 1.1, although about    serious  The store benches hold every changed unit to     Store benches (tests/unit/stores_*); a proof
+     13,900 flops now rest on their gates                  1.1 cycle by cycle; a proof of the 1.1 netlist   of the two netlists (run R017)
+                                                           against the 1.2 netlist, registers paired by
+                                                           name and gates taken as enables, was run
+A3   The placed-cell forecast did not add up      moderate Replaced by the counts of the routed 1.2 base    Layout run R017
+     and differed from layout                              by kind (plan 9.1)
+A4   The clock tree on the smaller die was not    moderate Each nested gate is placed at the centroid of    Own clock-tree check at both corners
+     described, and the nested gates were moved            its sinks before the tree is built (plan 10.1);  (insertion, skew and each share)
+     without a written reason                              insertion 3.120 to 2.533 ns, OCV share 0.235
+                                                           to 0.188 ns (R017)
+A5   Verification text named 1.0 for the store    moderate Section 13 names 1.1 (dc11487) and lists the     Unit benches on mutated copies; sign-off
+     benches, and two new survivors of the                 1.2 survivors; unit-bench cases for mutants 29   mutants
+     mutant draw were not listed                           and 97
+A6   The area figures disagreed between the       moderate One set of figures from scripts/cell_kinds.py    Own script on both netlists (R017)
+     text, the commit and the unit table, and              on the 1.1 synthesis of dc11487; the 139 gates
+     the 139 inferred wrapper gates were not               inferred under the wrappers' gates at 1.1 are
+     explained                                             named, and gone at 1.2
+A7   The choice of arrangement rested on runs     moderate The trials, their reports and figures are        Run record R017
+     with no record                                        recorded
+A8   The channel table left out the slot          moderate The slot buffer's 206 nets counted in the north  Global-route congestion around each band
+     buffer's edge, the strap vias, and mixed              band; BIST and tied pins counted apart; the      (R017)
+     supply pins into the pin counts                       strap vias named as not subtracted
+A9   The SRAM wrapper gate's enable was stated    minor    Plan 10.3 states the enable (read_issued, the    Own four-state run; store bench of the SRAM
+     wrongly, and its flag has no reset                    flag of a read issued in the cycle before) and   wrappers
+                                                           its missing reset
+A10  The plan named a power ring that the grid    minor    The sentence is removed                          Sign-off ir on the 1.2 layout
+     does not draw
+A11  Stale figures of the 1.1 die stood in        minor    Section 8 gives both dice                        Reading of plan section 8
+     section 8
+==== ============================================ ======== ================================================ =============================================

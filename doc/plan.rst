@@ -123,35 +123,36 @@ and loaded with 20 fF.
 
 Data flows west to east. The units, their memories, their planned sizes
 and their measured sizes at SISO_COUNT = 1 are listed below. The measured
-figures are the cells of each unit in the synthesis of the whole design
-at release 1.1 (run R012), which add up to its 129,411 cells.
+figures are the cells of each unit in the synthesis of the whole design at
+release 1.1 (run R012), which add up to its 129,411 cells, and at release
+1.2 (scripts/unit_cells.py on the synthesis of the frozen RTL), which add
+up to 101,452.
 
-=================== ========================================================== ============== ======= ========
-Unit (module)       Function                                                   Memory         Planned Measured
-=================== ========================================================== ============== ======= ========
-ingress             handshake, allocation lookup, slot-buffer writes,          slot buffer    4,000   7,927
+=================== ========================================================== ============== ======= ====== ======
+Unit (module)       Function                                                   Memory         Planned 1.1    1.2
+=================== ========================================================== ============== ======= ====== ======
+ingress             handshake, allocation lookup, slot-buffer writes,          slot buffer    4,000   7,927  7,894
                     DMRS dispatch, allocation states
-channel_estimator   DMRS strip, derotation, averaging                          context table  6,000   11,517
-frequency_loop      correlation, CORDIC, second-order loop, NCO                context table  9,000   8,927
-combiner            MRC, derotation, pi/2 removal, descrambling, accumulation  combine banks  16,000  37,160
-turbo_decoder       load, SISO (30,750 cells), QPP address generators,         turbo banks    52,000  41,504
-                    crossbar, CRC-24A
-stream_output       header and payload beats, output register slice                           2,000   1,053
-register_file       AXI4-Lite slave, registers, 24 descriptors                                9,000   17,763
-allocation_control  allocation states and region release                                      (top)   827
-SRAM wrappers       output registers and their gates of the 13 macros                         (top)   1,292
-(top)               synchronizers, phase flag, scan, ties                                     5,000   1,441
-=================== ========================================================== ============== ======= ========
+channel_estimator   DMRS strip, derotation, averaging                          context table  6,000   11,517 11,749
+frequency_loop      correlation, CORDIC, second-order loop, NCO                context table  9,000   8,927  8,053
+combiner            MRC, derotation, pi/2 removal, descrambling, accumulation  combine banks  16,000  37,160 25,648
+turbo_decoder       load, SISO, QPP address generators, crossbar, CRC-24A      turbo banks    52,000  41,504 25,725
+stream_output       header and payload beats, output register slice                           2,000   1,053  1,054
+register_file       AXI4-Lite slave, registers, 24 descriptors                                9,000   17,763 18,027
+allocation_control  allocation states and region release                                      (top)   827    889
+SRAM wrappers       output registers and their gates of the 13 macros                         (top)   1,292  1,124
+(top)               synchronizers, phase flag, scan, ties                                     5,000   1,441  1,289
+=================== ========================================================== ============== ======= ====== ======
 
 The planned sizes were made for SISO_COUNT = 4, where the turbo decoder
 gave 62,785 cells. The front end (ingress, channel estimator, frequency
-loop and combiner, 65,531 cells together against 35,000 planned) and the
-register file are larger than planned because they keep the state of
-each of the 24 allocations in flops (the combiner holds 24 x 167 bits of
-slot parameters, and the register file reads about 4,000 bits through its
-read multiplexer). The whole design gave 134,216 cells in R001, 129,709
-in the synthesis of the 1.0 RTL (R004) and 129,411 at 1.1 (R012), whose
-gates replace no load enable (section 10.3).
+loop and combiner) and the register file are larger than planned because
+they keep the state of each of the 24 allocations in flops (the combiner
+holds 24 x 167 bits of slot parameters, and the register file reads about
+4,000 bits through its read multiplexer). The whole design gave 134,216
+cells in R001, 129,709 in the synthesis of the 1.0 RTL (R004), 129,411 at
+1.1 (R012), whose gates replace no load enable, and 101,452 at 1.2, whose
+gates hold their registers (section 9.1).
 
 An RE is taken by the ingress and looked up by carrier and tone. A data RE
 is written to the slot buffer; a DMRS RE goes to the channel estimator and
@@ -173,7 +174,9 @@ The sizing parameter SISO_COUNT (P) may be 1, 2 or 4: the QPP
 interleaver is contention-free for every window size that divides the
 block, and every K is a multiple of 8. It is set to 1, the allowed value
 nearest the planned 103,000 cells (run R001), because the delivery budget
-of section 7.6 holds at P = 1 as measured.
+of section 7.6 holds at P = 1 as measured. It was judged again at the first
+synthesis of the 1.2 RTL (run R017): P = 1 gives 101,452 cells, 1.5% under
+103,000, P = 2 gives 115,377 and P = 4 gives 143,423, so it stays 1.
 
 5. Memories
 ===========
@@ -488,8 +491,8 @@ shared as 0.15 ns of macro offset (macro clock pins tapped ahead of or
 behind the register leaves), 0.25 ns of leaf spread and 0.2 ns of OCV on
 unshared branches. The OCV share is the 5% early and 5% late derate on the
 delay that the worst pair of sinks does not share. A tree that reaches
-every corner of the 3.1 x 2.4 mm die splits about 0.6 ns after the clock
-pin of a 2.35 ns insertion, so about 1.8 ns stay unshared and the share
+every corner of the 3.1 x 2.4 mm die of 1.0 and 1.1 (2.99 x 2.31 mm at
+1.2) splits about 0.6 ns after the clock pin of a 2.35 ns insertion, so about 1.8 ns stay unshared and the share
 comes to 0.15 to 0.18 ns. A designed trunk that carried the clock to the
 centre of its sinks before the first split left it at 0.13 to 0.16 ns (run
 R007), so the first split of 0.1 ns, which assumed about 1 ns unshared, is
@@ -507,21 +510,203 @@ first. Port registers sit at the pins (section 3).
 9. Floorplan
 ============
 
+9.1 Area
+--------
+
+Release 1.1 gave each store a gate for each entry, allocation, stage or
+byte, opened by the word's write condition, and kept the same condition as
+a load enable of each register behind it (section 10.3). Every such
+register therefore kept a hold multiplexer that its gate made redundant.
+The cells of the 1.1 synthesis by unit and kind are listed in the
+following table (scripts/cell_kinds.py on the synthesis of commit dc11487).
+A hold multiplexer is a cell of the last two levels before a flop's D that
+takes the flop's own Q, and the enable decode is the logic and buffering
+that drives only the selects of hold multiplexers.
+
+=================== ====== ===== ====== ====== ======== ======== ======= =========
+Unit                Flops  Gates Hold   Decode Buffers  Datapath Total   Area um2
+=================== ====== ===== ====== ====== ======== ======== ======= =========
+ingress             1,392  50    2,087  379    586      3,326    7,820   127,499
+channel_estimator   1,129  1     1,731  104    1,009    7,703    11,677  154,646
+frequency_loop      1,058  25    1,952  180    552      5,239    9,006   125,066
+combiner            6,585  110   11,505 1,438  2,834    15,282   37,754  612,992
+turbo_decoder       7,900  206   14,615 1,795  2,943    14,214   41,673  694,355
+stream_output       145    1     182    41     95       578      1,042   15,808
+register_file       2,772  1     8,186  1,114  1,273    4,474    17,820  271,291
+(top and wrappers)  762    153   73     28     579      1,011    2,606   57,067
+Total               21,743 547   40,331 5,079  9,871    51,827   129,398 2,058,723
+=================== ====== ===== ====== ====== ======== ======== ======= =========
+
+Of the 20,173 flops with a hold multiplexer, 12,345 sit behind a gate whose
+enable is their select (23,130 hold cells and 2,903 decode cells). The 153
+gates of the top and the wrappers are the 13 wrapper gates, the root gate
+of the allocation control and 139 gates that synthesis inferred from the
+read enables under the wrappers' gates. Those inferred gates are gone at
+1.2, where the read registers load on every edge of their gate. Each
+class of gated register is listed in the following table with its gate,
+and with whether its gate's enable is its load condition.
+
+============================================= ====== =============================== ===========================================
+Registers                                     Flops  Gate                            Release 1.2
+============================================= ====== =============================== ===========================================
+SISO input_lifo, alpha_lifo, alpha_store,     5,427  one an entry, half or window,   multiplexer removed
+beta_store, segment registers                        opened by the entry's write
+Turbo queue entries, captured positions,      711    one a store, opened by its      multiplexer removed
+decode parameters, result bytes, CRC byte,           update
+result registers, queue pointers
+Turbo load parameters, setup, gaps, address,  490    one a store, opened by its      multiplexer removed, selects between
+read state, queue words, pass, work, field,          update                          two sources stay
+sum, start positions
+Crossbar read and write ports, decisions      352    one a port or bank              multiplexer removed
+Combiner slot parameters per allocation,      5,588  one an allocation or stage      multiplexer removed, the last branch
+job registers, stage carries, track and                                              of each update taken as implied
+desc_stale per allocation
+Frequency-loop status per allocation          624    one an allocation               multiplexer removed
+SRAM wrapper read registers                   680    one a wrapper                   multiplexer removed
+Ingress queue state per allocation            360    one an allocation, shared by    written and queued load every edge,
+                                                     five fields                     the three flags keep their conditions
+Ingress DMRS count per allocation             648    one an allocation, opened on    multiplexer stays, because the gate
+                                                     the DMRS offer                  opens on the offer and the count loads
+                                                                                     on the issue
+Unit registers behind a root gate only        about  the unit's root gate            multiplexer stays, the gate serves every
+                                              4,300                                  register of the unit
+Register file                                 2,772  one root gate on axil_clk       multiplexer stays (below)
+============================================= ====== =============================== ===========================================
+
+The register file's 2,568 descriptor flops are written by word and byte
+strobe, and each merges the written bytes with its stored ones, so both the
+merge and the hold path are multiplexers on every bit. A gate for each
+descriptor byte (about 330 gates on axil_clk) would remove them and about
+7,000 cells. It is left for a later release, because the outline below
+meets its goal without it and it would change the axil_clk tree and its
+balance to clk.
+
+The first synthesis of the 1.2 RTL gave 101,452 cells (101,439 standard
+cells and the 13 macros) and 1,810,977 um2 of standard-cell area, against
+129,411 cells and 2,058,723 um2 at 1.1. No flop was added or removed.
+After layout, 1.1 added 24,098 cells (153,509 placed), of which 15,402
+were repair buffers on the load enables and write strobes. The routed 1.2
+base holds 124,515 cells (run R017): the layout added 23,063, among them
+13,321 repair buffers, 5,224 tie cells, 4,540 clock buffers, 1,258 of them
+from the clock trim, and 1,185 delay cells for hold.
+
+9.2 Outline
+-----------
+
 The outline is a rectangle of 1.3:1 (width to height). Utilization is the
 area of standard cells and macros over the core area, with every flop
 counted at its scan flop's area (sg13g2_sdfrbpq_1 is 63.5 um2 against
-49.0 um2), and the outline is fixed at RTL freeze at 56%.
+49.0 um2). The outline is derived from the netlist frozen with the RTL at a
+starting utilization of 56% and then fixed.
 
-Nine macros are 784 um wide, so a row along an edge holds at most three of
-them with their 40 um channels (2,433 um). The floorplan script derives
-every position from the outline by query and fails on a macro outside the
-core or inside another's halo. Pin edges face the logic that uses them
-(R0 on the north row, MX on the south row), and interior macros stand in
-back-to-back pairs with their pin edges outward. The ingress, estimator and
-frequency loop sit in the west third, the combiner in the middle, and the
-turbo decoder in the east third between its two facing pairs of banks. The
-stream output leaves the decoder on the east edge at the height of the
-SISO band.
+The derivation for release 1.2 is given in the following table, with the
+1.1 outline for comparison.
+
+============================== ============== ==============
+Figure                         1.1            1.2
+============================== ============== ==============
+Standard cells with scan flops 2,375,000 um2  2,127,204 um2
+Macros                         1,679,066 um2  1,679,066 um2
+Starting utilization           0.559          0.560
+Core                           3070.08 x      2972.64 x
+                               2362.50 um     2286.90 um
+Die                            3090.24 x      2992.80 x
+                               2385.18 um     2309.58 um
+Die area                       7,370,779 um2  6,912,111 um2
+============================== ============== ==============
+
+The die of 6.91 mm2 is 6.2% smaller than that of 1.1 and 2.0% inside the
+7.05 mm2 goal. The core keeps the margins of 11.34 um to the south and
+north and 10.08 um to the west and east of 1.1.
+
+9.3 Macro arrangement
+---------------------
+
+Nine macros are 784 um wide and 119 to 191 um tall, with every pin on one
+long edge, so a row along an edge holds at most three of them with their
+40 um channels (2,433 um of the 2,973 um core). The floorplan script
+derives every position from the outline by query and fails on a macro
+outside the core or inside another's halo of 20 um. The positions follow
+the data flow from west to east and are listed in the following table, in
+um from the core's lower left corner.
+
+================= ================ ================ ==========================================
+Macro             Lower left       Pin edge facing  Reason
+================= ================ ================ ==========================================
+slot buffer       0, 2094          south            written by the ingress at the RE pins, read
+                                                    by the combiner
+combine banks 0,1 824, 2094 and    south            north combiner band, beside the slot
+                  1649, 2094                        buffer
+combine bank 3    1094, 1523       north            north combiner band
+combine banks 4,5 1094, 1293 and   south, north     central combiner band, facing each other
+                  1094, 801
+combine bank 6    1094, 567        south            south band, toward the turbo load
+combine bank 2    1606, 0          north            south band, east of the clock pins
+context table     0, 0             north            channel estimator and frequency loop
+turbo banks 0,2   2269, 1538 and   south, north     upper SISO band
+                  2269, 1160
+turbo banks 1,3   2269, 983 and    south, north     lower SISO band, back to back with the
+                  2269, 609                         upper pair at the crossbar
+================= ================ ================ ==========================================
+
+The resource-element pins lie on the west edge between the context table
+and the slot buffer, and the stream pins on the east edge in the upper
+SISO band. The AXI4-Lite, reset and scan pins lie on the south edge from
+the context table to combine bank 2, on both sides of the clock pins at
+the middle of the edge.
+
+The placer puts the combiner along the north combiner band and in the
+central column, next to six of its banks, with its slot-parameter stores
+(2,688 flops of param_average and their 24-way read) to the west beside
+the channel estimator that writes them. The register file, whose 2,568
+descriptor flops drive about 5,000 nets to every unit, sits in the middle
+of the west half between its readers. Three arrangements that pull these
+units together were placed and routed globally on the 1.2 netlist (run
+R017), and each was worse than this one:
+
+- the seven combine banks in one column with the combiner in three bands
+  between facing pairs missed setup by 0.92 ns before repair and 0.39 ns
+  after it at global route,
+- a region for the register file along the south edge between its bus
+  pins overflowed, since 5,014 nets had to leave it across 3,940 tracks,
+- a region for the combiner around the north row and the central column
+  missed setup by 0.79 ns after the clock tree and overflowed.
+
+This arrangement met setup with 0.48 ns to spare at global route, so the
+combiner keeps its two parts and the register file its middle position.
+
+9.4 Channels at the bank pin edges
+----------------------------------
+
+A 512x64 macro has 206 functional pins (data in, data out and mask of 64
+bits, 9 address bits and 5 controls) and 142 BIST pins tied inactive, all
+on Metal2 along its 784 um pin edge. The room in front of each pin edge at
+the 1.2 outline is listed in the following table, with the horizontal
+tracks that leave it sideways on Metal3 and Metal5 within its rows (its
+height less two halos), after the router takes 0.50 and 0.15 of their
+0.42 um tracks.
+
+================================= ========= ================ ============= ===============
+Space                             Height um Pin edges        Nets entering Tracks each end
+================================= ========= ================ ============= ===============
+North combiner band               379       banks 0, 1, 3,   824           1,090
+                                            slot buffer
+Central combiner band             300       banks 4, 5       412           835
+South band                        376       banks 6, 2       412           1,080
+SISO band (each)                  237, 241  two turbo banks  about 300     640
+================================= ========= ================ ============= ===============
+
+A two-port turbo bank has 218 functional pins, of which the wrapper ties
+68 and leaves the 32 of B_DOUT open, and 154 BIST pins. The nets entering
+are the functional pins alone, since each BIST pin takes a tie cell next
+to it. The strap vias from Metal1 to TopMetal1 take about one horizontal
+track in nine on Metal3 and Metal5, which the table does not subtract. Every space could carry all of its nets out sideways, and
+most of them end on the wrapper registers, the SISOs and the combiner cells
+inside it. The global routes are judged around these spaces before detailed
+routing (run R017).
+
+9.5 Power grid
+--------------
 
 The power grid uses Metal5 and TopMetal1 only, with Metal5 stripes across
 each macro's Metal4 supply pins. Signals route on Metal1 to Metal5, and
@@ -541,6 +726,12 @@ remaining enables, so that at least 90% of the flops sit behind a gate.
 The tree holds insertion delay within 3.0 ns and skew within 0.6 ns at
 every register and macro clock pin, with the axil_clk tree balanced to clk
 within 0.3 ns. IHP's fanout limit of 8 binds the tree.
+
+Before the tree is built, each root gate is placed at the centroid of its
+unit's cells and each nested gate at the centroid of the clock pins that
+it drives, so that a gated branch starts where its sinks are. On the 1.2
+layout this took the insertion of clk from 3.120 to 2.533 ns and its OCV
+share from 0.235 to 0.188 ns at the slow corner (run R017).
 
 The tree builder balances on its own wire estimate. That estimate takes
 the long clock wires as slower than they route: 82% of the routed clock
@@ -635,11 +826,15 @@ test enable. A word's flops are then clocked only in the cycles in which
 it is written. Each register keeps its 1.0 load condition under the
 gate, and the gate is opened by that same signal, so a store's function
 does not rest on its gate and the cell area stays that of 1.0 (a starting
-utilization of 56% in the locked outline). Register names and widths are
+utilization of 56% in the locked outline). Release 1.2 takes those load
+conditions out (section 9.1), so each store then rests on its gate, and
+the store benches run every changed unit beside 1.1 and compare its
+outputs and stores in each cycle. Register names and widths are
 kept, and no flop is added or removed. The register file gets a root gate on axil_clk, open only
 while a transaction, a pending response or an event from the clk domain
-can change it, and each SRAM wrapper gets one gate for its registers,
-enabled by the macro's enable or a pending read. The macros' clock pins
+can change it, and each SRAM wrapper gets one gate for its read registers,
+enabled by read_issued, the flag of a read issued in the cycle before,
+which has no reset and is unknown until the first clock edge. The macros' clock pins
 stay on the ungated clock, because their clock-to-output binds the read
 path.
 
@@ -846,15 +1041,20 @@ compares every decoded block, status read and port event with the model bit
 for bit. Its twelve runs are listed in design.json. Unit testbenches in
 tests/unit cover the SISO, the combiner, the frequency loop, the register
 file, the stream output and the turbo decoder. The store benches
-(tests/unit/stores_*) run each unit that 1.1 gates beside its 1.0 source,
-taken from git at commit 0ecfbd7, and compare every output and every
-gated store in each cycle, and tests/model checks the
+(tests/unit/stores_*) run each gated unit beside its 1.1 source, taken
+from git at commit dc11487, and compare every output and every gated store
+in each cycle, so that each store of 1.2, whose function rests on its gate,
+is held to 1.1. tests/model checks the
 model against the arithmetic of sections 6 and 7. The sign-off command
 measures the testbench's coverage and its mutants.
 
-Two mutants of the sign-off's draw survive in the base. Neither can be
-seen at the ports, so no test catches them. They are listed in the
-following table.
+The draw of the sign-off command depends on the RTL's lines. On the 1.2
+RTL it leaves four survivors in the base, mutants 21 and 29 of all and 95
+and 97 of the control draw. Mutants 21 and 95 (94 at 1.1) cannot be seen
+at the ports, so no test catches them. They are listed in the following
+table. Mutants 29 (bit 0 of the load's parity magnitude stuck at 0) and 97
+(the ingress job pick taking every symbol as written) are taken up by the
+unit benches.
 
 ====== =============================================== =================================================
 Mutant Change                                          Why no port shows it
@@ -863,7 +1063,7 @@ Mutant Change                                          Why no port shows it
        (rtl/npusch_rx.sv) is never reset               reset blocks every AXI4-Lite read, and the first
                                                        read after that reset returns a sample taken at a
                                                        later edge, which is the same either way.
-94     the combiner loads c2_average_high, c2_slot     The c1 registers keep their values from one job
+95     the combiner loads c2_average_high, c2_slot     The c1 registers keep their values from one job
        and c2_absent when at[1] is low, not high       to the next, and jobs are at least four cycles
                                                        apart, so the stage loads the same values either
                                                        way before they are used.
