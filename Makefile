@@ -59,9 +59,10 @@ bench:
 # The test command of the README: the model, the unit benches, the testbench,
 # the flow at full size through routing with its checks, the early sign-off
 # on the placed design, the static-net trees, the equivalence of the last
-# netlist with the RTL, and
+# netlist with the RTL and of release 1.1 with this synthesis, and
 # both late changes with their tests and equivalence
 ci: model-test unit bench xcheck place check_floorplan early route route_check static_report equivalence \
+    equivalence_release \
     ecos $(foreach eco,$(ECOS),$(eco)_tests $(eco)_equivalence)
 
 # ------------------------------------------------------------------------------
@@ -114,7 +115,7 @@ kit_drc_extra: $(KIT_DRC_GDS)
 # revision of its own, judged by the same checks on its folder, design file,
 # cases and changed RTL.
 SIGNOFF_FLAGS ?=
-BASE_CHECKS   := route_check check_floorplan check_clock_tree check_macro_load checks xcheck
+BASE_CHECKS   := route_check check_floorplan check_clock_tree check_macro_load checks xcheck equivalence_release
 ECO_CHECKS    := revision_floorplan check_clock_tree check_macro_load checks xcheck
 
 revision_vars = REVISION_BUILD=build/$(1) CHECKS_BUILD=build/$(1)/checks DESIGN_JSON=build/$(1)/design.json \
