@@ -1053,8 +1053,13 @@ RTL it leaves four survivors in the base, mutants 21 and 29 of all and 95
 and 97 of the control draw. Mutants 21 and 95 (94 at 1.1) cannot be seen
 at the ports, so no test catches them. They are listed in the following
 table. Mutants 29 (bit 0 of the load's parity magnitude stuck at 0) and 97
-(the ingress job pick taking every symbol as written) are taken up by the
-unit benches.
+(the ingress job pick taking every symbol as written) were looked at with
+the unit benches. The turbo-decoder bench now plays two noiseless blocks of
+K = 104 whose soft magnitudes sum to 9,672, with ABSENT_MIN at the sum and
+one above it (plan 7.2), and fails on mutant 29. Mutant 97 stays in the
+table, because every RE of an active allocation is delivered (interface
+specification, section 2.3), so no data symbol is missing when its job
+starts.
 
 ====== =============================================== =================================================
 Mutant Change                                          Why no port shows it
@@ -1067,6 +1072,10 @@ Mutant Change                                          Why no port shows it
        and c2_absent when at[1] is low, not high       to the next, and jobs are at least four cycles
                                                        apart, so the stage loads the same values either
                                                        way before they are used.
+97     the ingress takes every data symbol as written  Every RE of every slot of an active allocation
+       when it picks a job (job_candidate_absent)      arrives in time order, so each data symbol ahead
+                                                       of the DMRS is written before its job is picked,
+                                                       and the flag is never set.
 ====== =============================================== =================================================
 
 The draw on stepping B's RTL also leaves mutant 17 of the changed scaler,

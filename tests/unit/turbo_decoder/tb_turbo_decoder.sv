@@ -547,6 +547,22 @@ module tb_turbo_decoder;
     score("full queue", all_errors() - errors_before);
     $display("24 noiseless K = 448 blocks in %0d cycles", int'(cycle_count) - first_cycle);
 
+    // A block that sums to ABSENT_MIN is present, one that sums to one less
+    // is absent. The load takes ABSENT_MIN as it starts, so each block waits
+    // for the one before it.
+    errors_before = all_errors();
+    absent_min = 16'(3 * 104 * 31);
+    prepare_block(0, 104, 31, 0);
+    push(0);
+    wait_delivered(53, 100000);
+    absent_min = 16'(3 * 104 * 31 + 1);
+    prepare_block(1, 104, 31, 0);
+    expect_absent[1] = 1'b1;
+    push(1);
+    wait_delivered(54, 100000);
+    absent_min = 16'd256;
+    score("absent threshold", all_errors() - errors_before);
+
     if (record_file != 0) begin
       $fclose(record_file);
     end
