@@ -22,3 +22,12 @@ R013,bc791df,1,eco2,,21753,,0.102,0.0,0.082,0,0,late changes on the 1.1 base: EC
 R014,bc791df,1,signoff,153168,21743,2558571,0.186,0.0,0.078,0,0,clean run: base SIGNOFF PASS (29) at 26.46 mW with --record; own clock-tree check fails (clk skew 0.613 ns); ECO checks not run
 R015,dc11487,1,final,153509,21743,,0.102,0.0,0.084,0,0,clock trim of the routed clk tree: 129 buffers; leaf spread 0.302 to 0.200 ns and skew with OCV 0.613 to 0.467 ns at slow
 R016,dc11487,1,signoff,153509,21743,2561432,0.186,0.0,0.074,0,0,clean run: SIGNOFF PASS with --record and --release on base (29/30) eco1 (30/31) eco2 (30/31); every own check passes; 26.60 mW; kit DRC (all rules, both steppings) marks only SRAM views and missing fill
+R017,1ab84b1,1,synthesis,101452,21743,3490043,0.33,,,,,first 1.2 synthesis: load conditions behind gates taken out (1.1 129411 cells)
+R017,1ab84b1,2,synthesis,115377,25805,3782650,0.19,,,,,SISO_COUNT judged again: 2 is 12% over 103000 cells
+R017,1ab84b1,4,synthesis,143423,34291,4391858,-1.21,,,,,SISO_COUNT 4 misses 8 ns at the estimate
+R017,1ab84b1,1,global_route,,,,-0.39,-1.05,0.072,0,,combine banks in one column: worse than the 1.1 arrangement; not routed
+R017,1ab84b1,1,global_route,,,,,,,1,,column with combiner and register-file regions: -1.23 ns after the tree; overflow
+R017,1ab84b1,1,global_route,,,,,,,1,,register-file region at the south pins: 5014 nets across 3940 tracks; overflow
+R017,1ab84b1,1,global_route,,,,,,,1,,combiner region around its banks: -0.79 ns after the tree; overflow
+R017,1ab84b1,1,global_route,,,,0.48,0.0,0.10,0,,1.1 arrangement on the derived outline: kept
+R017,5c50236,1,final,124515,21743,,0.172,0.0,0.087,0,0,frozen outline with nested gates at their sinks: clk insertion 3.120 to 2.533 ns; trim 1258 buffers; ECO1 166 added and ECO2 100 added
