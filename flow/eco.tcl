@@ -17,13 +17,17 @@ file mkdir $report_dir
 # ------------------------------------------------------------------------------
 # Each corner reads the extraction with its own spread of capacitance, as the
 # final checks do.
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/eco.spef
-dict for {corner factor} $corner_capacitance {
-    scaled_spef $build_dir/eco.spef $build_dir/eco_$corner.spef $factor
-    read_spef -corner $corner $build_dir/eco_$corner.spef
+proc read_extraction {} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $::build_dir/eco.spef
+    dict for {corner factor} $::corner_capacitance {
+        scaled_spef $::build_dir/eco.spef $::build_dir/eco_$corner.spef $factor
+        read_spef -corner $corner $::build_dir/eco_$corner.spef
+    }
+    file delete $::build_dir/eco.spef
 }
-file delete $build_dir/eco.spef
+
+read_extraction
 
 report_worst_slack -max
 report_worst_slack -min
@@ -49,6 +53,26 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $report_dir/eco_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -verbose 1
+
+# ------------------------------------------------------------------------------
+# Hold on the extraction
+# ------------------------------------------------------------------------------
+# The trim's buffers and the repair's new wires were timed on estimates, and
+# on the 1.2 base the extraction then left two macro inputs 0.03 ns short of
+# hold. Where it leaves any, hold is repaired once more on the extraction.
+read_extraction
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+puts [format "eco: hold %.3f ns on the extraction after the first route" $hold]
+if {$hold < 0.0} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $eco_hold_margin_ns
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/eco_drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -verbose 1
+}
 filler_placement $filler_cells
 global_connect
 check_placement
