@@ -144,6 +144,22 @@ dict for {prefix named} $cones {
         }
     }
 
+    # A cone cell that only repeats an input, inverted or not, can also serve
+    # loads outside the cone, where repair shared it. It stays for them.
+    foreach net [dict keys $outputs] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
+            if {![dict exists $inputs [[$driver getFirstInput] getNet]]} continue
+            dict unset outputs $net
+            dict unset inside $driver
+            set cells [lsearch -all -inline -not -exact $cells $driver]
+            puts "eco_scale: $prefix keeps [$driver getName], which repeats an input for loads outside the cone"
+        }
+    }
+
     # An input bit is read at the output of the register that it copies, and
     # an output bit is the net into the register of that bit. Both bits are
     # the registers' indices.
