@@ -584,6 +584,23 @@ balance to clk.
 The first synthesis of the 1.2 RTL gave 101,452 cells (101,439 standard
 cells and the 13 macros) and 1,810,977 um2 of standard-cell area, against
 129,411 cells and 2,058,723 um2 at 1.1. No flop was added or removed.
+
+The routed base draws 31.62 mW over the workload against 26.60 mW at 1.1,
+17.05 mW of it in flops against 10.94 mW (runs R017 and R018), so the
+revision does not hold the power of 1.1. The SISO window stores alone rose
+from 0.57 to 6.52 mW, almost all of it internal power. Their write buses
+change in every decode cycle, and behind a closed gate the clock rests
+low, so each flop's master latch follows every toggle of its D pin, which
+the hold multiplexer had held at Q. Stores with quiet buses (the
+combiner's slot parameters at 0.13 mW, the track at 0.10 mW) did not rise.
+An AND of each entry's D pins with its write enable (7,011 cells) took the
+workload to 27.25 mW, and an AND for each group of four entries took 1,310
+cells, whose power was not measured. Both layouts missed the clock tree's
+OCV share (0.208 and 0.217 ns against 0.2 ns), because the SISO's gated
+branches came out 0.19 and 0.26 ns later than without them (R017), so
+neither is in 1.2. Closing that tree with the D pins at rest is the first
+step of a later revision.
+
 After layout, 1.1 added 24,098 cells (153,509 placed), of which 15,402
 were repair buffers on the load enables and write strobes. The routed 1.2
 base holds 124,515 cells (run R017): the layout added 23,063, among them

@@ -192,7 +192,7 @@ Design setup, slow corner       +0.102 ns  +0.069 ns  +0.102 ns  +0.069 ns
 ==============================
 
 The routed databases of 1.1 (clean run R016) and 1.2 (this run, rebuilt
-byte for byte by R018) are compared in the following table, with the
+byte for byte by the clean run R018) are compared in the following table, with the
 static nets read by make static_report on the final stage of each, after
 the last repair and the clock trim.
 
@@ -222,9 +222,54 @@ setup +0.172 ns at the slow corner, hold +0.087 ns at the fast corner and
 shift setup +24.133 ns, with no router DRC marker, open or antenna
 violation.
 
-8. Not checked here
+8. Power
+========
+
+The sign-off power check of the first clean run of this base (commit
+5c50236, R018) gave 31.62 mW over the workload, above the 26.60 mW of 1.1
+and within the goal of 55.0 mW. The groups and the largest stores are
+compared in the following table, with the trial described below (sign-off
+power check, typical corner, scripts/power_table.py on its instance
+table).
+
+=============================== ========= ========= =========================
+Group or store (mW)             1.1 R016  1.2 base  Trial, D pins at rest
+=============================== ========= ========= =========================
+Sequential                      10.94     17.05     11.29
+Clock (tree and gates)          6.61      6.15      7.27
+Combinational                   6.79      6.15      6.42
+Macros                          2.27      2.27      2.27
+Total                           26.60     31.62     27.25
+u_siso.alpha_lifo               0.43      3.45      0.55
+u_siso.beta_store               0.05      2.41      0.04
+u_siso.input_lifo               0.09      0.66      0.10
+u_combiner.param_average        0.03      0.13      0.13
+=============================== ========= ========= =========================
+
+The rise is in the sequential group and there almost entirely in the
+SISO's window stores, whose flops draw internal power (3.43 of 3.45 mW for
+alpha_lifo). Their write buses change in every decode cycle. Behind a
+closed gate the clock rests low, so the master latch of each of the 5,584
+flops follows every toggle of its D pin, where the hold multiplexer of 1.1
+had held D at Q. The clock group fell by 0.46 mW, since the 1.1 stores'
+decode and enable trees are gone, less the 1,258 trim buffers.
+
+Two trials put the stores' D pins at rest on the frozen outline procedure.
+An AND of each entry's D pins with its write enable added 7,011 cells
+(108,463 synthesized, die 7,004,229 um2) and took the workload to 27.25
+mW (sign-off power check alone, --only power). Its clk tree needed 2,862
+trim buffers and missed the OCV share (0.208 ns, latest sink at 2.706
+ns), and with the trim stopped at 0.22 ns (2,341 buffers) it still did
+(0.208 ns at 2.718 ns). An AND for each group of four entries
+added 1,310 cells (102,762 synthesized, die 6,932,286 um2), missed setup
+by 0.068 ns at global route and the OCV share by 0.017 ns after routing
+(latest sink at 2.794 ns). Its power was not measured. In both, the
+alpha_lifo entries' gated branches came out later than in the base, so
+neither trial was kept, and 1.2 ships at 31.62 mW.
+
+9. Not checked here
 ===================
 
-Power, IR drop and the sign-off figures of the three configurations are in
-R018. The kit DRC with every rule is run on the GDS of both steppings and
+IR drop and the sign-off figures of the three configurations are in R018.
+The kit DRC with every rule is run on the GDS of both steppings and
 recorded there.
