@@ -6,7 +6,7 @@ npusch_rx integration notes
 ========
 
 npusch_rx is delivered as a hard block for IHP SG13G2: a flat layout of
-standard cells and 13 SRAM macros on a die of 3090.24 x 2385.18 um, with
+standard cells and 13 SRAM macros on a die of 2992.80 x 2309.58 um, with
 signal routing on Metal2 to Metal5 and a power grid on Metal1, Metal5 and
 TopMetal1. TopMetal2 is left free for the chip. Two steppings share the
 outline, the pins and the grid: stepping A (the base) and stepping B,
@@ -44,13 +44,13 @@ rows and the SRAMs, which join the Metal1 rails and the SRAMs' Metal4 pins.
 The chip feeds the straps from TopMetal2 at every crossing.
 
 The static drop inside the block, with every strap fed and the workload's
-power (26.6 mW at the typical corner), is 0.06% on VDD and 0.06% on VSS
-(0.72 mV and 0.67 mV, sign-off run R016 of release 1.1) against the
+power (31.6 mW at the typical corner), is 0.06% on VDD and 0.05% on VSS
+(0.74 mV and 0.66 mV, sign-off run R018 of release 1.2) against the
 block's limit of 2.5% per rail. The chip's own grid must therefore keep
 its drop at the straps within its budget less 0.06%, and at most 2.44% of
 the supply if the chip holds each block to the same 2.5%. Idle, the
-standard cells draw 2.0 mW of the 22.8 mW under load (8.9%, make
-idle_power, R016).
+standard cells draw 1.7 mW of the 24.8 mW under load (6.7%, make
+idle_power, R018).
 
 4. Clocks and resets
 ====================
@@ -58,18 +58,17 @@ idle_power, R016).
 clk (125 MHz) and axil_clk (62.5 MHz) must come from one source with their
 rising edges aligned, because paths between the two domains are timed as
 single-cycle paths. The block's two trees are balanced to each other
-(mean register arrivals within 0.12 ns at the slow corner), so the chip's
+(mean register arrivals within 0.03 ns at the slow corner), so the chip's
 tree must deliver both clocks to the pins with their edges aligned to
 within the chip's own timing of the crossing. The insertion delay of each
 clock, from its pin to the registers and macros, is given in the
-following table (make check_clock_tree on the base, both steppings within
-0.02 ns of it).
+following table (make check_clock_tree on the 1.2 base, run R017).
 
 ========= ================== =================== ==================
 Clock     Latest, slow (ns)  Mean, slow (ns)     Latest, fast (ns)
 ========= ================== =================== ==================
-clk       2.754              2.510               1.106
-axil_clk  2.827              2.624               1.175
+clk       2.533              2.293               1.056
+axil_clk  2.490              2.264               1.053
 ========= ================== =================== ==================
 
 rst_n and axil_rst_n may be asserted and released at any time, and in any

@@ -7,24 +7,26 @@ pi/2-BPSK allocations, combines the antennas, accumulates soft bits over
 repetitions in seven combine banks and turbo-decodes each transport block
 of up to 448 bits (LTE rate 1/3, QPP interleaver, max-log-MAP, CRC-24A
 early termination). Decoded blocks leave on a 32-bit AXI4-Stream port, and
-allocations are configured over AXI4-Lite. The block is flat: 153,509
-cells after routing (129,398 synthesized, SISO_COUNT = 1) and 13 SRAM
-macros on a die of 3090.24 x 2385.18 um. It ships in two steppings:
-stepping A (the base) and stepping B, which carries both late changes
-(extrinsic scaling by 11/16, integrator hold below a correlation
+allocations are configured over AXI4-Lite. The block is flat: 124,502
+cells after routing (101,452 synthesized, SISO_COUNT = 1) and 13 SRAM
+macros on a die of 2992.80 x 2309.58 um (6.91 mm2). It ships in two
+steppings: stepping A (the base) and stepping B, which carries both late
+changes (extrinsic scaling by 11/16, integrator hold below a correlation
 threshold) as ECOs on the routed base database.
 
-**Release 1.1 (low power), commit dc11487: signed off on both
-steppings.** A clean clone of that commit, with an empty build folder, was
-built by `make -j 2 signoff` with every own check (run R016). The sign-off
-command then ran whole on each revision with `--record`, and again with
-`--release`, each in a run of its own, because the command takes the two
-flags only apart. npusch_rx, npusch_rx-eco1 and npusch_rx-eco2 gave
-SIGNOFF PASS in both runs, and every own check passed on all three. The
-base draws 26.60 mW of workload power against the 55.0 mW goal (68.84 mW
-in 1.0). The kit DRC with every rule still has markers in the kit's SRAM
-views and from the missing fill (see Status). Release 1.0 rebuilds from
-commit 0ecfbd7, and its figures (clean run R011) are in the 1.0 column
+**Release 1.2 (area recovery), layout of commit 5c50236.** Each store's
+clock gate now holds its registers, without the load multiplexer that 1.1
+kept behind it, and the outline was derived again from the smaller
+netlist: 6.2% less die than 1.1, inside the goal of 7.05 mm2. A clean
+clone of 5c50236 with an empty build folder ran `make -j 2 signoff
+SIGNOFF_FLAGS=--record` with every own check (run R018). npusch_rx and
+npusch_rx-eco1 gave SIGNOFF PASS, and every own check passed on all three
+revisions. npusch_rx-eco2 failed only its frozen check, on the leaf buffer
+that the second change copies (fixed in the sign-off configuration at
+dddef80, where the layout rebuilds byte for byte). The workload draws 31.62
+mW, within the 55.0 mW goal but above the 26.60 mW of 1.1 (see Status).
+Release 1.1 rebuilds from commit dc11487 and release 1.0 from commit
+0ecfbd7; their figures (clean runs R016 and R011) are in the columns
 below.
 
 ![Layout by unit](doc/layout.png)
@@ -35,63 +37,71 @@ Each figure names the check and the run that made it. "Sign-off" is the
 installed `signoff` command, "own" a check of this project (make target in
 brackets). Stepping B is the database that carries both late changes.
 
-| Target | Limit | 1.0 base (R011) | 1.1 base (R016) | 1.1 stepping B (R016) | Source |
-|---|---|---|---|---|---|
-| Power of the workload (typical corner) | 55.0 mW | 68.84 mW | 26.60 mW | 26.64 mW | sign-off power |
-| Idle standard-cell power over full load | 15% | 10.7% (5.93 of 55.13 mW) | 8.9% (2.03 of 22.83 mW) | 8.9% (2.04 of 22.93 mW) | own (idle_power) |
-| Setup at the slow corner, extracted, 5% OCV | 0 ns at 8.0 ns | +0.178 ns | +0.186 ns | +0.186 ns | sign-off slack |
-| Hold at the fast corner | 0 ns | +0.071 ns | +0.074 ns | +0.074 ns | sign-off slack |
-| Scan shift setup, slow | 0 ns at 40 ns | +20.106 ns | +22.903 ns | +22.888 ns | sign-off slack |
-| Delivery of 24 blocks of K = 448 | 250,000 cycles | 192,886 | 192,886 | 192,886 | sign-off bench |
-| clk insertion delay (slow) | 3.0 ns | 2.348 ns | 2.754 ns | 2.754 ns | own (check_clock_tree) |
-| clk skew with OCV (slow) | 0.6 ns | 0.486 ns | 0.467 ns | 0.466 ns | own (check_clock_tree) |
-| clk leaf spread, macro offset, OCV (slow) | 0.25, 0.15, 0.2 ns | 0.203, 0.133, 0.150 ns | 0.200, 0.082, 0.185 ns | 0.199, 0.082, 0.185 ns | own (check_clock_tree) |
-| axil_clk skew with OCV, balance to clk | 0.6, 0.3 ns | 0.216, 0.009 ns | 0.272, 0.114 ns | 0.280, 0.116 ns | own (check_clock_tree) |
-| Static IR drop, VDD | 2.5% | 0.13% | 0.06% | 0.06% | sign-off ir |
-| Flops behind clock gates | 90% | 98.5% | 99.9% | 99.9% | own (clock_gating) |
-| Utilization at the floorplan, scan flops counted | 55% to 57% | 56.0% | 55.9% | 55.9% | own (check_floorplan) |
-| Scan chains | 16, at most 1,400, within 10% | 1,354 to 1,388 | 1,354 to 1,388 | 1,354 to 1,398 | own (check_floorplan, scan_shift) |
-| scan_en and reset trees, depth | 8 | 33, 43 and 34 | 7, 8 and 5 | 7, 8 and 5 | make static_report (R012) |
-| Buffers behind tie cells | 0 | 2,880 | 0 | 0 | make static_report (R012) |
-| Mutants caught, all and control | 85% and 70% | 96.7%, 95% | 93.3%, 90% | 90.0%, 90% | sign-off mutants |
-| DRC and LVS, kit decks | clean | pass (main rules) | pass (main rules) | pass (main rules) | sign-off drc and lvs |
-| Kit DRC, extra rules on tiles | clean | 6 M2.c1 in SRAMs (R010) | 10 M2.c1 in SRAMs | 10 M2.c1 in SRAMs | make kit_drc_extra (R016) |
-| Cells added or resized, and moved, per ECO | 300 and 800 | 101/0, 104/0 | | 102/0 (ECO 1), 99/0 (ECO 2) | sign-off goals |
+| Target | Limit | 1.0 base (R011) | 1.1 base (R016) | 1.1 stepping B (R016) | 1.2 base (R018) | 1.2 stepping B (R018) | Source |
+|---|---|---|---|---|---|---|---|
+| Die area | 7,050,000 um2 (1.2) | 7,370,779 um2 | 7,370,779 um2 | 7,370,779 um2 | 6,912,111 um2 | 6,912,111 um2 | sign-off goals |
+| Cells synthesized, placed | about 103,000 | 129,709, 152,776 | 129,411, 153,509 | 153,650 placed | 101,452, 124,502 | 124,702 placed | synthesis, sign-off |
+| Power of the workload (typical corner) | 55.0 mW | 68.84 mW | 26.60 mW | 26.64 mW | 31.62 mW | 31.71 mW | sign-off power |
+| Idle standard-cell power over full load | 15% | 10.7% (5.93 of 55.13 mW) | 8.9% (2.03 of 22.83 mW) | 8.9% (2.04 of 22.93 mW) | 6.7% (1.68 of 24.83 mW) | 6.7% (1.68 of 24.93 mW) | own (idle_power) |
+| Setup at the slow corner, extracted, 5% OCV | 0 ns at 8.0 ns | +0.178 ns | +0.186 ns | +0.186 ns | +0.217 ns | +0.094 ns | sign-off slack |
+| Hold at the fast corner | 0 ns | +0.071 ns | +0.074 ns | +0.074 ns | +0.058 ns | +0.058 ns | sign-off slack |
+| Scan shift setup, slow | 0 ns at 40 ns | +20.106 ns | +22.903 ns | +22.888 ns | +24.123 ns | +24.112 ns | sign-off slack |
+| Delivery of 24 blocks of K = 448 | 250,000 cycles | 192,886 | 192,886 | 192,886 | 192,886 | 192,886 | sign-off bench |
+| clk insertion delay (slow) | 3.0 ns | 2.348 ns | 2.754 ns | 2.754 ns | 2.533 ns | 2.539 ns | own (check_clock_tree) |
+| clk skew with OCV (slow) | 0.6 ns | 0.486 ns | 0.467 ns | 0.466 ns | 0.479 ns | 0.485 ns | own (check_clock_tree) |
+| clk leaf spread, macro offset, OCV (slow) | 0.25, 0.15, 0.2 ns | 0.203, 0.133, 0.150 ns | 0.200, 0.082, 0.185 ns | 0.199, 0.082, 0.185 ns | 0.205, 0.085, 0.188 ns | 0.211, 0.085, 0.189 ns | own (check_clock_tree) |
+| axil_clk skew with OCV, balance to clk | 0.6, 0.3 ns | 0.216, 0.009 ns | 0.272, 0.114 ns | 0.280, 0.116 ns | 0.208, 0.029 ns | 0.208, 0.029 ns | own (check_clock_tree) |
+| Static IR drop, VDD | 2.5% | 0.13% | 0.06% | 0.06% | 0.06% | 0.06% | sign-off ir |
+| Flops behind clock gates | 90% | 98.5% | 99.9% | 99.9% | 99.9% | 99.9% | own (clock_gating) |
+| Utilization at the floorplan, scan flops counted | 55% to 57% | 56.0% | 55.9% | 55.9% | 56.0% | 56.0% | own (check_floorplan) |
+| Scan chains | 16, at most 1,400, within 10% | 1,354 to 1,388 | 1,354 to 1,388 | 1,354 to 1,398 | 1,354 to 1,388 | 1,354 to 1,398 | own (check_floorplan, scan_shift) |
+| scan_en and reset trees, depth | 8 | 33, 43 and 34 | 7, 7 and 6 | 7, 7 and 6 | 6, 8 and 5 | 6, 8 and 5 | make static_report (R017) |
+| Buffers behind tie cells | 0 | 2,880 | 0 | 0 | 0 | 0 | make static_report (R017) |
+| Mutants caught, all and control | 85% and 70% | 96.7%, 95% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | sign-off mutants |
+| DRC and LVS, kit decks | clean | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | sign-off drc and lvs |
+| Kit DRC, extra rules on tiles | clean | 6 M2.c1 in SRAMs (R010) | 10 M2.c1 in SRAMs | 10 M2.c1 in SRAMs | see Status | see Status | make kit_drc_extra |
+| Cells added or resized, and moved, per ECO | 300 and 800 | 101/0, 104/0 | | 102/0 (ECO 1), 99/0 (ECO 2) | | 166/0 (ECO 1), 100/0 (ECO 2) | sign-off goals |
 
-The figures of the late changes' first stepping (npusch_rx-eco1, ECO 1
-alone) are in runs/R016_release_1_1.rst.
+The 1.1 static-net figures are read on its release databases (R017); the
+figures of the first stepping (npusch_rx-eco1, ECO 1 alone) are in
+runs/R016_release_1_1.rst and runs/R018_release_1_2.rst.
 
 ## Status
 
-Closed in 1.1: the power plan and its review (plan 10, design review 4),
-per-entry, per-allocation and per-byte clock gates with each register's
-load condition kept, the register file's and SRAM wrappers' gates near the
-root, store benches against 1.0, the designed scan_en, reset and tie
-trees, the rewritten first late-change stage, the clock trim of the routed
-tree (R015), both late changes on the 1.1 base, and sign-off of all three
-revisions with every own check passing, the record and the release bars
-(R016).
+Closed in 1.2: the area plan and its review (plan 9, design review 5),
+the load conditions behind every per-entry, per-allocation, per-stage and
+per-byte gate taken out, with the store benches holding each changed unit
+to 1.1 cycle by cycle and a proof of the 1.1 synthesis against the 1.2
+synthesis (make equivalence_release), the outline derived at 0.560 and
+frozen, the nested clock gates placed at their sinks (clk insertion 3.120
+to 2.533 ns), both late changes on the new base, the static-net figures
+read on the release databases of both steppings, one clock-gate model for
+every unit bench, and make record and make release.
 
 Open, with the reason:
 
-- Kit DRC with every rule is not clean, and the markers lie in the kit's
-  own views. The extra rules (make kit_drc_extra, on 4 x 2 tiles) gave 10
-  M2.c1 markers on each stepping, all inside the row decoder of the kit's
-  two-port SRAM (RM_IHPSG13_2P_ROWDEC6, turbo banks 0 to 3). None lies in
-  the block's own cells or wires. The main and density rules gave 9,216 off-grid markers on each
-  stepping, on the Metal1 pins of the kit's single-port SRAMs (as in 1.0).
-  They also gave 139 density markers (base) and 138 (stepping B), because
-  the GDS carries no fill (R016). The project does not change
-  kit views, so these markers stand. They are written here and are not a
-  pass. On tiles the M2.c1 count depends on the tiling, so it cannot be
-  compared with the untiled count of 1.0 (6).
-- The store benches take release 1.0 from git at run time, so they need
-  the repository's history. tests/unit holds four copies of the clock-gate
-  model.
-- The static-net figures (R012) were read on the database before the last
-  repair margin and the clock trim, not on the release database.
-- The clock trim takes back a buffer through the layout tool's trials
-  (tools/README.rst). A tool without them stops the ECO stage.
+- Workload power is 31.62 mW against the 26.60 mW of 1.1 (goal 55.0 mW,
+  met). The rise is in the flops of the SISO's window stores, whose master
+  latches follow their write buses behind closed gates now that no hold
+  multiplexer holds D at Q. Putting those D pins at rest took the workload
+  to 27.25 mW in a trial, but its clock tree missed the OCV share of the
+  plan's split, so it is not in 1.2 (plan 9.1, R017).
+- npusch_rx-eco2 has no SIGNOFF PASS from the clean run yet: its frozen
+  check failed on the copied leaf buffer, and the run again with the fixed
+  configuration and the release bars are recorded in R018.
+- Kit DRC with every rule on the 1.2 GDS: see R018. On 1.1 the markers
+  lay only in the kit's SRAM views and came from the missing fill (10
+  M2.c1 in RM_IHPSG13_2P_ROWDEC6, 9,216 off-grid Metal1 pins of the
+  single-port SRAMs, 138 to 139 density markers). The project does not
+  change kit views, so such markers stand and are not a pass.
+- The combiner lies in two parts (north band and west) and the register
+  file between its readers, not next to the AXI4-Lite pins. Regions that
+  pulled them together failed at global route (plan 9.3, R017).
+- The store benches and the release proof take release 1.1 from git at
+  run time, so they need the repository's history.
+- The clock trim takes 1,258 buffers (1.1: 129) and takes a buffer back
+  through the layout tool's trials (tools/README.rst). A tool without them
+  stops the ECO stage.
 
 ## Building and testing
 
@@ -118,7 +128,11 @@ npusch_rx_eco1.toml and npusch_rx_eco2.toml), and then writes the
 hand-off views of stepping A and stepping B (`make views`: GDS, LEF,
 Liberty at three corners, netlist, SPEF at three corners, SDC of both
 modes). With `make -j 2` the checks of one revision run beside the
-sign-off run of another. `make release` applies the release bars.
+sign-off run of another. `make record` runs the sign-off command with
+`--record` on each configuration, one after the other, and writes
+runs/signoff.csv, and `make release` runs it with `--release`, which
+compares the figures with that record. The command takes the two flags
+only in runs of their own, so each target runs alone.
 `make ecos` builds only the two late changes, and `make cases`
 regenerates tests/cases from the model.
 
