@@ -891,6 +891,10 @@ Measured on release 1.1 (clean run R016, with the clock trim of section
 10.94 mW is sequential, 6.61 mW clock tree, 6.79 mW combinational and
 2.27 mW macros. Idle, the standard cells draw 2.03 mW of the 22.83 mW
 under load (8.9%). Stepping B draws 26.64 mW, with an idle share of 8.9%.
+Release 1.2, whose gates hold their registers (section 9.1), draws 31.62
+mW (clean run R018): 17.05 mW sequential, 6.15 mW clock tree, 6.15 mW
+combinational and 2.27 mW macros. Idle, the standard cells draw 1.68 mW of
+the 24.83 mW under load (6.7%).
 
 11. Scan
 ========
