@@ -1,22 +1,23 @@
-=====================================
-R018 Clean run of release 1.2
-=====================================
+======================================
+R018 Clean runs of release 1.2
+======================================
 
 1. Purpose
 ==========
 
-This run signs off release 1.2 from a clean clone of commit 5c50236, the
-frozen 1.2 RTL (1ab84b1) on its frozen outline with the flow of R017. The
-build folder was empty and the locked folder beside the clone, so the lock
-check was judged. The run builds the base and both late changes to GDS,
-runs every own check on each database and the sign-off command whole on
-each configuration with --record, and writes the hand-off views.
+These runs sign off release 1.2 from clean clones, with an empty build
+folder and the locked folder beside each clone, so the lock check was
+judged. Each builds the base and both late changes to GDS, runs every own
+check on each database and the sign-off command whole on each
+configuration with --record, and writes the hand-off views. The release
+bars follow with make release.
 
 2. How it ran
 =============
 
-`make -j 2 signoff SIGNOFF_FLAGS=--record` took 79.5 minutes and ended
-with exit 2, on one step:
+The first clean run took commit 5c50236, the frozen 1.2 RTL (1ab84b1) on
+its frozen outline. `make -j 2 signoff SIGNOFF_FLAGS=--record` took 79.5
+minutes and ended with exit 2 on one step:
 
 ::
 
@@ -36,11 +37,27 @@ The sign-off run of stepping B failed its frozen check alone (29 passed):
 The second change copies a leaf buffer where every leaf below the
 register file's root gate is full (R017 section 6), and the configuration
 listed only the ten new flops as allowed changes of the clock tree.
-Commit dddef80 lists the copied leaf with its reason. The clone was then
-brought to that commit, whose layout stages rebuild the same databases
-(final.def of the base, ECO 1 and stepping B unchanged), and stepping B
-ran again with --record, followed by `make release` on all three
-configurations (sections 5 and 6).
+Commit dddef80 lists the copied leaf with its reason.
+
+The second clean run took commit dddb977, which adds that entry, the
+second hold round of the ECO stage, the kept repeater of the first change's
+stage and the documents. Its layout is the same as the first run's (final
+DEF of the base, ECO 1 and stepping B unchanged). `make -j 2 signoff
+SIGNOFF_FLAGS=--record` took 72.8 minutes and every step ended with exit
+0:
+
+::
+
+    checks base: exit 0
+    signoff base: exit 0
+    checks eco1: exit 0
+    signoff eco1: exit 0
+    checks eco2: exit 0
+    signoff eco2: exit 0
+
+runs/signoff.csv is the record that it wrote. make release followed in
+the same clone (section 5). The figures below are those of the second
+run.
 
 3. Own checks
 =============
@@ -73,17 +90,18 @@ reset with no unknown control output.
 =========================
 
 The main figures of each configuration are listed in the following table
-(sign-off report of each run).
+(sign-off report of each run; stepping B's power by group from the first
+run, on the same layout).
 
 ================================ ============= ============= =============
 Figure                           Base          ECO 1         Stepping B
 ================================ ============= ============= =============
-Verdict                          PASS (29)     PASS (30)     FAIL (frozen)
+Verdict                          PASS (29)     PASS (30)     PASS (30)
 Die area                         6,912,111 um2 6,912,111 um2 6,912,111 um2
 Placed cells                     124,502       124,602       124,702
 Power, workload                  31.62 mW      31.71 mW      31.71 mW
-Sequential, clock, comb., macros 17.05, 6.15,  17.07, 6.16,
-                                 6.15, 2.27    6.21, 2.27
+Sequential, clock, comb., macros 17.05, 6.15,  17.07, 6.16,  17.07, 6.16,
+                                 6.15, 2.27    6.21, 2.27    6.21, 2.27
 Setup, slow                      +0.217 ns     +0.094 ns     +0.094 ns
 Hold, fast                       +0.058 ns     +0.058 ns     +0.058 ns
 Shift setup, slow                +24.123 ns    +24.123 ns    +24.112 ns
@@ -93,3 +111,42 @@ Cells added or resized, moved                  166, 0        100, 0
 ================================ ============= ============= =============
 
 The power by group against 1.1 and its cause are in R017 section 8.
+
+5. Release bars
+===============
+
+`make release` then ran the sign-off command with --release on each
+configuration in the same clone, one after the other, comparing the
+figures with the record of section 4:
+
+::
+
+    SIGNOFF PASS npusch_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    release npusch_rx: exit 0
+    SIGNOFF PASS npusch_rx-eco1: 31 passed; not applicable: rebuilt, levels, faults
+    release npusch_rx_eco1: exit 0
+    SIGNOFF PASS npusch_rx-eco2: 31 passed; not applicable: rebuilt, levels, faults
+    release npusch_rx_eco2: exit 0
+
+Each --release run empties the folder that the --record run of its
+configuration wrote, so the figures of section 4 come from the record and
+the logs.
+
+6. Kit DRC
+==========
+
+The kit's decks with every rule (make kit_drc and make kit_drc_extra) were
+started on the GDS of the 1.2 base and stepping B (from the working
+build, whose DEF equals the clean runs') beside the sign-off runs. The kernel killed three of their KLayout
+processes for memory (7.8 to 10.2 GB each, marked first in line), and the
+rest were stopped so that the sign-off runs kept the machine. No kit DRC
+with every rule has finished on the 1.2 GDS. The sign-off command's own
+DRC and LVS passed on all three configurations.
+
+7. Not checked here
+===================
+
+The kit DRC above. The hand-off views were written and read back by make
+views (base and stepping B) in both clean runs, and were not compared with
+those of 1.1.
+

@@ -33,3 +33,5 @@ R017,1ab84b1,1,global_route,,,,0.48,0.0,0.10,0,,1.1 arrangement on the derived o
 R017,5c50236,1,final,124515,21743,,0.172,0.0,0.087,0,0,frozen outline with nested gates at their sinks: clk insertion 3.120 to 2.533 ns; trim 1258 buffers; ECO1 166 added and ECO2 100 added
 R017,5c50236+trial,1,final,,21743,,,,,0,,trial: AND of each SISO store entry's D pins with its write enable: 108463 cells synthesized; 27.25 mW; clk OCV share 0.208 ns (2862 and 2341 trim buffers); not kept
 R017,5c50236+trial,1,final,,21743,,,,,0,,trial: AND for each group of four SISO store entries: 102762 cells synthesized; -0.068 ns at global route; clk OCV share 0.217 ns; not kept
+R018,5c50236,1,signoff,124502,21743,2329084,0.217,0.0,0.058,0,0,first clean run with --record: base SIGNOFF PASS (29) and eco1 (30); eco2 failed its frozen check on the copied leaf buffer; every own check passes; 31.62 mW
+R018,dddb977,1,signoff,124502,21743,2329084,0.217,0.0,0.058,0,0,clean run: make -j 2 signoff SIGNOFF_FLAGS=--record exit 0 on all six steps (SIGNOFF PASS 29/30/30); make release SIGNOFF PASS 30/31/31; die 6912111 um2; 31.62 mW; kit DRC not finished (memory)

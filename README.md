@@ -14,20 +14,20 @@ steppings: stepping A (the base) and stepping B, which carries both late
 changes (extrinsic scaling by 11/16, integrator hold below a correlation
 threshold) as ECOs on the routed base database.
 
-**Release 1.2 (area recovery), layout of commit 5c50236.** Each store's
-clock gate now holds its registers, without the load multiplexer that 1.1
-kept behind it, and the outline was derived again from the smaller
-netlist: 6.2% less die than 1.1, inside the goal of 7.05 mm2. A clean
-clone of 5c50236 with an empty build folder ran `make -j 2 signoff
-SIGNOFF_FLAGS=--record` with every own check (run R018). npusch_rx and
-npusch_rx-eco1 gave SIGNOFF PASS, and every own check passed on all three
-revisions. npusch_rx-eco2 failed only its frozen check, on the leaf buffer
-that the second change copies (fixed in the sign-off configuration at
-dddef80, where the layout rebuilds byte for byte). The workload draws 31.62
-mW, within the 55.0 mW goal but above the 26.60 mW of 1.1 (see Status).
-Release 1.1 rebuilds from commit dc11487 and release 1.0 from commit
-0ecfbd7; their figures (clean runs R016 and R011) are in the columns
-below.
+**Release 1.2 (area recovery), commit dddb977: signed off on both
+steppings.** Each store's clock gate now
+holds its registers, without the load multiplexer that 1.1 kept behind
+it, and the outline was derived again from the smaller netlist: 6.2% less
+die than 1.1, inside the goal of 7.05 mm2. A clean clone of dddb977 with
+an empty build folder ran `make -j 2 signoff SIGNOFF_FLAGS=--record` with
+every own check (run R018): npusch_rx, npusch_rx-eco1 and npusch_rx-eco2
+gave SIGNOFF PASS, every own check passed on all three revisions, and
+runs/signoff.csv is its record. `make release` then gave SIGNOFF PASS on
+all three with the record compared (30, 31 and 31 items).
+The workload draws 31.62 mW, within the 55.0 mW goal but above the 26.60
+mW of 1.1 (see Status). Release 1.1 rebuilds from commit dc11487 and
+release 1.0 from commit 0ecfbd7; their figures (clean runs R016 and R011)
+are in the columns below.
 
 ![Layout by unit](doc/layout.png)
 
@@ -59,7 +59,7 @@ brackets). Stepping B is the database that carries both late changes.
 | Buffers behind tie cells | 0 | 2,880 | 0 | 0 | 0 | 0 | make static_report (R017) |
 | Mutants caught, all and control | 85% and 70% | 96.7%, 95% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | sign-off mutants |
 | DRC and LVS, kit decks | clean | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | sign-off drc and lvs |
-| Kit DRC, extra rules on tiles | clean | 6 M2.c1 in SRAMs (R010) | 10 M2.c1 in SRAMs | 10 M2.c1 in SRAMs | see Status | see Status | make kit_drc_extra |
+| Kit DRC, extra rules on tiles | clean | 6 M2.c1 in SRAMs (R010) | 10 M2.c1 in SRAMs | 10 M2.c1 in SRAMs | not finished | not finished | make kit_drc_extra |
 | Cells added or resized, and moved, per ECO | 300 and 800 | 101/0, 104/0 | | 102/0 (ECO 1), 99/0 (ECO 2) | | 166/0 (ECO 1), 100/0 (ECO 2) | sign-off goals |
 
 The 1.1 static-net figures are read on its release databases (R017); the
@@ -86,14 +86,13 @@ Open, with the reason:
   multiplexer holds D at Q. Putting those D pins at rest took the workload
   to 27.25 mW in a trial, but its clock tree missed the OCV share of the
   plan's split, so it is not in 1.2 (plan 9.1, R017).
-- npusch_rx-eco2 has no SIGNOFF PASS from the clean run yet: its frozen
-  check failed on the copied leaf buffer, and the run again with the fixed
-  configuration and the release bars are recorded in R018.
-- Kit DRC with every rule on the 1.2 GDS: see R018. On 1.1 the markers
-  lay only in the kit's SRAM views and came from the missing fill (10
-  M2.c1 in RM_IHPSG13_2P_ROWDEC6, 9,216 off-grid Metal1 pins of the
-  single-port SRAMs, 138 to 139 density markers). The project does not
-  change kit views, so such markers stand and are not a pass.
+- Kit DRC with every rule has not finished on the 1.2 GDS. Beside the
+  sign-off runs the kernel killed the kit decks for memory (R018 section
+  6). The sign-off command's own DRC and LVS pass. On 1.1 the kit's
+  markers lay only in the kit's SRAM views and came from the missing fill
+  (10 M2.c1 in RM_IHPSG13_2P_ROWDEC6, 9,216 off-grid Metal1 pins of the
+  single-port SRAMs, 138 to 139 density markers), which the project does
+  not change, and they were not a pass.
 - The combiner lies in two parts (north band and west) and the register
   file between its readers, not next to the AXI4-Lite pins. Regions that
   pulled them together failed at global route (plan 9.3, R017).
@@ -115,8 +114,9 @@ run, the flow at full size through detailed routing with its route check,
 the floorplan and scan check, the early sign-off on the placed design, the
 equivalence of the last netlist with the RTL, and both late changes with
 their model tests, unit benches and equivalence. A clean clone with an
-empty HOME took 26 minutes for it through .ci/run (commit e2802ef), within
-the 30 minutes that CI aims at, so the late changes run in CI too.
+empty HOME took 26 minutes for it through .ci/run (commit e2802ef), and
+CI took 35 minutes (2,081 s) on the landing of release 1.1, over the 30
+minutes that CI aims at, with the late changes included.
 
 `make signoff` builds every revision from a clean checkout to GDS, the
 base and both late changes, runs the project's own checks on each (floorplan
@@ -132,7 +132,9 @@ sign-off run of another. `make record` runs the sign-off command with
 `--record` on each configuration, one after the other, and writes
 runs/signoff.csv, and `make release` runs it with `--release`, which
 compares the figures with that record. The command takes the two flags
-only in runs of their own, so each target runs alone.
+only in runs of their own, so each target runs alone. In R018 the record
+was written by `make -j 2 signoff SIGNOFF_FLAGS=--record`, which makes the
+same runs, and `make record` itself was not run.
 `make ecos` builds only the two late changes, and `make cases`
 regenerates tests/cases from the model.
 
