@@ -56,14 +56,33 @@ unit:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
 
-# The test command of the README: the model, the unit benches, the testbench,
-# the flow at full size through routing with its checks, the early sign-off
-# on the placed design, the static-net trees, the equivalence of the last
-# netlist with the RTL and of release 1.1 with this synthesis, and
-# both late changes with their tests and equivalence
-ci: model-test unit bench xcheck place check_floorplan early route route_check static_report equivalence \
-    equivalence_release \
-    ecos $(foreach eco,$(ECOS),$(eco)_tests $(eco)_equivalence)
+# The test command of the README, in two branches side by side. The tests
+# branch runs the model's tests, the unit benches, the testbench with its
+# coverage and mutants, and the four-state run, all on the RTL. The flow
+# branch runs the flow at full size through routing with its checks, the
+# early sign-off on the placed design, the static-net trees, the equivalence
+# of the last netlist with the RTL and of release 1.1 with this synthesis,
+# and both late changes with their tests and equivalence. Only the flow
+# branch touches the stage stamps. Its output is printed when both end.
+CI_TESTS := model-test unit bench xcheck
+CI_FLOW  := place check_floorplan early route route_check static_report equivalence equivalence_release \
+            ecos $(foreach eco,$(ECOS),$(eco)_tests $(eco)_equivalence)
+
+.PHONY: ci ci_tests ci_flow
+ci:
+	@mkdir -p build
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci_flow > build/ci_flow.log 2>&1 & flow=$$!; \
+	$(MAKE) --no-print-directory ci_tests; tests=$$?; \
+	echo "ci: tests branch exit $$tests after $$(( $$(date +%s) - start )) s"; \
+	wait $$flow; flow_status=$$?; \
+	sed 's/^/flow: /' build/ci_flow.log; \
+	echo "ci: flow branch exit $$flow_status after $$(( $$(date +%s) - start )) s"; \
+	[ $$tests = 0 ] && [ $$flow_status = 0 ]
+
+ci_tests: $(CI_TESTS)
+
+ci_flow: $(CI_FLOW)
 
 # ------------------------------------------------------------------------------
 # Kit DRC with every rule

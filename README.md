@@ -108,15 +108,20 @@ The test command is
 
     make ci
 
-It runs the model's tests, the unit benches, the testbench with its
-coverage and mutants through the sign-off command, the four-state smoke
-run, the flow at full size through detailed routing with its route check,
-the floorplan and scan check, the early sign-off on the placed design, the
-equivalence of the last netlist with the RTL, and both late changes with
-their model tests, unit benches and equivalence. A clean clone with an
-empty HOME took 26 minutes for it through .ci/run (commit e2802ef), and
-CI took 35 minutes (2,081 s) on the landing of release 1.1, over the 30
-minutes that CI aims at, with the late changes included.
+It runs two branches side by side and prints the flow branch's output
+when both have ended. The tests branch runs the model's tests, the unit
+benches, the testbench with its coverage and mutants through the sign-off
+command, and the four-state smoke run. The flow branch runs the flow at
+full size through detailed routing with its route check, the floorplan
+and scan check, the early sign-off on the placed design, the static-net
+report, the equivalence of the last netlist with the RTL and of release
+1.1 with this synthesis, and both late changes with their model tests,
+unit benches and equivalence. Run one after the other, the same targets
+took 2,030 s in CI on the landing of 6d95902, over the 30 minutes that CI
+aims at. Side by side, a clean clone with an empty HOME took 1,156 s
+through .ci/run (commit 6d95902 with this Makefile), with the tests branch
+ending after 1,151 s and the flow branch after 1,153 s, while the kit DRC
+decks ran on the same machine.
 
 `make signoff` builds every revision from a clean checkout to GDS, the
 base and both late changes, runs the project's own checks on each (floorplan
