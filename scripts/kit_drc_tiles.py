@@ -344,7 +344,15 @@ def same_place(first, second):
 def placements_of(cell, database, paths, top):
     if cell.name() == top and not cell.variant():
         return [db.DCplxTrans()]
+    # An orientation variant (r0, m90, ...) holds the markers of the
+    # placements in that orientation. A numbered variant (1, 2, ...) holds
+    # markers that depend on the cell's surroundings, and the report names
+    # only one of its placements, so its markers are put at every placement
+    # of the cell: a marker may then be counted where it is not, but none is
+    # left out.
     variant = cell.variant()
+    if variant.isdigit():
+        variant = ""
     found = [trans for trans in paths[cell.name()] if not variant or orientation(trans) == variant]
     examples = [reference.trans for reference in cell.each_reference()
                 if database.cell_by_id(reference.parent_cell_id).name() == top]
