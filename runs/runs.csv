@@ -35,3 +35,6 @@ R017,5c50236+trial,1,final,,21743,,,,,0,,trial: AND of each SISO store entry's D
 R017,5c50236+trial,1,final,,21743,,,,,0,,trial: AND for each group of four SISO store entries: 102762 cells synthesized; -0.068 ns at global route; clk OCV share 0.217 ns; not kept
 R018,5c50236,1,signoff,124502,21743,2329084,0.217,0.0,0.058,0,0,first clean run with --record: base SIGNOFF PASS (29) and eco1 (30); eco2 failed its frozen check on the copied leaf buffer; every own check passes; 31.62 mW
 R018,dddb977,1,signoff,124502,21743,2329084,0.217,0.0,0.058,0,0,clean run: make -j 2 signoff SIGNOFF_FLAGS=--record exit 0 on all six steps (SIGNOFF PASS 29/30/30); make release SIGNOFF PASS 30/31/31; die 6912111 um2; 31.62 mW; kit DRC not finished (memory)
+R019,dddb977,1,kit_drc,124502,21743,2329084,,,,,9366,kit decks with every rule on the base GDS of R018: 9216 off-grid SRAM pins; 140 density (no fill); 10 M2.c1 in the two-port SRAM row decoder; none in the block's cells or wires
+R019,dddb977,1,kit_drc,124702,21753,,,,,,9366,kit decks with every rule on the stepping-B GDS of R018: the same 9366 markers as the base
+R019,dddb977,1,signoff,124502,21743,2329084,0.217,0.0,0.058,0,0,make record on the build of R018: SIGNOFF PASS 29/30/30; runs/signoff.csv byte for byte that of R018

@@ -23,7 +23,12 @@ an empty build folder ran `make -j 2 signoff SIGNOFF_FLAGS=--record` with
 every own check (run R018): npusch_rx, npusch_rx-eco1 and npusch_rx-eco2
 gave SIGNOFF PASS, every own check passed on all three revisions, and
 runs/signoff.csv is its record. `make release` then gave SIGNOFF PASS on
-all three with the record compared (30, 31 and 31 items).
+all three with the record compared (30, 31 and 31 items). In the same
+clone, `make record` wrote the same record again and `make release`
+passed again on all three, and the kit's decks
+with every rule ran on the GDS of both steppings (R019): their markers
+lie only in the kit's SRAM views or come from the missing metal fill, as
+in 1.1, and they stand open below.
 The workload draws 31.62 mW, within the 55.0 mW goal but above the 26.60
 mW of 1.1 (see Status). Release 1.1 rebuilds from commit dc11487 and
 release 1.0 from commit 0ecfbd7; their figures (clean runs R016 and R011)
@@ -59,7 +64,8 @@ brackets). Stepping B is the database that carries both late changes.
 | Buffers behind tie cells | 0 | 2,880 | 0 | 0 | 0 | 0 | make static_report (R017) |
 | Mutants caught, all and control | 85% and 70% | 96.7%, 95% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | sign-off mutants |
 | DRC and LVS, kit decks | clean | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | sign-off drc and lvs |
-| Kit DRC, extra rules on tiles | clean | 6 M2.c1 in SRAMs (R010) | 10 M2.c1 in SRAMs | 10 M2.c1 in SRAMs | not finished | not finished | make kit_drc_extra |
+| Kit DRC, main and density rules | clean | 9,216 off-grid SRAM pins, 135 density (R010) | 9,216 off-grid SRAM pins, 139 density | 9,216 off-grid SRAM pins, 138 density | 9,216 off-grid SRAM pins, 140 density (R019) | 9,216 off-grid SRAM pins, 140 density (R019) | make kit_drc |
+| Kit DRC, extra rules on tiles | clean | 6 M2.c1 in SRAMs (R010) | 10 M2.c1 in SRAMs | 10 M2.c1 in SRAMs | 10 M2.c1 in SRAMs (R019) | 10 M2.c1 in SRAMs (R019) | make kit_drc_extra |
 | Cells added or resized, and moved, per ECO | 300 and 800 | 101/0, 104/0 | | 102/0 (ECO 1), 99/0 (ECO 2) | | 166/0 (ECO 1), 100/0 (ECO 2) | sign-off goals |
 
 The 1.1 static-net figures are read on its release databases (R017); the
@@ -76,7 +82,9 @@ synthesis (make equivalence_release), the outline derived at 0.560 and
 frozen, the nested clock gates placed at their sinks (clk insertion 3.120
 to 2.533 ns), both late changes on the new base, the static-net figures
 read on the release databases of both steppings, one clock-gate model for
-every unit bench, and make record and make release.
+every unit bench, and make record and make release. The kit's decks with
+every rule have run on the GDS of both steppings (R019), and their
+markers stand open below.
 
 Open, with the reason:
 
@@ -86,13 +94,13 @@ Open, with the reason:
   multiplexer holds D at Q. Putting those D pins at rest took the workload
   to 27.25 mW in a trial, but its clock tree missed the OCV share of the
   plan's split, so it is not in 1.2 (plan 9.1, R017).
-- Kit DRC with every rule has not finished on the 1.2 GDS. Beside the
-  sign-off runs the kernel killed the kit decks for memory (R018 section
-  6). The sign-off command's own DRC and LVS pass. On 1.1 the kit's
-  markers lay only in the kit's SRAM views and came from the missing fill
-  (10 M2.c1 in RM_IHPSG13_2P_ROWDEC6, 9,216 off-grid Metal1 pins of the
-  single-port SRAMs, 138 to 139 density markers), which the project does
-  not change, and they were not a pass.
+- Kit DRC with every rule is not clean on either stepping (R019): 10
+  M2.c1 in the row decoder of the kit's two-port SRAM
+  (RM_IHPSG13_2P_ROWDEC6), 9,216 off-grid Metal1 pins of the single-port
+  SRAMs, and 140 density markers, since the GDS carries no metal fill.
+  None lies in the block's own cells or wires. The project does not change
+  the kit's views and adds no fill. The sign-off command's own DRC and LVS
+  pass.
 - The combiner lies in two parts (north band and west) and the register
   file between its readers, not next to the AXI4-Lite pins. Regions that
   pulled them together failed at global route (plan 9.3, R017).
@@ -119,7 +127,7 @@ report, the equivalence of the last netlist with the RTL and of release
 unit benches and equivalence. Run one after the other, the same targets
 took 2,030 s in CI on the landing of 6d95902, over the 30 minutes that CI
 aims at. Side by side, a clean clone with an empty HOME took 1,156 s
-through .ci/run (commit 6d95902 with this Makefile), with the tests branch
+through .ci/run (6d95902 with the Makefile of a11845a, R019), with the tests branch
 ending after 1,151 s and the flow branch after 1,153 s, while the kit DRC
 decks ran on the same machine.
 
@@ -137,9 +145,14 @@ sign-off run of another. `make record` runs the sign-off command with
 `--record` on each configuration, one after the other, and writes
 runs/signoff.csv, and `make release` runs it with `--release`, which
 compares the figures with that record. The command takes the two flags
-only in runs of their own, so each target runs alone. In R018 the record
-was written by `make -j 2 signoff SIGNOFF_FLAGS=--record`, which makes the
-same runs, and `make record` itself was not run.
+only in runs of their own, so each target runs alone. In R019, `make
+record` on the build of R018 ended with exit 0 and wrote the same record
+as R018's `make -j 2 signoff SIGNOFF_FLAGS=--record`, and `make release`
+after it ended with exit 0.
+`make kit_drc` (KIT_DRC_FLAGS=--disable_extra_rules) and `make
+kit_drc_extra` run the kit's decks with every rule on one revision's GDS
+(REVISION=base or eco2). They take about 100 and 90 minutes and are run
+by hand, not by make signoff.
 `make ecos` builds only the two late changes, and `make cases`
 regenerates tests/cases from the model.
 
