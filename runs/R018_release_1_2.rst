@@ -141,7 +141,8 @@ build, whose DEF equals the clean runs') beside the sign-off runs. The kernel ki
 processes for memory (7.8 to 10.2 GB each, marked first in line), and the
 rest were stopped so that the sign-off runs kept the machine. No kit DRC
 with every rule has finished on the 1.2 GDS. The sign-off command's own
-DRC and LVS passed on all three configurations.
+DRC and LVS passed on all three configurations. The decks ran alone on
+the GDS of this run afterwards (R019).
 
 7. Not checked here
 ===================
