@@ -126,10 +126,10 @@ report, the equivalence of the last netlist with the RTL and of release
 1.1 with this synthesis, and both late changes with their model tests,
 unit benches and equivalence. Run one after the other, the same targets
 took 2,030 s in CI on the landing of 6d95902, over the 30 minutes that CI
-aims at. Side by side, a clean clone with an empty HOME took 1,156 s
-through .ci/run (6d95902 with the Makefile of a11845a, R019), with the tests branch
-ending after 1,151 s and the flow branch after 1,153 s, while the kit DRC
-decks ran on the same machine.
+aims at. Side by side, a clean clone of 4c8f4de with an empty HOME took
+879 s through .ci/run on an otherwise idle machine (tests branch 874 s,
+flow branch 877 s), and a clone with the same Makefile took 1,156 s while
+the kit DRC decks ran on the same machine (R019).
 
 `make signoff` builds every revision from a clean checkout to GDS, the
 base and both late changes, runs the project's own checks on each (floorplan
