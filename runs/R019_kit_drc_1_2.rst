@@ -170,7 +170,10 @@ side; only the flow branch touches the stage stamps. A clean clone of
 took 1,156 s through .ci/run, with both kit DRC decks of section 3
 running on the same machine: the tests branch ended after 1,151 s and
 the flow branch after 1,153 s, each with exit 0. With a missing target in
-either branch, `make ci` ended with exit 2 and named the branch.
+either branch, `make ci` ended with exit 2 and named the branch. After
+the decks and the sign-off runs had ended, a clean clone of 4c8f4de took
+879 s through .ci/run on the otherwise idle machine (tests branch 874 s,
+flow branch 877 s, exit 0).
 
 7. Views at each corner
 =======================
