@@ -83,8 +83,10 @@ max = 250000
 figure = "die_area_um2"
 max = 7050000
 
-# Low-power revision: workload power at the typical corner, 20% below the
-# 68.84 mW of the first release
+# Workload power at the typical corner. The low-power revision set 55.0 mW,
+# 20% below the 68.84 mW of the first release, and reached 26.60 mW; the
+# power-recovery revision takes back the rise of the area revision
+# (31.62 mW) to at most 27.0 mW
 [[goal]]
 figure = "power_mw"
-max = 55.0
+max = 27.0
