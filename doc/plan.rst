@@ -636,6 +636,28 @@ The die of 6.91 mm2 is 6.2% smaller than that of 1.1 and 2.0% inside the
 7.05 mm2 goal. The core keeps the margins of 11.34 um to the south and
 north and 10.08 um to the west and east of 1.1.
 
+The budget of release 1.3 against the die-area goal of 7.05 mm2 is given
+in the following table. The power means of section 10.4 add 9,309 um2 of
+standard cells to the 1.2 synthesis, and the spares of section 9.6 add
+33,642 um2, both counted at the same starting utilization of 56%.
+
+============================== ============== ==============
+Figure                         1.2            1.3 budget
+============================== ============== ==============
+Standard cells with scan flops 2,127,204 um2  2,136,513 um2
+Spare cells                    none           33,642 um2
+Macros                         1,679,066 um2  1,679,066 um2
+Core at 0.56 and 1.3:1         2972.64 x      2989.3 x
+                               2286.90 um     2299.4 um
+Die                            2992.80 x      3009.4 x
+                               2309.58 um     2322.1 um
+Die area                       6,912,111 um2  6,988,000 um2
+============================== ============== ==============
+
+The 1.3 die stays 0.9% inside the goal. The floorplan stage derives the
+outline from the frozen 1.3 netlist with the spares counted, and it is
+then fixed as in 1.2.
+
 9.3 Macro arrangement
 ---------------------
 
@@ -729,6 +751,53 @@ The power grid uses Metal5 and TopMetal1 only, with Metal5 stripes across
 each macro's Metal4 supply pins. Signals route on Metal1 to Metal5, and
 TopMetal2 stays empty. The static drop is at most 2.5% on each rail.
 
+9.6 Spare cells
+---------------
+
+The base carries a fabric of spare cells, so that a change after masks can
+be made in metal alone. Clusters stand on a regular grid over the core, one
+in each cell of a grid of 200 um by 50 rows (189 um), and each cluster
+contains the cells listed in the following table.
+
+============= ================= ======= ========= ===========================================
+Kind          Cell              In each Area um2  Use
+============= ================= ======= ========= ===========================================
+Inverter      sg13g2_inv_2      2       7.26      inversion, a short delay
+Buffer        sg13g2_buf_2      1       9.07      a new leaf driver, a delay
+NAND          sg13g2_nand2_1    2       7.26      any logic with the inverters
+NOR           sg13g2_nor2_1     2       7.26      any logic with the inverters
+Multiplexer   sg13g2_mux2_1     1       18.14     a select or a hold
+AOI           sg13g2_a21oi_1    1       9.07      a gated term
+Scan flop     sg13g2_sdfrbpq_1  1       63.50     a new register with reset and scan
+Tie low       sg13g2_tielo      6       7.26      the cluster's own inputs
+============= ================= ======= ========= ===========================================
+
+A cluster takes 186.9 um2. The grid has 15 columns and 12 rows over the
+1.3 core, and a cluster whose grid point lies on a macro or inside its
+halo stands at the nearest free row outside it, so every point of the core
+lies within 250 um of each kind. Each tie cell drives at most four spare
+inputs beside it, and no buffer stands behind a tie. The outputs stay
+open. The spare flop's D, SCD, SCE, CLK and RESET_B are tied low, so it
+rests in reset with no clock.
+
+The spares are placed after global placement, on legal sites and fixed,
+and every spare gate, tie cell and tie net is marked dont_touch, so that
+detailed placement, the clock-tree builder, timing repair and the late
+changes leave them as they stand. The spare flop is not marked, because
+the tree builder stops on a dont_touch flop, but its inputs are tied and
+its output is open, so no repair touches it. Scan stitching runs before
+the spares are placed, so the chains do not take them in.
+
+A change in metal alone cuts a spare's input from its tie and joins it to
+the new net on Metal1 to Metal5. A spare flop joins a clock-gate leaf by
+taking the nearest leaf net with fewer than eight sinks, or a spare buffer
+at the leaf's driver as a new leaf, and joins a scan chain between the two
+chain flops nearest to it, with SCE on the nearest scan_en net that has room
+and RESET_B on the reset tree of its neighbours. An own check reads the
+final database and shows that each kind lies within 250 um of every point
+of the core, that every spare input is tied with no buffer behind the tie,
+and that every spare output is open (make check_spares).
+
 10. Clock tree and power
 ========================
 
@@ -750,23 +819,64 @@ it drives, so that a gated branch starts where its sinks are. On the 1.2
 layout this took the insertion of clk from 3.120 to 2.533 ns and its OCV
 share from 0.235 to 0.188 ns at the slow corner (run R017).
 
-The tree builder balances on its own wire estimate. That estimate takes
-the long clock wires as slower than they route: 82% of the routed clock
-wire lies on Metal4 and Metal5, with a mean resistance of 0.91 ohm/um
-against the 2.49 ohm/um of the kit's clock estimate. Sinks with long
-wires then arrive up to 0.3 ns earlier than the builder expected. With
-the gates of release 1.1, the registers of clk spread 0.302 ns at the
-slow corner after routing, although the builder had aimed for 0.197 ns
-(run R015). The builder's own settings did not change that: a wire value
-for the clock, a sharper slew aim and its evening-out of the routed tree
-were tried. So the ECO stage trims the routed tree on the extraction
-(flow/clock_trim.tcl). Before the driver of each early leaf it puts one
-buffer at a time, until every register arrives within 0.20 ns of the
-latest and every macro clock pin at most 0.10 ns ahead of the earliest
-register. That leaves 0.05 ns of each share to the last routing. A leaf
-is trimmed only if its driver drives clock sinks alone, and only if its
-latest sink stays at or before the latest register, so insertion delay
-does not change.
+Release 1.2 left the tree's balance to the trim after routing. Before the
+trim, the registers of clk spread from 2.073 to 2.412 ns at the slow corner
+(run R017), and the trim took 1,258 buffers to bring them within 0.20 ns.
+The spread has three causes, read on the routed 1.2 base before its trim
+and on its tree stage:
+
+- Gate levels. 14,235 of the 18,967 clk registers sit behind two gates (a
+  unit root gate and a store gate), 4,711 behind one and 21 behind none.
+  A gate costs 0.19 to 0.27 ns at the slow corner (0.268 ns for the turbo
+  decoder's root gate, 0.185 ns for an alpha_lifo entry gate), against
+  about 0.15 ns for a tree buffer, so each gated branch needs fewer buffers
+  after its gate to arrive with the rest.
+- Placement. A store gate drives one entry, but its flops lie where their
+  bit of the write bus and the read multiplexer pull them. The 77 flops of
+  an alpha_lifo entry span 616 x 700 um on average and those of a
+  beta_store entry 656 x 707 um, so the gate at their centroid feeds a
+  subtree of three levels across the SISO area. The latest register of
+  1.2 lies 370 um from its entry gate, at 2.412 ns, 0.08 ns after the next
+  latest branch.
+- The tree builder's balance. On its own estimate the builder left the
+  gated registers from 2.225 to 2.407 ns and the 21 free ones from 2.068 ns
+  (0.339 ns in all). Routing then moved each unit's branch by its own amount,
+  0.04 to 0.16 ns earlier than the estimate, most for the long branches to
+  the channel estimator and the banks at the edges of the die.
+
+The causes were met in three steps, each routed and read before any
+touch-up (run R020):
+
+- The builder's own settings, on the 1.2 netlist: a skew bound of 0.2 ns,
+  the non-default rule on every tree net, clock routing on Metal3 to
+  Metal5 only, bounds on the distance between buffers or on the diameter
+  of a sink cluster, and a tree built without regard to the data paths
+  gave a routed spread of 0.413 to 0.674 ns, and the bounds added 11,000 to
+  16,000 buffers.
+- A balance in the tree stage, which delayed each early branch at the
+  highest cell whose sinks all lay early, on the estimate that the
+  extraction rules give. It brought the estimate within 0.21 ns with 766
+  buffers, but routing moved each branch by its own amount again (0.358 ns
+  routed on the 1.2 netlist).
+- Store gates split by their sinks. After global placement, each store gate
+  whose sinks span more than 300 um (width and height of their box) gets a
+  copy for every part of a bisection of its sinks, with the same clock,
+  enable and test enable. On the 1.3 netlist 219 gates got 932 copies, and
+  the latest register moved from the SISO entries (2.412 ns at 1.2) to the
+  combiner at 2.276 ns. The OCV share fell to 0.173 ns and insertion to
+  2.389 ns, but the routed registers still spread 0.360 ns, with skew at
+  0.619 ns with OCV.
+
+So the split stays, and the ECO stage balances the routed tree on the
+extraction (flow/clock_balance.tcl). It puts one buffer at a time before
+the highest cell of the tree whose sinks all lie early and have room below
+the latest register, and takes it back where the branch would pass the
+latest register, until every register arrives within 0.20 ns of the latest
+and every macro clock pin at most 0.10 ns ahead of the earliest register.
+One buffer at a gate or a branch moves all of its sinks, where the 1.2 trim
+at the leaves needed one for each leaf. On the 1.3 base it took 274
+buffers, against 1,258 for the leaf trim of 1.2 and 129 for 1.1. The latest
+register is never moved, so insertion does not change.
 
 10.2 Power of release 1.0
 -------------------------
@@ -895,6 +1005,79 @@ Release 1.2, whose gates hold their registers (section 9.1), draws 31.62
 mW (clean run R018): 17.05 mW sequential, 6.15 mW clock tree, 6.15 mW
 combinational and 2.27 mW macros. Idle, the standard cells draw 1.68 mW of
 the 24.83 mW under load (6.7%).
+
+10.4 Power plan of release 1.3
+------------------------------
+
+Release 1.2 removed the hold multiplexers behind the store gates (section
+9.1), so the D pin of a gated flop now follows its write bus while the gate
+is closed. The clock of a closed gate rests low, and the master latch of
+each flop behind it is then transparent and draws internal power on every
+toggle of D. The stores whose D pins move behind a closed gate are listed
+in the following table, from the instance power table and the activity of
+the 1.2 sign-off power check (clean run R018, scripts/power_table.py).
+Toggles are counted per flop and per clock cycle over the whole workload.
+
+=================== ====== ========== ============ ====== ====== ===============================
+Store               Flops  D toggles  CLK toggles  1.2 mW 1.1 mW Written
+=================== ====== ========== ============ ====== ====== ===============================
+u_siso.alpha_lifo   2,464  0.251      0.033        3.45   0.43   one of 32 entries a cycle
+u_siso.beta_store   2,464  0.192      0.001        2.41   0.05   one of 28 entries a window
+u_siso.input_lifo   480    0.246      0.033        0.66   0.09   one of 32 entries a cycle
+=================== ====== ========== ============ ====== ====== ===============================
+
+Every other gated store moves its D pins at under 0.07 toggles a cycle or
+is clocked in most cycles, and draws at most 0.14 mW (u_ingress
+slot_write_data). The three SISO stores alone rose from 0.57 to 6.52 mW, and the
+difference is almost all D activity. Synthesis removes alpha_store and the
+boundary registers with one SISO, because no neighbour reads them.
+
+Each group of four entries takes its write data through an AND with the
+group's write condition, so the D pins of the other groups rest at zero.
+The write condition of a group is decoded from the same registered slot or
+window as the entry gates, so it settles early in the cycle. Behind a
+written group the D pins follow the bus for four cycles of the window and
+return to zero, which leaves about 2.3 toggles a window where the bus
+would give 15. A group of four keeps the bus load at eight AND inputs a bit,
+a quarter of the 32 D pins that each bus bit drove at 1.2, so the bus and
+the AND cells together cost less than the D pins did. An AND per entry
+would halve the remaining D activity of the LIFOs for four times the cells
+(7,011 cells in the R017 trial against 1,410 here). The means and their
+cost in the 1.3 synthesis are listed in the following table.
+
+=================== ========================= ====== ==========================================
+Store               Means                     ANDs   Expected D toggles a cycle
+=================== ========================= ====== ==========================================
+u_siso.alpha_lifo   AND per group of 4 slots  616    0.039 (2.3 a window, one window in 60
+                                                     cycles)
+u_siso.input_lifo   AND per group of 4 slots  120    0.039
+u_siso.beta_store   AND per group of 4        704    0.002 (one write cycle per group write)
+                    windows of each half
+=================== ========================= ====== ==========================================
+
+The 1.3 synthesis has 102,849 standard cells against 101,439 at 1.2
+(scripts/cell_kinds.py on both netlists). The turbo decoder has 1,712 more
+cells (1,378 of them datapath, which holds the ANDs, and 194 buffers) and
+10,401 um2 more area, and the other units together come out 302 cells and
+1,092 um2 smaller, as synthesis maps them anew. The standard-cell area grows
+by 9,309 um2 in all. It meets the 8.0 ns clock with 0.30 ns to spare by the
+synthesis estimate (1.2: 0.33 ns). The AND adds one gate to the D path of
+each store, after the subtraction that normalizes alpha and after the
+beta add-compare-select, and takes the load of each bus bit from 28 or 32
+D pins down to eight AND inputs.
+
+The D power of each store is taken as its 1.2 power less its 1.1 power,
+which had D at rest behind hold multiplexers, and it scales with the D
+toggle rate. That leaves alpha_lifo at 0.43 + 3.02 x 0.039 / 0.251 = 0.90
+mW, input_lifo at 0.18 mW and beta_store at 0.08 mW, 1.16 mW for the
+three against 6.52 mW at 1.2. The AND cells and the bus
+are estimated at 0.2 mW. The workload is then expected at 31.62 - 5.36 +
+0.2 = 26.5 mW with the 1.2 clock tree. The idle power stays at about 1.7
+mW, because the stores rest with their unit's root gate closed, and the
+saving falls in the load window, so the idle share rises from 6.7% to
+about 8.5% (1.68 of 19.7 mW), within 15%. The 1.2 trim's 1,258 buffers
+drew about 0.9 mW. At 1.3 the tree carries 932 copies of split store gates
+and 274 touch-up buffers in their place (section 10.1).
 
 11. Scan
 ========
