@@ -38,6 +38,10 @@ module siso #(
   localparam int SUM_WIDTH     = M + 1;
   localparam int GROUP_WIDTH   = M + 2;
   localparam int LAMBDA_WIDTH  = M + 3;
+  localparam int STORE_GROUP   = 4;
+  localparam int GROUP_SHIFT   = $clog2(STORE_GROUP);
+  localparam int LIFO_GROUPS   = 32 / STORE_GROUP;
+  localparam int BETA_GROUPS   = (WINDOWS_MAX + STORE_GROUP - 1) / STORE_GROUP;
 
   typedef logic [7:0][M-1:0] metric_vector_t;
   typedef logic signed [M-1:0] metric_difference_t;
@@ -205,11 +209,29 @@ module siso #(
   // A slot is read in the same cycle as it is overwritten, which returns the
   // older entry, so one 32-entry store serves the window being read back and
   // the window being pushed. Each entry has its own clock gate, opened only in
-  // the cycle that writes it.
+  // the cycle that writes it. Behind a closed gate a flop's clock rests low
+  // and its master latch follows its D pin, so each group of four entries
+  // takes its write data through an AND with the group's write condition, and
+  // the D pins of the other groups rest at zero.
   logic [31:0][14:0] input_lifo;
   logic [31:0][6:0][M-1:0] alpha_lifo;
   logic [7:0][M-1:0] alpha;
   logic [6:0][M-1:0] alpha_normalized;
+  logic [14:0] input_write_data;
+  logic [LIFO_GROUPS-1:0][14:0] input_group_data;
+  logic [LIFO_GROUPS-1:0][6:0][M-1:0] alpha_group_data;
+
+  assign input_write_data = {input_systematic_apriori, parity};
+
+  for (genvar group = 0; group < LIFO_GROUPS; group++) begin : g_lifo_group
+    logic input_group_write;
+    logic alpha_group_write;
+
+    assign input_group_write       = forward_active && (forward_slot >> GROUP_SHIFT) == 5'(group);
+    assign alpha_group_write       = forward_valid && (forward_slot_delayed >> GROUP_SHIFT) == 5'(group);
+    assign input_group_data[group] = input_write_data & {15{input_group_write}};
+    assign alpha_group_data[group] = alpha_normalized & {(7 * M){alpha_group_write}};
+  end
 
   for (genvar slot = 0; slot < 32; slot++) begin : g_input_lifo
     logic entry_write;
@@ -225,7 +247,7 @@ module siso #(
     );
 
     always_ff @(posedge entry_clk) begin
-      input_lifo[slot] <= {input_systematic_apriori, parity};
+      input_lifo[slot] <= input_group_data[slot / STORE_GROUP];
     end
   end
 
@@ -249,7 +271,7 @@ module siso #(
     );
 
     always_ff @(posedge entry_clk) begin
-      alpha_lifo[slot] <= alpha_normalized;
+      alpha_lifo[slot] <= alpha_group_data[slot / STORE_GROUP];
     end
   end
 
@@ -458,8 +480,20 @@ module siso #(
     end
   end
 
-  // Window w of a half is written once, at its last backward step
+  // Window w of a half is written once, at its last backward step. Each group
+  // of four windows of a half takes its write data through an AND with the
+  // group's write condition, so that the D pins of the other groups rest.
   for (genvar half_number = 0; half_number < 2; half_number++) begin : g_beta_store
+    metric_vector_t [BETA_GROUPS-1:0] group_data;
+
+    for (genvar group = 0; group < BETA_GROUPS; group++) begin : g_group
+      logic group_write;
+
+      assign group_write       = branch_valid && branch_last && half == 1'(half_number)
+                              && (branch_window >> GROUP_SHIFT) == WINDOW_BITS'(group);
+      assign group_data[group] = beta_next & {(8 * M){group_write}};
+    end
+
     for (genvar window = 0; window < WINDOWS_MAX; window++) begin : g_window
       logic entry_write;
       logic entry_clk;
@@ -475,7 +509,7 @@ module siso #(
       );
 
       always_ff @(posedge entry_clk) begin
-        beta_store[half_number][window] <= beta_next;
+        beta_store[half_number][window] <= group_data[window / STORE_GROUP];
       end
     end
   end

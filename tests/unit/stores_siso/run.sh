@@ -1,6 +1,6 @@
 #!/bin/bash
 # ==============================================================================
-# run.sh : SISO stores of release 1.1 and the working tree, side by side
+# run.sh : SISO stores of release 1.2 and the working tree, side by side
 # ==============================================================================
 # Usage: run.sh [BUILD_FOLDER]
 set -euo pipefail
@@ -18,13 +18,13 @@ mkdir -p "$build"
 build=$(cd "$build" && pwd)
 rm -f "$build"/*.log
 
-release11 "$root" "$build/release11" siso extrinsic_scale clock_gate
+release12 "$root" "$build/release12" siso extrinsic_scale clock_gate
 pair_bench "$root/tests/unit/siso/tb_siso.sv" "$build/tb_siso.sv" siso 2 u_wide u_narrow
 
 modules=(
   "$rtl/siso.sv" "$rtl/extrinsic_scale.sv" "$rtl/clock_gate.sv"
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  "$build"/release11/*.sv +incdir+"$here" "$here/siso_pair.sv"
+  "$build"/release12/*.sv +incdir+"$here" "$here/siso_pair.sv"
 )
 
 # The unit bench's stimulus, then random halves

@@ -1,5 +1,5 @@
 // ============================================================================
-// siso_pair.sv : release 1.1 SISO beside the working tree's
+// siso_pair.sv : release 1.2 SISO beside the working tree's
 // ============================================================================
 module siso_pair #(
   parameter int METRIC_WIDTH = 11,
@@ -44,7 +44,7 @@ module siso_pair #(
   logic                         reference_finished;
 
   // Both get the same scan_en
-  siso_release11 #(
+  siso_release12 #(
     .METRIC_WIDTH (METRIC_WIDTH),
     .SEGMENT_MAX  (SEGMENT_MAX)
   ) u_reference (
@@ -83,11 +83,27 @@ module siso_pair #(
   // last_window, last_window_top and beta_captured
   string store_name [STORES] = '{"input_lifo", "alpha_lifo", "beta_store", "alpha_store", "start_gate"};
 
+`define STORE_REFERENCE "release 1.2"
   `include "store_compare.svh"
+
+  // A group's write data must rest at zero in every cycle that writes no
+  // entry of the group, so that the D pins behind closed gates stay still
+  task automatic check_rest(input string name, input int first, input int second,
+                            input bit writing, input logic [511:0] data);
+    if (!writing && data !== '0) begin
+      mismatches++;
+      if (mismatches <= 10) begin
+        $display("stores %s: cycle %0d: %s%s write data is %0h in a cycle that writes none of its entries",
+                 path, cycles, name, index_text(first, second), data);
+      end
+    end
+  endtask
+
+  localparam int STORE_GROUP = 4;
 
   // Values and write enables are taken just before the edge, as the flops
   // of both versions see them. A store counts as written at each edge that
-  // its release 1.1 gate passes.
+  // its release 1.2 gate passes.
   always @(posedge clk) begin
     cycles++;
 
@@ -98,7 +114,7 @@ module siso_pair #(
     if (u_reference.start) written[START_GATE]++;
 
     // Only functional mode compares: in scan shift every gate is open, so a
-    // register that rests on its gate alone loads where 1.1 holds it
+    // register that rests on its gate alone loads where 1.2 holds it
     if (scan_en !== 1'b0) report("input scan_en", -1, -1, 0, scan_en);
     compare_port("alpha_boundary", reference_alpha_boundary, alpha_boundary);
     compare_port("beta_boundary", reference_beta_boundary, beta_boundary);
@@ -118,6 +134,24 @@ module siso_pair #(
                       u_current.beta_store[side][window]);
       end
       compare_store(ALPHA_STORE, side, -1, u_reference.alpha_store[side], u_current.alpha_store[side]);
+    end
+    for (int group = 0; group < 32 / STORE_GROUP; group++) begin
+      check_rest("input_lifo group", group, -1,
+                 u_reference.forward_active && u_reference.forward_slot / STORE_GROUP == group,
+                 u_current.input_group_data[group]);
+      check_rest("alpha_lifo group", group, -1,
+                 u_reference.forward_valid && u_reference.forward_slot_delayed / STORE_GROUP == group,
+                 u_current.alpha_group_data[group]);
+    end
+    for (int group = 0; group < (WINDOWS_MAX + STORE_GROUP - 1) / STORE_GROUP; group++) begin
+      check_rest("beta_store group", 0, group,
+                 u_reference.branch_valid && u_reference.branch_last && u_reference.half == 1'b0
+                 && u_reference.branch_window / STORE_GROUP == group,
+                 u_current.g_beta_store[0].group_data[group]);
+      check_rest("beta_store group", 1, group,
+                 u_reference.branch_valid && u_reference.branch_last && u_reference.half == 1'b1
+                 && u_reference.branch_window / STORE_GROUP == group,
+                 u_current.g_beta_store[1].group_data[group]);
     end
     compare_store(START_GATE, 0, -1,
                   {u_reference.backward_end, u_reference.last_window, u_reference.last_window_top,

@@ -2,7 +2,12 @@
 // store_compare.svh : cycle compare and write counts for the stores benches
 // ============================================================================
 // Included inside a pair module after STORES and store_name are declared.
-// The other stores_* benches take it from here.
+// The other stores_* benches take it from here. STORE_REFERENCE names the
+// release that the pair compares with, release 1.1 unless defined before.
+
+`ifndef STORE_REFERENCE
+`define STORE_REFERENCE "release 1.1"
+`endif
 
   string        path;
   int           cycles;
@@ -41,8 +46,8 @@
                         input logic [511:0] reference, input logic [511:0] current);
     mismatches++;
     if (mismatches <= 10) begin
-      $display("stores %s: cycle %0d: %s%s is %0h in the working tree, %0h in release 1.1",
-               path, cycles, name, index_text(first, second), current, reference);
+      $display("stores %s: cycle %0d: %s%s is %0h in the working tree, %0h in %s",
+               path, cycles, name, index_text(first, second), current, reference, `STORE_REFERENCE);
     end
   endtask
 

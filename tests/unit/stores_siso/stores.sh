@@ -4,6 +4,7 @@
 # Sourced by each stores_*/run.sh, which sets bench to its own name first.
 
 release11_commit=dc11487
+release12_commit=dddb977
 
 stop() {
   echo "$bench: $*"
@@ -12,49 +13,64 @@ stop() {
 }
 
 # ------------------------------------------------------------------------------
-# Release 1.1 sources
+# Release sources
 # ------------------------------------------------------------------------------
-# release11 ROOT FOLDER NAME... writes rtl/NAME.sv of release 1.1 into FOLDER
-# with every module and package renamed NAME_release11, instances included.
-release11() {
-  local root=$1 folder=$2
-  shift 2
+# release_copy ROOT FOLDER COMMIT SUFFIX LABEL NAME... writes rtl/NAME.sv of
+# the release at COMMIT into FOLDER with every module and package renamed
+# NAME_SUFFIX, instances included. LABEL names the release in messages.
+release_copy() {
+  local root=$1 folder=$2 commit=$3 suffix=$4 label=$5
+  shift 5
   local names others
   names=$(IFS='|'; echo "$*")
 
-  command -v git > /dev/null || stop "git is not installed, so release 1.1 cannot be read"
-  git -C "$root" cat-file -e "$release11_commit^{commit}" 2> /dev/null \
-    || stop "commit $release11_commit (release 1.1) is not in $root"
+  command -v git > /dev/null || stop "git is not installed, so $label cannot be read"
+  git -C "$root" cat-file -e "$commit^{commit}" 2> /dev/null \
+    || stop "commit $commit ($label) is not in $root"
 
   rm -rf "$folder"
   mkdir -p "$folder"
   for name in "$@"; do
-    git -C "$root" show "$release11_commit:rtl/$name.sv" > "$folder/$name.sv" 2> /dev/null \
-      || stop "rtl/$name.sv is not in release 1.1"
+    git -C "$root" show "$commit:rtl/$name.sv" > "$folder/$name.sv" 2> /dev/null \
+      || stop "rtl/$name.sv is not in $label"
   done
 
   sed -E -i \
-    -e "s/^(\s*)(module|package)\s+($names)\b/\1\2 \3_release11/" \
-    -e "s/^(\s*)($names)(\s*#|\s+[A-Za-z_][A-Za-z0-9_]*\s*\()/\1\2_release11\3/" \
-    -e "s/\b($names)::/\1_release11::/g" \
+    -e "s/^(\s*)(module|package)\s+($names)\b/\1\2 \3_$suffix/" \
+    -e "s/^(\s*)($names)(\s*#|\s+[A-Za-z_][A-Za-z0-9_]*\s*\()/\1\2_$suffix\3/" \
+    -e "s/\b($names)::/\1_$suffix::/g" \
     "$folder"/*.sv
 
   # A line that still starts with an old name would bind the working tree's
-  # module inside the release 1.1 hierarchy, and so would an instance or an
-  # import of another module or package of release 1.1 that was not copied.
+  # module inside the release hierarchy, and so would an instance or an
+  # import of another module or package of the release that was not copied.
   if grep -En "^\s*($names)\b" "$folder"/*.sv; then
-    stop "the lines above were not renamed in the release 1.1 copies"
+    stop "the lines above were not renamed in the $label copies"
   fi
-  others=$(git -C "$root" ls-tree --name-only "$release11_commit" rtl/ | sed -nE 's#^rtl/(.*)\.sv$#\1#p' \
+  others=$(git -C "$root" ls-tree --name-only "$commit" rtl/ | sed -nE 's#^rtl/(.*)\.sv$#\1#p' \
              | { grep -Evx "$names" || true; } | paste -sd '|')
   if [ -n "$others" ] \
      && grep -En "^\s*($others)(\s*#|\s+[A-Za-z_][A-Za-z0-9_]*\s*\()|\b($others)::" "$folder"/*.sv; then
-    stop "the lines above use release 1.1 sources that were not copied"
+    stop "the lines above use $label sources that were not copied"
   fi
   for name in "$@"; do
-    grep -Eq "^\s*(module|package)\s+${name}_release11\b" "$folder/$name.sv" \
-      || stop "release 1.1 rtl/$name.sv declares no $name"
+    grep -Eq "^\s*(module|package)\s+${name}_$suffix\b" "$folder/$name.sv" \
+      || stop "$label rtl/$name.sv declares no $name"
   done
+}
+
+# release11 ROOT FOLDER NAME... copies release 1.1 with the suffix release11
+release11() {
+  local root=$1 folder=$2
+  shift 2
+  release_copy "$root" "$folder" "$release11_commit" release11 "release 1.1" "$@"
+}
+
+# release12 ROOT FOLDER NAME... copies release 1.2 with the suffix release12
+release12() {
+  local root=$1 folder=$2
+  shift 2
+  release_copy "$root" "$folder" "$release12_commit" release12 "release 1.2" "$@"
 }
 
 # ------------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_stores_siso.sv : random SISO halves for the release 1.1 comparison
+// tb_stores_siso.sv : random SISO halves for the release 1.2 comparison
 // ============================================================================
 `timescale 1ns / 1ps
 
