@@ -61,7 +61,7 @@ bench:
 # coverage and mutants, and the four-state run, all on the RTL. The flow
 # branch runs the flow at full size through routing with its checks, the
 # early sign-off on the placed design, the static-net trees, the equivalence
-# of the last netlist with the RTL and of release 1.1 with this synthesis,
+# of the last netlist with the RTL and of release 1.2 with this synthesis,
 # and both late changes with their tests and equivalence. Only the flow
 # branch touches the stage stamps. Its output is printed when both end.
 CI_TESTS := model-test unit bench xcheck

@@ -111,6 +111,10 @@ while {$gap > $step / 2} {
 }
 puts [format "cts: %d buffers at the root of axil_clk, mean arrival %.3f ns after clk" $added [expr {-$gap}]]
 
+# Estimates from the extraction rules follow the routed wires more closely
+# than the kit's wire values, so repair reads them where the tools offer them
+run_hook estimate_rules
+
 # ------------------------------------------------------------------------------
 # Repair behind the tree
 # ------------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] clock_trim.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 set_thread_count $thread_count
 load_corner_stage detail_route
@@ -38,7 +38,7 @@ report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/eco_h
 # ------------------------------------------------------------------------------
 remove_fillers
 global_route -start_incremental
-clock_trim clk
+clock_balance clk $clock_touch_spread_ns $clock_touch_macro_ns $clock_touch_limit {}
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin_ns
 repair_timing -hold -hold_margin $eco_hold_margin_ns
@@ -57,7 +57,7 @@ detailed_route -output_drc $report_dir/eco_drc.rpt \
 # ------------------------------------------------------------------------------
 # Hold on the extraction
 # ------------------------------------------------------------------------------
-# The trim's buffers and the repair's new wires were timed on estimates, and
+# The touch-up's buffers and the repair's new wires were timed on estimates, and
 # on the 1.2 base the extraction then left two macro inputs 0.03 ns short of
 # hold. Where it leaves any, hold is repaired once more on the extraction.
 read_extraction

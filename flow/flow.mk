@@ -20,7 +20,7 @@ include tools/tools.mk
 include tools/macro_load.mk
 
 .PHONY: synth floorplan place timing picture check_floorplan early FORCE
-.PHONY: cts global_route route gds route_report route_check check_clock_tree placed_picture
+.PHONY: cts global_route route gds route_report route_check check_clock_tree check_clock_tree_routed placed_picture
 
 synth:           $(SYNTH_NETLIST)
 floorplan:       $(FLOW_BUILD)/grid.odb
@@ -81,7 +81,7 @@ $(FLOW_BUILD)/global_route.hash:  $(FLOW_BUILD)/cts.hash           flow/global_r
 	$(write_stamp)
 $(FLOW_BUILD)/detail_route.hash:  $(FLOW_BUILD)/global_route.hash  flow/detail_route.tcl  $(ROUTE_INPUTS) FORCE
 	$(write_stamp)
-$(FLOW_BUILD)/eco.hash:           $(FLOW_BUILD)/detail_route.hash  flow/eco.tcl flow/clock_trim.tcl $(ROUTE_INPUTS) FORCE
+$(FLOW_BUILD)/eco.hash:           $(FLOW_BUILD)/detail_route.hash  flow/eco.tcl flow/clock_balance.tcl $(ROUTE_INPUTS) FORCE
 	$(write_stamp)
 $(FLOW_BUILD)/final.hash:         $(FLOW_BUILD)/eco.hash           flow/final.tcl         $(ROUTE_INPUTS) FORCE
 	$(write_stamp)

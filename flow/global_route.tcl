@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] corners.tcl]
 set_thread_count $thread_count
 load_corner_stage cts
 read_clocked_timing_setup
+run_hook estimate_rules
 
 set report_dir $build_dir/reports
 file mkdir $report_dir

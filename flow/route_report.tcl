@@ -51,6 +51,14 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digit
     -fields {slew capacitance fanout} > $report_dir/${mode}_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 3 \
     > $report_dir/${mode}_${corner}_hold.rpt
+
+# The five worst paths of the clk group with every pin, for the record of
+# cell and wire delay
+foreach {side word} {max setup min hold} {
+    report_checks -path_delay $side -path_group clk -group_path_count 5 -endpoint_path_count 1 \
+        -fields {input_pins slew capacitance fanout} -format full_clock_expanded -digits 4 \
+        > $report_dir/${mode}_${corner}_${word}_paths.rpt
+}
 report_checks -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 \
     -format end -digits 3 > $report_dir/${mode}_${corner}_setup_failing.rpt
 report_checks -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 \

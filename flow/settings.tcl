@@ -166,6 +166,11 @@ set static_tie_span_um    40.0
 # Placement
 # ------------------------------------------------------------------------------
 set place_density         0.62
+
+# Store gates whose sinks span more than this (width and height of their
+# box) are split into parts within it, none under the smallest part
+set gate_split_span_um    300.0
+set gate_split_min_sinks  8
 set spare_pattern         {*u_extrinsic_scale*}
 set spare_density_pct     65
 set setup_margin_ns       0.0
@@ -232,14 +237,18 @@ set clock_tree_max_skew_ns 0.3
 # Delay added at the root of axil_clk comes in steps of this cell
 set clock_delay_cell      sg13g2_buf_2
 
-# Trim of the routed clk tree (clock_trim.tcl, in the ECO stage): registers
-# within this spread of the latest, which leaves 0.05 ns of the leaf-spread
-# target to the last routing, and macro clock pins at most this far ahead of
-# the earliest register, 0.05 ns inside the macro-offset target. The steps
-# come in the cell above.
-set clock_trim_spread_ns  0.20
-set clock_trim_macro_ns   0.10
-set clock_trim_rounds     6
+# Balance of the routed clk tree (clock_balance.tcl, in the ECO stage) on the
+# extraction: registers within this spread of the latest, which leaves 0.05
+# ns of the leaf-spread target to the last routing, and macro clock pins at
+# most this far ahead of the earliest register, 0.05 ns inside the
+# macro-offset target. A buffer is tried only where the branch has at least
+# the step of room below the latest register.
+set clock_balance_cell      sg13g2_buf_2
+set clock_balance_step_ns   0.15
+set clock_balance_rounds    8
+set clock_touch_spread_ns   0.20
+set clock_touch_macro_ns    0.10
+set clock_touch_limit       2000
 
 # Slew aimed at register clock pins at the slow corner. It comes to 99 ps at
 # the typical corner, under the 150 ps that sign-off allows there.
