@@ -103,24 +103,25 @@ equivalence_netlist: $(EQUIV_BUILD)/rtl/inputs.stamp checks_netlist
 	$(call prove,$(EQUIV_BUILD)/netlist,$(EQUIV_NETLIST_JOB),in/synth.v,in/layout.v)
 
 # ------------------------------------------------------------------------------
-# Release 1.1 against this synthesis
+# Release 1.2 against this synthesis
 # ------------------------------------------------------------------------------
-# The 1.2 stores load on every edge of their gate, where 1.1 kept the load
-# condition too. Both syntheses keep the register names, so the 1.1 netlist,
-# synthesized anew from its commit, is proved against this one register by
-# register with each gate taken as the enable of its flops.
-RELEASE11_COMMIT := dc11487
-EQUIV_RELEASE    := $(EQUIV_BUILD)/release11
+# The 1.3 SISO stores take their write data through an AND with their group's
+# write condition, which the closed gates make invisible. Both syntheses keep
+# the register names, so the 1.2 netlist, synthesized anew from its commit, is
+# proved against this one register by register with each gate taken as the
+# enable of its flops.
+RELEASE_COMMIT := dddb977
+EQUIV_RELEASE  := $(EQUIV_BUILD)/release12
 
 .PHONY: equivalence_release
 equivalence_release: $(SYNTH_NETLIST)
 	@command -v git > /dev/null || { echo "equivalence_release: git is not installed"; exit 1; }
 	@rm -rf $(EQUIV_RELEASE)
 	@mkdir -p $(EQUIV_RELEASE)/in $(EQUIV_RELEASE)/source
-	git archive $(RELEASE11_COMMIT) rtl constraints tools | tar -x -C $(EQUIV_RELEASE)/source
+	git archive $(RELEASE_COMMIT) rtl constraints tools | tar -x -C $(EQUIV_RELEASE)/source
 	cd $(EQUIV_RELEASE)/source && DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$$(ls rtl/*.sv | sort | tr '\n' ' ')" \
-	SDC_FILE=$(SYNTH_SDC) SYNTH_NETLIST=../release11.v SYNTH_REPORTS=../reports \
+	SDC_FILE=$(SYNTH_SDC) SYNTH_NETLIST=../release12.v SYNTH_REPORTS=../reports \
 	    timeout 600 $(SYNTH_TOOL) tools/synth.tcl > ../synth.log 2>&1 || { tail -20 ../synth.log; exit 1; }
-	$(PYTHON) scripts/drop_ports.py $(EQUIV_RELEASE)/release11.v $(EQUIV_RELEASE)/in/release11.v --port scan_out
+	$(PYTHON) scripts/drop_ports.py $(EQUIV_RELEASE)/release12.v $(EQUIV_RELEASE)/in/release12.v --port scan_out
 	$(PYTHON) scripts/drop_ports.py $(SYNTH_NETLIST) $(EQUIV_RELEASE)/in/synth.v --port scan_out
-	$(call prove,$(EQUIV_RELEASE),tools/eco_equivalence_netlist.yaml,in/release11.v,in/synth.v)
+	$(call prove,$(EQUIV_RELEASE),tools/eco_equivalence_netlist.yaml,in/release12.v,in/synth.v)

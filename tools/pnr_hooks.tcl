@@ -19,8 +19,8 @@ proc hook_count_opens {} {
     check_wiring
 }
 
-# Trials of the clock trim: a buffer that overshoots is taken back with its
-# wires and parasitics
+# Trials of the clock balance: a buffer that overshoots is taken back with
+# its wires and parasitics
 proc hook_trial_begin {} {
     begin_trial
 }
@@ -29,4 +29,10 @@ proc hook_trial_undo {} {
 }
 proc hook_trial_keep {} {
     end_trial -keep
+}
+
+# Estimates that foretell the extraction from its rules, also after the
+# kit's wire values are read again
+proc hook_estimate_rules {} {
+    set_extraction_rules_file -flow $::extraction_rules
 }

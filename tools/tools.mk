@@ -60,6 +60,20 @@ $(FLOW_BUILD)/reports/route/report.stamp: $(FLOW_BUILD)/route_report.hash $(FLOW
 	done
 	@touch $@
 
+# The tree as the tree stage built it, routed, before the touch-up of the ECO
+# stage
+check_clock_tree_routed: $(REVISION_BUILD)/detail_route.odb
+	@mkdir -p $(REVISION_BUILD)/reports/clock_tree
+	@failed=0; \
+	for corner in slow fast; do \
+	    FLOW_BUILD=$(REVISION_BUILD) CLOCK_CORNER=$$corner CLOCK_STAGE=detail_route \
+	        $(PNR_TOOL) -exit scripts/check_clock_tree > $(REVISION_BUILD)/reports/clock_tree/routed_$$corner.log 2>&1 \
+	        || failed=1; \
+	    grep -E "^(PASS|FAIL|NOTE) |^check_clock_tree:|Error" $(REVISION_BUILD)/reports/clock_tree/routed_$$corner.log \
+	        || { tail -5 $(REVISION_BUILD)/reports/clock_tree/routed_$$corner.log; failed=1; }; \
+	done; \
+	exit $$failed
+
 # Clock tree figures on the extracted design, one session a corner. Both
 # corners run before the verdict.
 check_clock_tree: $(REVISION_BUILD)/final_slow.spef
