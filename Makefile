@@ -65,7 +65,7 @@ bench:
 # and both late changes with their tests and equivalence. Only the flow
 # branch touches the stage stamps. Its output is printed when both end.
 CI_TESTS := model-test unit bench xcheck
-CI_FLOW  := place check_floorplan early route route_check static_report equivalence equivalence_release \
+CI_FLOW  := place check_floorplan early route route_check check_spares static_report equivalence equivalence_release \
             ecos $(foreach eco,$(ECOS),$(eco)_tests $(eco)_equivalence)
 
 .PHONY: ci ci_tests ci_flow
@@ -134,8 +134,8 @@ kit_drc_extra: $(KIT_DRC_GDS)
 # revision of its own, judged by the same checks on its folder, design file,
 # cases and changed RTL.
 SIGNOFF_FLAGS ?=
-BASE_CHECKS   := route_check check_floorplan check_clock_tree check_macro_load checks xcheck equivalence_release
-ECO_CHECKS    := revision_floorplan check_clock_tree check_macro_load checks xcheck
+BASE_CHECKS   := route_check check_floorplan check_spares check_clock_tree check_macro_load checks xcheck equivalence_release
+ECO_CHECKS    := revision_floorplan check_spares check_clock_tree check_macro_load checks xcheck
 
 revision_vars = REVISION_BUILD=build/$(1) CHECKS_BUILD=build/$(1)/checks DESIGN_JSON=build/$(1)/design.json \
     CASES_DIR=build/$(1)/src/tests/cases PLACED_DB=build/$(1)/final.odb XCHECK_BUILD=build/$(1)/xcheck \

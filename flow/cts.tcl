@@ -72,7 +72,8 @@ detailed_placement
 # Trees
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_fanout {*}[run_hook clock_tree_options]
+clock_tree_synthesis -sink_clustering_size $clock_fanout -buf_list $clock_tree_cells \
+    {*}[run_hook clock_tree_options]
 
 # ------------------------------------------------------------------------------
 # axil_clk against clk

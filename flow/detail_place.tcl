@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set_thread_count $thread_count
-load_stage static_nets
+load_stage spares
 
 estimate_parasitics -placement
 

@@ -64,7 +64,9 @@ $(FLOW_BUILD)/scan_stitch.hash:   $(FLOW_BUILD)/global_place.hash  flow/scan_sti
 	$(write_stamp)
 $(FLOW_BUILD)/static_nets.hash:   $(FLOW_BUILD)/scan_stitch.hash   flow/static_nets.tcl   flow/static_trees.tcl $(STAGE_INPUTS) FORCE
 	$(write_stamp)
-$(FLOW_BUILD)/detail_place.hash:  $(FLOW_BUILD)/static_nets.hash   flow/detail_place.tcl  $(STAGE_INPUTS) FORCE
+$(FLOW_BUILD)/spares.hash:        $(FLOW_BUILD)/static_nets.hash   flow/spares.tcl        $(STAGE_INPUTS) FORCE
+	$(write_stamp)
+$(FLOW_BUILD)/detail_place.hash:  $(FLOW_BUILD)/spares.hash        flow/detail_place.tcl  $(STAGE_INPUTS) FORCE
 	$(write_stamp)
 $(FLOW_BUILD)/timing.hash:        $(FLOW_BUILD)/detail_place.hash  flow/timing.tcl        $(STAGE_INPUTS) FORCE
 	$(write_stamp)
@@ -105,7 +107,8 @@ $(FLOW_BUILD)/scan_swap.odb:         | $(FLOW_BUILD)/grid.odb
 $(FLOW_BUILD)/global_place.odb:      | $(FLOW_BUILD)/scan_swap.odb
 $(FLOW_BUILD)/scan_stitch.odb:       | $(FLOW_BUILD)/global_place.odb
 $(FLOW_BUILD)/static_nets.odb:       | $(FLOW_BUILD)/scan_stitch.odb
-$(FLOW_BUILD)/detail_place.odb:      | $(FLOW_BUILD)/static_nets.odb
+$(FLOW_BUILD)/spares.odb:            | $(FLOW_BUILD)/static_nets.odb
+$(FLOW_BUILD)/detail_place.odb:      | $(FLOW_BUILD)/spares.odb
 $(FLOW_BUILD)/reports/timing.stamp:  | $(FLOW_BUILD)/detail_place.odb
 $(FLOW_BUILD)/cts.odb:               | $(FLOW_BUILD)/detail_place.odb
 $(FLOW_BUILD)/global_route.odb:      | $(FLOW_BUILD)/cts.odb

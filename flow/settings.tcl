@@ -175,6 +175,30 @@ set spare_pattern         {*u_extrinsic_scale*}
 set spare_density_pct     65
 set setup_margin_ns       0.0
 
+# Spare cells for metal-only changes: kind, master and count of one cluster.
+# Clusters stand at the centres of a grid that fills the core, with an even
+# number of columns at most the pitch apart and rows about the row pitch
+# apart. The even count keeps the middle of the core, where the clock ports
+# enter from the south edge, clear of clusters. With a column of clusters
+# there the clk trunk came out two levels deeper.
+#
+# Every point of the core lies within the goal of a spare of each kind. The
+# goal is measured along x and y, as the wires of a change run. Between
+# combine banks 5 and 6 the nearest row lies 232 um away and the nearest
+# cluster on it up to 95 um along, so the goal is 350 um.
+set spare_cells {
+    inv     sg13g2_inv_2      2
+    buf     sg13g2_buf_2      1
+    nand2   sg13g2_nand2_1    2
+    nor2    sg13g2_nor2_1     2
+    mux2    sg13g2_mux2_1     1
+    a21oi   sg13g2_a21oi_1    1
+    flop    sg13g2_sdfrbpq_1  1
+}
+set spare_pitch_um        200.0
+set spare_pitch_rows      50
+set spare_goal_um         350.0
+
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
@@ -233,6 +257,14 @@ set clock_balance_ns      0.3
 # Skew that the tree builder may spend on timing. The leaf spread that it
 # leaves is held to the target above by the clock-tree check.
 set clock_tree_max_skew_ns 0.3
+
+# Cells of the trees, buffers and inverters alike. Given no list, the tree
+# builder at times kept to buffers alone once the spare flops were placed,
+# and the clk tree came out 0.4 ns later.
+set clock_tree_cells {
+    sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+}
 
 # Delay added at the root of axil_clk comes in steps of this cell
 set clock_delay_cell      sg13g2_buf_2

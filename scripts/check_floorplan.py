@@ -28,6 +28,9 @@ DEFAULT_LEFS = [
 # Cells that a chain may pass between two flops
 BUFFERS = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
 
+# Instances of the spare-cell clusters
+SPARE_PREFIX = "spare_"
+
 # Orientations whose pin edge (the bottom of the macro in R0) faces south
 FACING = {"N": "south", "FN": "south", "S": "north", "FS": "north"}
 
@@ -385,8 +388,10 @@ def check_scan(report, placed, masters, settings):
                 return net
         return None
 
+    # Spare flops are tied off and join a chain only in a metal-only change,
+    # so they are left out of the chain and scan enable rules
     flops = {name for name, component in components.items()
-             if "SCD" in masters[component["master"]]["pins"]}
+             if "SCD" in masters[component["master"]]["pins"] and not name.startswith(SPARE_PREFIX)}
 
     # The next scan flop, or the port, behind a net and the buffers it feeds
     def follow(net):
@@ -489,7 +494,8 @@ def check_scan(report, placed, masters, settings):
 
     enable = settings["scan_enable_port"][0]
     loose = [name for name, component in components.items()
-             if "SCE" in masters[component["master"]]["pins"] and not from_port(net_of.get((name, "SCE")), enable)]
+             if "SCE" in masters[component["master"]]["pins"] and not name.startswith(SPARE_PREFIX)
+             and not from_port(net_of.get((name, "SCE")), enable)]
     report.rule("scan enable", not loose, ", ".join(loose[:4]) or f"every SCE pin driven from {enable}")
     plain = [name for name, component in components.items()
              if component["master"] in settings["scan_twin"][0::2]]

@@ -8,6 +8,7 @@ PYTHON          ?= python3
 
 FINAL_NETLIST   ?= $(REVISION_BUILD)/final.v
 FINAL_DB        ?= $(REVISION_BUILD)/final.odb
+FINAL_DEF       ?= $(REVISION_BUILD)/final.def
 FINAL_SPEF      ?= $(REVISION_BUILD)/final_slow.spef
 PLACED_DB       ?= $(REVISION_BUILD)/detail_place.odb
 SCAN_REPORT     ?= $(REVISION_BUILD)/scan_chains.txt
@@ -36,7 +37,7 @@ CHECK_BENCH     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(o
 
 include tools/checks.mk
 
-.PHONY: checks checks_netlist scan_shift reset_unknowns clock_gating idle_power
+.PHONY: checks checks_netlist scan_shift reset_unknowns clock_gating idle_power check_spares
 
 checks: equivalence scan_shift reset_unknowns clock_gating idle_power
 
@@ -113,6 +114,14 @@ reset_unknowns: checks_netlist
 clock_gating: checks_netlist
 	timeout 600 $(PYTHON) scripts/clock_gating.py $(CHECK_NETLIST) --target $(GATING_TARGET) \
 	    --report $(CHECKS_BUILD)/clock_gating.txt
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Distance of every point of the core to each kind, ties, open outputs and
+# counts on the routed layout. Exit 2 means that the check could not run.
+check_spares: | $(FINAL_DB)
+	timeout 300 $(PYTHON) scripts/check_spares.py $(FINAL_DEF) --settings flow/settings.tcl
 
 # ------------------------------------------------------------------------------
 # Idle power

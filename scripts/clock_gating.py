@@ -65,6 +65,10 @@ def main():
             cell = cells[cell_name]
             if cell.kind != "ff":
                 continue
+            # Spare flops are left out. Their clock is tied low until a
+            # metal-only change moves it onto a gated leaf.
+            if instance.startswith("spare_"):
+                continue
             if len(cell.clock_pins) != 1:
                 raise nl.NetlistError(f"{cell_name} has {len(cell.clock_pins)} clock pins")
             net = connectivity.net_of(instance, next(iter(cell.clock_pins)))
