@@ -215,3 +215,43 @@ A10  The plan named a power ring that the grid    minor    The sentence is remov
 A11  Stale figures of the 1.1 die stood in        minor    Section 8 gives both dice                        Reading of plan section 8
      section 8
 ==== ============================================ ======== ================================================ =============================================
+
+6. Power-recovery revision
+==========================
+
+The power, clock, spare-cell and area sections of the plan (10.4, 10.1, 9.6
+and 9.2) and the SISO change of release 1.3 were read against the
+requirements and the rest of the plan before the 1.3 outline was frozen.
+The cases found are listed in the following table, each with its fix.
+
+==== ============================================ ======== ================================================ =============================================
+ID   Failing case                                 Severity Fix                                              Covered by
+==== ============================================ ======== ================================================ =============================================
+B1   A balance that only adds delay keeps the     serious  Store gates whose sinks span more than 300 um    Own clock-tree check on the 1.3 base (OCV
+     latest register, and with the SISO entry              are split by a bisection of their sinks after    share 0.181 ns, latest register in the
+     branches as late as in the 1.2 group trial            global placement (plan 10.1), which moves the    combiner at 2.276 ns), run R020
+     (2.67 ns) the OCV share comes to 0.22 ns,             latest register out of the SISO
+     over 0.2 ns
+B2   One buffer of the balance (0.12 to 0.15 ns)  moderate The balance tries a buffer only where the       Own clock-tree check, before and after the
+     is larger than its 0.10 ns window, so a               branch has 0.15 ns of room below the latest      touch-up (make check_clock_tree_routed,
+     branch at 0.12 ns below the latest would              register and takes it back where the latest      make check_clock_tree), run R020
+     pass it                                               would move; the routed aim is 0.20 ns
+B3   The estimate's residual was quoted with      moderate The plan gives the routed spread of each step;   check_clock_tree_routed on the 1.2 and 1.3
+     each unit's mean taken out, which hides the           the balance on the estimate is dropped, since    layouts, run R020
+     per-unit offsets that routing adds                    routing moved each branch again (0.358 ns)
+B4   A spare flop joined to a full clock leaf,    moderate A metal-only change takes a leaf, scan_en or     Plan 9.6; own spare check (make
+     scan_en net or reset net would give it a              reset net with room within reach, or splits a    check_spares)
+     ninth load                                            full one with the cluster's spare buffer
+B5   Between combine banks 5 and 6 a point lies   minor    The rule is measured along x and y, as the       Own spare check on the final database
+     256 um from the nearest cluster, and 12               wires of a change run, and stated as 350 um,     (make check_spares, worst 329 um); it fails
+     rows of 189 um cover 2,268 of the 2,299 um            since the nearest row there is 232 um away;      on a copy without a column's NAND2
+     core height                                           the grid's rows are spread over the whole core
+B6   The spare flops are on no chain and behind   minor    The scan and gating checks leave out the         Own floorplan and gating checks (make
+     no gate, against the chain and gating                 spare cells by name                              check_floorplan, clock_gating)
+     counts
+B7   The AND count (1,440), the cell growth       minor    One set of figures from scripts/cell_kinds.py    Plan 10.4
+     (1,410) and the area (9,309 um2) did not              on both netlists, by unit and kind
+     agree
+B8   The idle share was given as 7%, but the      minor    The idle share is estimated at 8.5% (1.68 of     Own idle-power check on the 1.3 base
+     saving falls in the load window                       19.7 mW)
+==== ============================================ ======== ================================================ =============================================

@@ -636,27 +636,30 @@ The die of 6.91 mm2 is 6.2% smaller than that of 1.1 and 2.0% inside the
 7.05 mm2 goal. The core keeps the margins of 11.34 um to the south and
 north and 10.08 um to the west and east of 1.1.
 
-The budget of release 1.3 against the die-area goal of 7.05 mm2 is given
-in the following table. The power means of section 10.4 add 9,309 um2 of
-standard cells to the 1.2 synthesis, and the spares of section 9.6 add
-33,642 um2, both counted at the same starting utilization of 56%.
+The derivation of release 1.3 against the die-area goal of 7.05 mm2 is
+given in the following table. The power means of section 10.4 add 9,309
+um2 of standard cells to the 1.2 synthesis (9,321 um2 with every flop at
+its scan twin's area), and the spares of section 9.6 add 37,275 um2, both
+counted at the same starting utilization of 56%.
 
 ============================== ============== ==============
-Figure                         1.2            1.3 budget
+Figure                         1.2            1.3
 ============================== ============== ==============
-Standard cells with scan flops 2,127,204 um2  2,136,513 um2
-Spare cells                    none           33,642 um2
+Standard cells with scan flops 2,127,204 um2  2,136,525 um2
+Spare cells                    none           37,275 um2
 Macros                         1,679,066 um2  1,679,066 um2
-Core at 0.56 and 1.3:1         2972.64 x      2989.3 x
-                               2286.90 um     2299.4 um
-Die                            2992.80 x      3009.4 x
-                               2309.58 um     2322.1 um
-Die area                       6,912,111 um2  6,988,000 um2
+Starting utilization           0.560          0.560
+Core                           2972.64 x      2990.88 x
+                               2286.90 um     2302.02 um
+Die                            2992.80 x      3011.04 x
+                               2309.58 um     2324.70 um
+Die area                       6,912,111 um2  6,999,765 um2
 ============================== ============== ==============
 
-The 1.3 die stays 0.9% inside the goal. The floorplan stage derives the
-outline from the frozen 1.3 netlist with the spares counted, and it is
-then fixed as in 1.2.
+The 1.3 die is 1.3% larger than that of 1.2 and 0.7% inside the goal. The
+core of 6,231 sites by 609 rows is frozen with the 1.3 RTL, as in 1.2. The
+split store gates of section 10.1 (932 copies, about 28,700 um2) are added
+by the layout, as the clock tree is, and do not count at the floorplan.
 
 9.3 Macro arrangement
 ---------------------
@@ -755,48 +758,58 @@ TopMetal2 stays empty. The static drop is at most 2.5% on each rail.
 ---------------
 
 The base carries a fabric of spare cells, so that a change after masks can
-be made in metal alone. Clusters stand on a regular grid over the core, one
-in each cell of a grid of 200 um by 50 rows (189 um), and each cluster
-contains the cells listed in the following table.
+be made in metal alone. Clusters stand at the centres of a grid over the
+core, and each cluster contains the cells listed in the following table.
 
 ============= ================= ======= ========= ===========================================
 Kind          Cell              In each Area um2  Use
 ============= ================= ======= ========= ===========================================
 Inverter      sg13g2_inv_2      2       7.26      inversion, a short delay
-Buffer        sg13g2_buf_2      1       9.07      a new leaf driver, a delay
+Buffer        sg13g2_buf_2      1       9.07      a new leaf driver, a delay, a net split
 NAND          sg13g2_nand2_1    2       7.26      any logic with the inverters
 NOR           sg13g2_nor2_1     2       7.26      any logic with the inverters
 Multiplexer   sg13g2_mux2_1     1       18.14     a select or a hold
 AOI           sg13g2_a21oi_1    1       9.07      a gated term
 Scan flop     sg13g2_sdfrbpq_1  1       63.50     a new register with reset and scan
-Tie low       sg13g2_tielo      6       7.26      the cluster's own inputs
+Tie low       sg13g2_tielo      7       7.26      the cluster's own inputs
 ============= ================= ======= ========= ===========================================
 
-A cluster takes 186.9 um2. The grid has 15 columns and 12 rows over the
-1.3 core, and a cluster whose grid point lies on a macro or inside its
-halo stands at the nearest free row outside it, so every point of the core
-lies within 250 um of each kind. Each tie cell drives at most four spare
-inputs beside it, and no buffer stands behind a tie. The outputs stay
-open. The spare flop's D, SCD, SCE, CLK and RESET_B are tied low, so it
-rests in reset with no clock.
+A cluster takes 194.1 um2. The grid has an even number of columns at most
+200 um apart and rows about 50 core rows (189 um) apart, which gives 16 by
+12 clusters (185.9 um by 50.75 rows) on the 1.3 core, 192 in all and
+37,275 um2. An even count keeps the middle of the core, where the clock
+ports enter from the south edge, clear of clusters. A cluster whose spot
+lies on a macro or inside its halo stands at the nearest free row stretch
+outside it. Every point of the core lies within 350 um of each kind,
+measured along x and y as the wires of a change run. The worst point lies
+between combine banks 5 and 6, where the nearest row is 232 um away.
 
-The spares are placed after global placement, on legal sites and fixed,
-and every spare gate, tie cell and tie net is marked dont_touch, so that
-detailed placement, the clock-tree builder, timing repair and the late
-changes leave them as they stand. The spare flop is not marked, because
-the tree builder stops on a dont_touch flop, but its inputs are tied and
-its output is open, so no repair touches it. Scan stitching runs before
-the spares are placed, so the chains do not take them in.
+Six tie cells each drive four data inputs of the cluster beside them, and
+the flop's CLK has a tie of its own, so that a change that moves it onto a
+clock leaf leaves the other ties as they are. No buffer stands behind a
+tie, and the outputs stay open. The spare flop's D, SCD, SCE, CLK and
+RESET_B are tied low, so it rests in reset with no clock.
+
+The spares are placed after the static-net trees, on legal sites and
+fixed, and every spare gate, tie cell and tie net is marked dont_touch, so
+that detailed placement, the clock-tree builder, timing repair and the late
+changes leave them as they stand. The spare flop is not marked, because the
+tree builder may stop on a dont_touch register, but its inputs are tied and
+its output is open, so no repair touches it. Scan stitching and the scan_en
+tree come before the spares, so the chains do not take them in, and the
+scan and clock-gating checks leave them out by name.
 
 A change in metal alone cuts a spare's input from its tie and joins it to
-the new net on Metal1 to Metal5. A spare flop joins a clock-gate leaf by
-taking the nearest leaf net with fewer than eight sinks, or a spare buffer
-at the leaf's driver as a new leaf, and joins a scan chain between the two
-chain flops nearest to it, with SCE on the nearest scan_en net that has room
-and RESET_B on the reset tree of its neighbours. An own check reads the
-final database and shows that each kind lies within 250 um of every point
-of the core, that every spare input is tied with no buffer behind the tie,
-and that every spare output is open (make check_spares).
+the new net on Metal1 to Metal5. Every net is limited to a fanout of 8. A
+spare flop therefore joins the nearest clock-gate leaf net, scan_en net and
+reset net with fewer than eight loads within reach of the cluster, or a
+full net is split with the cluster's spare buffer, which then drives the
+spare flop and part of the old loads. It joins a scan chain between two
+consecutive flops of its own clock domain nearest to it. An own check reads
+the final database and shows that each kind lies within 350 um of every
+point of the core, that every spare input is tied with no buffer behind the
+tie, that every spare output is open and that every count is met (make
+check_spares).
 
 10. Clock tree and power
 ========================
