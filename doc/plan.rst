@@ -1261,7 +1261,12 @@ file, the stream output and the turbo decoder. The store benches
 (tests/unit/stores_*) run each gated unit beside its 1.1 source, taken
 from git at commit dc11487, and compare every output and every gated store
 in each cycle, so that each store of 1.2, whose function rests on its gate,
-is held to 1.1. tests/model checks the
+is held to 1.1. The SISO bench runs the unit beside its 1.2 source (commit
+dddb977) instead, since 1.3 changes the SISO alone, and also checks in every
+cycle that the write data of each group of four entries is zero unless the
+cycle writes one of its entries (section 10.4). The 1.3 RTL is frozen at
+commit dd7a3b1, and its synthesis is proved against the 1.2 synthesis
+register by register (make equivalence_release). tests/model checks the
 model against the arithmetic of sections 6 and 7. The sign-off command
 measures the testbench's coverage and its mutants.
 
