@@ -26,12 +26,12 @@ set macro_masters {
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# The outline is frozen with the RTL: the core of 6,193 sites by 605 rows gave
-# 56% utilization and 1.3:1 on the frozen 1.2 netlist, and now holds whatever
-# the netlist's area becomes.
+# The outline is frozen with the RTL: the core of 6,231 sites by 609 rows gave
+# 56% utilization and 1.3:1 on the frozen 1.3 netlist with its spare cells,
+# and now holds whatever the netlist's area becomes.
 set target_utilization  0.56
 set aspect_ratio        1.3
-set core_size_um        {2972.64 2286.90}
+set core_size_um        {2990.88 2302.02}
 set core_margin_um      {11.34 11.34 10.08 10.08}
 set site_name           CoreSite
 set site_width_um       0.48
