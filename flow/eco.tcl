@@ -73,6 +73,27 @@ if {$hold < 0.0} {
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -verbose 1
 }
+# ------------------------------------------------------------------------------
+# Second touch-up on the extraction
+# ------------------------------------------------------------------------------
+# The touch-up's buffers are timed without their wires, and the router moves
+# the clock wires around them, so the extraction after routing can leave
+# registers early again (0.285 ns of spread on the first 1.3 base). They get
+# one more pass, with hold repaired behind it.
+read_extraction
+lassign [balance_bounds [balance_tree clk]] register_min register_max
+puts [format "eco: clk registers from %.3f to %.3f ns on the extraction after routing" $register_min $register_max]
+if {$register_max - $register_min > $clock_touch_spread_ns} {
+    global_route -start_incremental
+    clock_balance clk $clock_touch_spread_ns $clock_touch_macro_ns $clock_touch_limit {}
+    repair_timing -hold -hold_margin $eco_hold_margin_ns
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/eco_drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -verbose 1
+}
 filler_placement $filler_cells
 global_connect
 check_placement

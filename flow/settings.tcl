@@ -166,11 +166,6 @@ set static_tie_span_um    40.0
 # Placement
 # ------------------------------------------------------------------------------
 set place_density         0.62
-
-# Store gates whose sinks span more than this (width and height of their
-# box) are split into parts within it, none under the smallest part
-set gate_split_span_um    300.0
-set gate_split_min_sinks  8
 set spare_pattern         {*u_extrinsic_scale*}
 set spare_density_pct     65
 set setup_margin_ns       0.0
