@@ -227,11 +227,13 @@ The cases found are listed in the following table, each with its fix.
 ==== ============================================ ======== ================================================ =============================================
 ID   Failing case                                 Severity Fix                                              Covered by
 ==== ============================================ ======== ================================================ =============================================
-B1   A balance that only adds delay keeps the     serious  Store gates whose sinks span more than 300 um    Own clock-tree check on the 1.3 base (OCV
-     latest register, and with the SISO entry              are split by a bisection of their sinks after    share 0.181 ns, latest register in the
-     branches as late as in the 1.2 group trial            global placement (plan 10.1), which moves the    combiner at 2.276 ns), run R020
-     (2.67 ns) the OCV share comes to 0.22 ns,             latest register out of the SISO
-     over 0.2 ns
+B1   A balance that only adds delay keeps the     serious  The OCV share is read on the routed 1.3 base,   Own clock-tree check on the 1.3 base, run
+     latest register, and with the SISO entry              where the top-down touch-up leaves it at         R020
+     branches as late as in the 1.2 group trial            0.176 ns. A split of the store gates by their
+     (2.67 ns) the OCV share comes to 0.22 ns,             sinks brought it to 0.181 ns with the latest
+     over 0.2 ns                                           register out of the SISO, but drew 2.8 mW more
+                                                           and left the layout's registers unpaired in
+                                                           the equivalence proof, so it was not kept
 B2   One buffer of the balance (0.12 to 0.15 ns)  moderate The balance tries a buffer only where the       Own clock-tree check, before and after the
      is larger than its 0.10 ns window, so a               branch has 0.15 ns of room below the latest      touch-up (make check_clock_tree_routed,
      branch at 0.12 ns below the latest would              register and takes it back where the latest      make check_clock_tree), run R020

@@ -872,24 +872,29 @@ touch-up (run R020):
   buffers, but routing moved each branch by its own amount again (0.358 ns
   routed on the 1.2 netlist).
 - Store gates split by their sinks. After global placement, each store gate
-  whose sinks span more than 300 um (width and height of their box) gets a
-  copy for every part of a bisection of its sinks, with the same clock,
+  whose sinks spanned more than 300 um (width and height of their box) got
+  a copy for every part of a bisection of its sinks, with the same clock,
   enable and test enable. On the 1.3 netlist 219 gates got 932 copies, and
-  the latest register moved from the SISO entries (2.412 ns at 1.2) to the
-  combiner at 2.276 ns. The OCV share fell to 0.173 ns and insertion to
-  2.389 ns, but the routed registers still spread 0.360 ns, with skew at
-  0.619 ns with OCV.
+  the latest register moved out of the SISO, but the routed registers
+  still spread 0.360 ns. The copies drew 2.8 mW more in the clock group
+  (1.43 mW in gates against 0.45 mW, 7.05 mW in tree buffers against 5.23
+  mW), and the proof of the layout against the synthesis could no longer
+  pair the registers behind them, so the split was not kept.
 
-So the split stays, and the ECO stage balances the routed tree on the
-extraction (flow/clock_balance.tcl). It puts one buffer at a time before
-the highest cell of the tree whose sinks all lie early and have room below
-the latest register, and takes it back where the branch would pass the
-latest register, until every register arrives within 0.20 ns of the latest
-and every macro clock pin at most 0.10 ns ahead of the earliest register.
-One buffer at a gate or a branch moves all of its sinks, where the 1.2 trim
-at the leaves needed one for each leaf. On the 1.3 base it took 274
-buffers, against 1,258 for the leaf trim of 1.2 and 129 for 1.1. The latest
-register is never moved, so insertion does not change.
+The tree stage therefore builds the tree as in 1.2, with each nested gate
+at the centroid of its sinks, and the ECO stage balances the routed tree
+on the extraction (flow/clock_balance.tcl). It puts one buffer at a time
+before the highest cell of the tree whose sinks all lie early and have room
+below the latest register, and takes it back where the branch would pass
+the latest register, until every register arrives within 0.20 ns of the
+latest and every macro clock pin at most 0.10 ns ahead of the earliest
+register. One buffer at a gate or a branch moves all of its sinks, where
+the 1.2 trim at the leaves needed one for each leaf. The touch-up's buffers
+are timed without their wires, and the router moves the clock wires around
+them, so the stage extracts the routed result again and makes a second pass
+where the registers still spread more than 0.20 ns. The latest register is
+never moved, so insertion does not change. The figures of the 1.3 base are
+in run R020.
 
 10.2 Power of release 1.0
 -------------------------
@@ -1089,8 +1094,8 @@ are estimated at 0.2 mW. The workload is then expected at 31.62 - 5.36 +
 mW, because the stores rest with their unit's root gate closed, and the
 saving falls in the load window, so the idle share rises from 6.7% to
 about 8.5% (1.68 of 19.7 mW), within 15%. The 1.2 trim's 1,258 buffers
-drew about 0.9 mW. At 1.3 the tree carries 932 copies of split store gates
-and 274 touch-up buffers in their place (section 10.1).
+drew about 0.9 mW, and the touch-up of section 10.1 takes fewer buffers
+in their place.
 
 11. Scan
 ========
