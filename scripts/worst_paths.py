@@ -61,11 +61,15 @@ def summarize(path):
     rows = path["rows"]
     start_pin = next((i for i, row in enumerate(rows) if row["pin"].startswith(path["start"] + "/")
                       and not row["output"]), None)
+    port = start_pin is None and any(row["pin"] == path["start"] for row in rows)
+    if port:
+        # An input port starts at its own row, with its delay from the clock
+        start_pin = next(i for i, row in enumerate(rows) if row["pin"] == path["start"])
     end_pin = next((i for i, row in enumerate(rows) if row["pin"].startswith(path["end"] + "/")
                     and not row["output"]), None)
     if start_pin is None or end_pin is None:
         fail(f"path from {path['start']} to {path['end']} has no clock or data pin rows")
-    launch = rows[start_pin]["time"]
+    launch = 0.0 if port else rows[start_pin]["time"]
     data = rows[start_pin + 1:end_pin + 1]
     captures = [i for i, row in enumerate(rows) if i > end_pin and row["pin"].startswith(path["end"] + "/")]
     if not captures:
@@ -83,7 +87,9 @@ def summarize(path):
         limit = "wire"
     else:
         limit = f"{len(cells)} stages of logic"
-    if abs(skew) > 0.1:
+    if port:
+        limit += f", from an input port {rows[start_pin]['time']:.3f} ns after the clock"
+    elif abs(skew) > 0.1:
         limit += f", clock {'later' if skew > 0 else 'earlier'} at capture by {abs(skew):.3f} ns"
     return {
         "slack": path["slack"], "start": path["start"], "end": path["end"], "stages": len(cells),
