@@ -88,11 +88,11 @@ ci_flow: $(CI_FLOW)
 # Kit DRC with every rule
 # ------------------------------------------------------------------------------
 # The kit's deck with its extra rules and density rules on the GDS of one
-# revision (REVISION=base, eco1 or eco2). The extra rules ran for 3.8 hours
-# at this die size, so this is run by hand and not by make signoff, and
-# KIT_DRC_FLAGS=--disable_extra_rules leaves them out; kit_drc_extra below
-# runs them on tiles side by side. The deck
-# exits 1 on markers, which the count reports.
+# revision (REVISION=base, eco1 or eco2). Untiled, the extra rules ran for
+# 3.8 hours on the 1.0 die, so this is run by hand and not by make signoff,
+# and KIT_DRC_FLAGS=--disable_extra_rules leaves them out (about 100 minutes
+# at two parts on the 1.2 die); kit_drc_extra below runs them on tiles side
+# by side. The deck exits 1 on markers, which the count reports.
 KIT_DRC       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 REVISION      ?= base
 KIT_DRC_GDS   := $(if $(filter base,$(REVISION)),$(FLOW_BUILD),build/$(REVISION))/final.gds
