@@ -38,3 +38,5 @@ R018,dddb977,1,signoff,124502,21743,2329084,0.217,0.0,0.058,0,0,clean run: make 
 R019,dddb977,1,kit_drc,124502,21743,2329084,,,,,9366,kit decks with every rule on the base GDS of R018: 9216 off-grid SRAM pins; 140 density (no fill); 10 M2.c1 in the two-port SRAM row decoder; none in the block's cells or wires
 R019,dddb977,1,kit_drc,124702,21753,,,,,,9366,kit decks with every rule on the stepping-B GDS of R018: the same 9366 markers as the base
 R019,dddb977,1,signoff,124502,21743,2329084,0.217,0.0,0.058,0,0,make record on the build of R018: SIGNOFF PASS 29/30/30; runs/signoff.csv byte for byte that of R018
+R020,dd7a3b1,1,synthesis,102862,21743,3499352,0.30,,,,,1.3 RTL: an AND per group of four entries of the SISO window stores; 102849 standard cells; proved against the RTL and the 1.2 synthesis
+R020,ba5ffa9,1,route,128569,21743,2368799,0.264,0.0,0.073,0,0,1.3 base on the frozen outline with 192 spare clusters; clk tree as built: leaf spread 0.459 ns; touch-up of 228 buffers: 0.198/0.088/0.176 ns; 26.31 mW (--only power)
