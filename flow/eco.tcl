@@ -74,18 +74,45 @@ if {$hold < 0.0} {
         -verbose 1
 }
 # ------------------------------------------------------------------------------
-# Second touch-up on the extraction
+# Second touch-up and clock slew on the extraction
 # ------------------------------------------------------------------------------
 # The touch-up's buffers are timed without their wires, and the router moves
 # the clock wires around them, so the extraction after routing can leave
 # registers early again (0.285 ns of spread on the first 1.3 base). They get
-# one more pass, with hold repaired behind it.
+# one more pass. A leaf that the tree builder drew across a spread store
+# entry can also leave a far register's clock edge slower than the tree's
+# aim (0.159 ns at the slow corner and 154 ps at the typical corner, over
+# sign-off's 150 ps, on the first 1.3 base). Such registers get a buffer of
+# their own at their centroid. Hold is repaired behind both.
 read_extraction
 lassign [balance_bounds [balance_tree clk]] register_min register_max
 puts [format "eco: clk registers from %.3f to %.3f ns on the extraction after routing" $register_min $register_max]
-if {$register_max - $register_min > $clock_touch_spread_ns} {
+set slow_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $clock_slew_aim_ns} {
+        dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+puts "eco: [llength [concat {*}[dict values $slow_sinks]]] register clock pins over $clock_slew_aim_ns ns of slew"
+if {$register_max - $register_min > $clock_touch_spread_ns || [dict size $slow_sinks]} {
     global_route -start_incremental
-    clock_balance clk $clock_touch_spread_ns $clock_touch_macro_ns $clock_touch_limit {}
+    if {$register_max - $register_min > $clock_touch_spread_ns} {
+        clock_balance clk $clock_touch_spread_ns $clock_touch_macro_ns $clock_touch_limit {}
+    }
+    dict for {net pins} $slow_sinks {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+            set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+            set sum_x [expr {$sum_x + [$box xCenter]}]
+            set sum_y [expr {$sum_y + [$box yCenter]}]
+        }
+        set location [list [dbu_to_um [expr {round($sum_x / [llength $pins])}]] \
+            [dbu_to_um [expr {round($sum_y / [llength $pins])}]]]
+        insert_buffer -buffer_cell $clock_balance_cell -load_pins $pins -location $location \
+            -buffer_name clock_slew -net_name clock_slew
+    }
     repair_timing -hold -hold_margin $eco_hold_margin_ns
     detailed_placement
     check_placement
