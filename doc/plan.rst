@@ -893,8 +893,13 @@ the 1.2 trim at the leaves needed one for each leaf. The touch-up's buffers
 are timed without their wires, and the router moves the clock wires around
 them, so the stage extracts the routed result again and makes a second pass
 where the registers still spread more than 0.20 ns. The latest register is
-never moved, so insertion does not change. The figures of the 1.3 base are
-in run R020.
+never moved, so insertion does not change. In the same pass, every register
+whose clock slew at the slow corner lies over the tree's aim of 0.15 ns
+gets a buffer of its own at the centroid of such registers on its net. On
+the 1.3 base one register behind a leaf drawn 200 um across a spread store
+entry had 0.159 ns, which came to 154 ps at the typical corner, over the
+150 ps that sign-off allows. The figures of the 1.3 base are in runs R020
+and R021.
 
 10.2 Power of release 1.0
 -------------------------

@@ -120,6 +120,21 @@ The touch-up took 226 buffers, and 2 more in its second pass, against
 builds it misses the split, and the touch-up is larger than 1.1's trim, so
 both stay open.
 
+A first clean run of this base (commit ba5ffa9) failed the sign-off clock
+check on one register:
+
+::
+
+    fail slew/func/typ_1p20V_25C: 154.11 ps (at most 150), u_turbo_decoder.g_siso[0].u_siso.alpha_lifo[1701]$_SDFF_PP0_/CLK; 1 of 21743 pins over
+
+Its leaf, an inverter of drive 16, reaches it over 200 um across the
+spread entry, and its slew at the slow corner was 0.159 ns, over the tree's
+aim of 0.15 ns, where the wire makes most of the edge. Commit b37eca2 gives
+such registers a buffer of their own in the second pass of the ECO stage,
+after which the worst register slew at the slow corner is 0.149 ns and the
+own clock-tree figures above are unchanged. The clean run of that commit is
+R021.
+
 4. Spare cells and outline
 ==========================
 
