@@ -20,8 +20,8 @@ gds   = "build/eco2/final.gds"
 [frozen]
 start  = "build/eco1/final.def"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_register_file.hold_threshold*", "u_register_file.eco_leaf_*"]
-reason = "the integrator hold adds the ten HOLD_THRESHOLD flops of LOOP_CONTROL[21:12] below the clock gate of the other LOOP_CONTROL fields, and keeps the rest; where every leaf of that gate is full (eight pins each from 1.2 on), the flops hang on a copy of the nearest leaf buffer, at the same depth"
+except = ["u_register_file.hold_threshold*"]
+reason = "the integrator hold adds the ten HOLD_THRESHOLD flops of LOOP_CONTROL[21:12] below the clock gate of the other LOOP_CONTROL fields, on leaves of that gate with room, and keeps the rest; on the 1.3 base such leaves exist, so no leaf buffer is copied"
 
 [[goal]]
 figure = "eco_changed"
