@@ -6,7 +6,7 @@ npusch_rx integration notes
 ========
 
 npusch_rx is delivered as a hard block for IHP SG13G2: a flat layout of
-standard cells and 13 SRAM macros on a die of 2992.80 x 2309.58 um, with
+standard cells and 13 SRAM macros on a die of 3011.04 x 2324.70 um, with
 signal routing on Metal2 to Metal5 and a power grid on Metal1, Metal5 and
 TopMetal1. TopMetal2 is left free for the chip. Two steppings share the
 outline, the pins and the grid: stepping A (the base) and stepping B,
@@ -44,13 +44,12 @@ rows and the SRAMs, which join the Metal1 rails and the SRAMs' Metal4 pins.
 The chip feeds the straps from TopMetal2 at every crossing.
 
 The static drop inside the block, with every strap fed and the workload's
-power (31.6 mW at the typical corner), is 0.06% on VDD and 0.05% on VSS
-(0.74 mV and 0.66 mV, sign-off run R018 of release 1.2) against the
-block's limit of 2.5% per rail. The chip's own grid must therefore keep
-its drop at the straps within its budget less 0.06%, and at most 2.44% of
-the supply if the chip holds each block to the same 2.5%. Idle, the
-standard cells draw 1.7 mW of the 24.8 mW under load (6.7%, make
-idle_power, R018).
+power (26.3 mW at the typical corner), is 0.06% on VDD and on VSS (0.68 mV
+and 0.67 mV, sign-off run R021 of release 1.3) against the block's limit of
+2.5% per rail. The chip's own grid must therefore keep its drop at the
+straps within its budget less 0.06%, and at most 2.44% of the supply if
+the chip holds each block to the same 2.5%. Idle, the standard cells draw
+2.1 mW of the 22.1 mW under load (9.3%, make idle_power, R021).
 
 4. Clocks and resets
 ====================
@@ -58,17 +57,17 @@ idle_power, R018).
 clk (125 MHz) and axil_clk (62.5 MHz) must come from one source with their
 rising edges aligned, because paths between the two domains are timed as
 single-cycle paths. The block's two trees are balanced to each other
-(mean register arrivals within 0.03 ns at the slow corner), so the chip's
+(mean register arrivals within 0.16 ns at the slow corner), so the chip's
 tree must deliver both clocks to the pins with their edges aligned to
 within the chip's own timing of the crossing. The insertion delay of each
 clock, from its pin to the registers and macros, is given in the
-following table (make check_clock_tree on the 1.2 base, run R017).
+following table (make check_clock_tree on the 1.3 base, run R021).
 
 ========= ================== =================== ==================
 Clock     Latest, slow (ns)  Mean, slow (ns)     Latest, fast (ns)
 ========= ================== =================== ==================
-clk       2.533              2.293               1.056
-axil_clk  2.490              2.264               1.053
+clk       2.760              2.519               1.181
+axil_clk  2.516              2.360               1.010
 ========= ================== =================== ==================
 
 rst_n and axil_rst_n may be asserted and released at any time, and in any
@@ -132,6 +131,10 @@ Frequency-loop integrator   updated every slot   held for a slot whose CORRELATI
 Extrinsic scaling           3/4, truncated       11/16, rounded to nearest
 Scan chain 15               1,388 flops          1,398 flops
 =========================== ==================== =========================================
+
+Both steppings carry the same 192 clusters of spare cells, each with
+inverters, a buffer, NAND2, NOR2, a multiplexer, an AOI and a scan flop
+(plan, section 9.6), so a later change can be made in metal alone on either.
 
 Software written for stepping A runs unchanged on stepping B, because the
 threshold resets to 0. Decoded blocks of weak transmissions can differ
