@@ -141,7 +141,7 @@ R021.
 The spare stage placed 192 clusters on a grid of 16 by 12 (186.93 um by
 50.8 rows), 3,264 cells and 37,275 um2, and moved 56 clusters off their
 grid spots, the farthest by 162.5 um. make check_spares passed (18 items),
-with every kind within 329 um of every point of the core. The outline
+with every kind within 328 um of every point of the core (clean run R021). The outline
 derived from the frozen netlist with the spares is a core of 2990.88 x
 2302.02 um (6,231 sites by 609 rows) and a die of 6,999,765 um2, frozen at
 4b3a6d8. The routed base holds 128,569 cells and 2,368,799 um2.
