@@ -164,7 +164,18 @@ capture clock comes 0.133 to 0.156 ns later.
 6. Not checked here
 ===================
 
-make record and make release did not run on 1.3. The kit's decks with
-every rule did not run on the 1.3 GDS: the extra rules on tiles were
-started on the base GDS beside the second run and had not finished, and
-the main and density rules and stepping B's GDS were not started.
+The kit's extra rules ran on 4x2 tiles of the base GDS (scripts/
+kit_drc_tiles.py, three tiles at a time, the command of make kit_drc_extra
+with --jobs 3) beside the second run, on a GDS streamed from the working
+build of b37eca2, whose final DEF equals that of both clean runs. Every
+tile's deck ended with exit 0 (1,495 to 2,656 s, at most 1.52 GB) and the
+run took 6,105 s. The merge placed 10 markers, all M2.c1 in the kit's
+two-port SRAM row decoder, as in 1.1 and 1.2 (R019):
+
+::
+
+    M2.c1                      10        7  RM_IHPSG13_2P_ROWDEC6:m0 RM_IHPSG13_2P_ROWDEC6:m90 RM_IHPSG13_2P_ROWDEC6:r0 RM_IHPSG13_2P_ROWDEC6:r180
+
+make record and make release did not run on 1.3. The kit's main and
+density rules did not run on either stepping, and the extra rules did not
+run on stepping B's GDS.

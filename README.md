@@ -25,8 +25,8 @@ metal alone. A clean clone of 43ef319 with an empty build folder ran `make
 -j 2 signoff SIGNOFF_FLAGS=--record` with every own check (run R021):
 npusch_rx, npusch_rx-eco1 and npusch_rx-eco2 gave SIGNOFF PASS, every own
 check passed on all three revisions, and runs/signoff.csv is its record.
-make record, make release and the kit's decks with every rule have not run
-on 1.3 (see Status). Release 1.2 rebuilds from commit dddb977, release 1.1
+make record and make release have not run on 1.3, and the kit's decks with
+every rule only in part (see Status). Release 1.2 rebuilds from commit dddb977, release 1.1
 from dc11487 and release 1.0 from 0ecfbd7. The figures of 1.2 and 1.1
 (clean runs R018 and R016) are in the columns below, and those of 1.0
 (R011) in runs/release_figures.md.
@@ -65,7 +65,7 @@ brackets). Stepping B is the database that carries both late changes.
 | Mutants caught, all and control | 85% and 70% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | sign-off mutants |
 | DRC and LVS, kit decks | clean | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | sign-off drc and lvs |
 | Kit DRC, main and density rules | clean | 9,216 off-grid SRAM pins, 139 density | 9,216 off-grid SRAM pins, 138 density | 9,216 off-grid SRAM pins, 140 density (R019) | 9,216 off-grid SRAM pins, 140 density (R019) | not run | not run | make kit_drc |
-| Kit DRC, extra rules on tiles | clean | 10 M2.c1 in SRAMs | 10 M2.c1 in SRAMs | 10 M2.c1 in SRAMs (R019) | 10 M2.c1 in SRAMs (R019) | not run | not run | make kit_drc_extra |
+| Kit DRC, extra rules on tiles | clean | 10 M2.c1 in SRAMs | 10 M2.c1 in SRAMs | 10 M2.c1 in SRAMs (R019) | 10 M2.c1 in SRAMs (R019) | 10 M2.c1 in SRAMs (R021) | not run | make kit_drc_extra |
 | Cells added or resized, and moved, per ECO | 300 and 800 |  | 102/0 (ECO 1), 99/0 (ECO 2) |  | 166/0 (ECO 1), 100/0 (ECO 2) |  | 99/0 (ECO 1), 98/0 (ECO 2) | sign-off goals |
 
 The 1.1 static-net figures are read on its release databases (R017); the
@@ -103,9 +103,13 @@ Open, with the reason:
   touch-up after routing meets the split, with 228 buffers against the 129
   of 1.1. It takes a buffer back through the layout tool's trials
   (tools/README.rst), so a tool without them stops the ECO stage.
-- Kit DRC with every rule has not run on the 1.3 GDS. In 1.2 its markers
-  lay only in the kit's SRAM views (10 M2.c1 and 9,216 off-grid Metal1
-  pins) and in the density rules, since the GDS carries no fill (R019).
+- Kit DRC with every rule is not complete on 1.3. The extra rules on tiles
+  of the base GDS placed 10 M2.c1 in the row decoder of the kit's two-port
+  SRAM (RM_IHPSG13_2P_ROWDEC6), as in 1.1 and 1.2, and none in the block's
+  own cells or wires (R021). The main and density rules have not run on
+  either stepping, nor the extra rules on stepping B. In 1.2 the main rules
+  marked 9,216 off-grid Metal1 pins of the single-port SRAMs and the
+  density rules 140 windows, since the GDS carries no fill (R019).
 - The combiner lies in two parts (north band and west) and the register
   file between its readers, not next to the AXI4-Lite pins. Regions that
   pulled them together failed at global route (plan 9.3, R017).
