@@ -42,3 +42,4 @@ R020,dd7a3b1,1,synthesis,102862,21743,3499352,0.30,,,,,1.3 RTL: an AND per group
 R020,ba5ffa9,1,route,128569,21743,2368799,0.264,0.0,0.073,0,0,1.3 base on the frozen outline with 192 spare clusters; clk tree as built: leaf spread 0.459 ns; touch-up of 228 buffers: 0.198/0.088/0.176 ns; 26.31 mW (--only power)
 R021,b37eca2,1,signoff,128572,21743,2368823,0.262,0.0,0.046,0,0,first clean run of 1.3: base SIGNOFF PASS (29) and eco1 (30); eco2 failed its frozen check on an exception for a leaf copy that no longer happens; every own check passes; 26.31 mW
 R021,43ef319,1,signoff,128572,21743,2368823,0.262,0.0,0.046,0,0,clean run: make -j 2 signoff SIGNOFF_FLAGS=--record exit 0 on all six steps (SIGNOFF PASS 29/30/30); die 6999765 um2; 26.31 mW base and 26.36 mW stepping B; kit DRC and make record/release not run
+R022,6bfeb42,1,signoff,128572,21743,2368823,0.262,0.0,0.046,0,0,make record on the build of R021 (runs/signoff.csv byte for byte that of R021) and make release exit 0: SIGNOFF PASS 29/30/30 and 30/31/31; kit decks with every rule on both steppings: 9216 off-grid SRAM pins and 137 density (no fill); 10 M2.c1 in the two-port SRAM row decoder

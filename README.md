@@ -25,8 +25,10 @@ metal alone. A clean clone of 43ef319 with an empty build folder ran `make
 -j 2 signoff SIGNOFF_FLAGS=--record` with every own check (run R021):
 npusch_rx, npusch_rx-eco1 and npusch_rx-eco2 gave SIGNOFF PASS, every own
 check passed on all three revisions, and runs/signoff.csv is its record.
-make record and make release have not run on 1.3, and the kit's decks with
-every rule only in part (see Status). Release 1.2 rebuilds from commit dddb977, release 1.1
+In the same clone, `make record` wrote that record again byte for byte and
+`make release` compared each configuration with it, both with exit 0, and
+the kit's decks with every rule have run on the GDS of both steppings
+(run R022). Release 1.2 rebuilds from commit dddb977, release 1.1
 from dc11487 and release 1.0 from 0ecfbd7. The figures of 1.2 and 1.1
 (clean runs R018 and R016) are in the columns below, and those of 1.0
 (R011) in runs/release_figures.md.
@@ -64,8 +66,8 @@ brackets). Stepping B is the database that carries both late changes.
 | Spare cells, each kind within reach of every point | 350 um along x and y | none | none | none | none | 192 clusters, 328 um | 192 clusters, 328 um | own (check_spares) |
 | Mutants caught, all and control | 85% and 70% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | sign-off mutants |
 | DRC and LVS, kit decks | clean | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | sign-off drc and lvs |
-| Kit DRC, main and density rules | clean | 9,216 off-grid SRAM pins, 139 density | 9,216 off-grid SRAM pins, 138 density | 9,216 off-grid SRAM pins, 140 density (R019) | 9,216 off-grid SRAM pins, 140 density (R019) | not run | not run | make kit_drc |
-| Kit DRC, extra rules on tiles | clean | 10 M2.c1 in SRAMs | 10 M2.c1 in SRAMs | 10 M2.c1 in SRAMs (R019) | 10 M2.c1 in SRAMs (R019) | 10 M2.c1 in SRAMs (R021) | not run | make kit_drc_extra |
+| Kit DRC, main and density rules | clean | 9,216 off-grid SRAM pins, 139 density | 9,216 off-grid SRAM pins, 138 density | 9,216 off-grid SRAM pins, 140 density (R019) | 9,216 off-grid SRAM pins, 140 density (R019) | 9,216 off-grid SRAM pins, 137 density (R022) | 9,216 off-grid SRAM pins, 137 density (R022) | make kit_drc |
+| Kit DRC, extra rules on tiles | clean | 10 M2.c1 in SRAMs | 10 M2.c1 in SRAMs | 10 M2.c1 in SRAMs (R019) | 10 M2.c1 in SRAMs (R019) | 10 M2.c1 in SRAMs (R021) | 10 M2.c1 in SRAMs (R022) | make kit_drc_extra |
 | Cells added or resized, and moved, per ECO | 300 and 800 |  | 102/0 (ECO 1), 99/0 (ECO 2) |  | 166/0 (ECO 1), 100/0 (ECO 2) |  | 99/0 (ECO 1), 98/0 (ECO 2) | sign-off goals |
 
 The 1.1 static-net figures are read on its release databases (R017); the
@@ -85,14 +87,13 @@ both steppings under 27.0 mW and under the 26.60 mW of 1.1, the routed clk
 tree balanced top-down on the extraction with 228 buffers (1.2: 1,258) and
 a clock-slew pass, both late changes on the new base, the five worst
 setup and hold paths of both releases with their cell and wire delay (R020,
-R021), and SIGNOFF PASS on all three configurations from a clean checkout
-of 43ef319 with every own check passing (R021).
+R021), SIGNOFF PASS on all three configurations from a clean checkout
+of 43ef319 with every own check passing (R021), make record and make
+release with exit 0 in that checkout, and the kit's decks with every rule
+on the GDS of both steppings (R022).
 
 Open, with the reason:
 
-- make record and make release have not run on 1.3. The clean run of
-  43ef319 wrote its record with `make -j 2 signoff SIGNOFF_FLAGS=--record`
-  (R021).
 - The clk tree as its stage builds it misses the plan's split before the
   touch-up: leaf spread 0.459 ns, macro offset 0.157 ns, OCV share 0.201 ns
   and skew with OCV 0.818 ns at the slow corner on the routed base, against
@@ -103,13 +104,13 @@ Open, with the reason:
   touch-up after routing meets the split, with 228 buffers against the 129
   of 1.1. It takes a buffer back through the layout tool's trials
   (tools/README.rst), so a tool without them stops the ECO stage.
-- Kit DRC with every rule is not complete on 1.3. The extra rules on tiles
-  of the base GDS placed 10 M2.c1 in the row decoder of the kit's two-port
-  SRAM (RM_IHPSG13_2P_ROWDEC6), as in 1.1 and 1.2, and none in the block's
-  own cells or wires (R021). The main and density rules have not run on
-  either stepping, nor the extra rules on stepping B. In 1.2 the main rules
-  marked 9,216 off-grid Metal1 pins of the single-port SRAMs and the
-  density rules 140 windows, since the GDS carries no fill (R019).
+- The kit's decks with every rule mark the kit's SRAM views and the
+  missing fill on both 1.3 steppings, as on 1.1 and 1.2, and nothing in the
+  block's own cells or wires (R022). The main rules mark 9,216 off-grid
+  Metal1 pins of the single-port SRAMs, the density rules 8 global
+  densities and 129 windows (the GDS carries no fill), and the extra rules
+  10 M2.c1 in the row decoder of the kit's two-port SRAM
+  (RM_IHPSG13_2P_ROWDEC6). They are not a pass.
 - The combiner lies in two parts (north band and west) and the register
   file between its readers, not next to the AXI4-Lite pins. Regions that
   pulled them together failed at global route (plan 9.3, R017).
@@ -154,7 +155,8 @@ compares the figures with that record. The command takes the two flags
 only in runs of their own, so each target runs alone. In R019, `make
 record` on the build of R018 ended with exit 0 and wrote the same record
 as R018's `make -j 2 signoff SIGNOFF_FLAGS=--record`, and `make release`
-after it ended with exit 0.
+after it ended with exit 0; in R022 the same held on the clean checkout
+of release 1.3.
 `make kit_drc` (KIT_DRC_FLAGS=--disable_extra_rules) and `make
 kit_drc_extra` run the kit's decks with every rule on one revision's GDS
 (REVISION=base or eco2). They take about 100 and 90 minutes and are run
