@@ -25,7 +25,7 @@ GDS                   SHA-256            Source
                       (first 16 digits)
 ===================== ================== ===================================================
 Base, main rules      93c5e0c6cf59b4c1   the second clean run's build/flow/final.gds
-Base, extra rules     cac9de00d80b2cd2   the working build of b37eca2 (R021 section 6) 
+Base, extra rules     cac9de00d80b2cd2   the working build of b37eca2 (R021 section 6)
 Stepping B            d035caf4b8b8b195   the second clean run's build/eco2/final.gds
 ===================== ================== ===================================================
 
