@@ -9,19 +9,19 @@ R003,bea2c2a,1,global_route,,,,0.30,0.0,0.10,0,,clock slew aim 0.15 ns
 R003,bea2c2a,1,final,153547,21743,4225912,0.219,0.0,0.067,0,0,route check passes; clock OCV share missed at slow (clk 0.110 ns and axil_clk 0.120 ns)
 R004,ace67e8,1,global_route,,,,0.18,0.0,0.10,0,,rebuild after the combine-word RTL change
 R004,ace67e8,1,final,152776,21743,4223606,0.219,0.0,0.096,0,0,route check passes; clk OCV share 0.150 ns at slow; axil_clk 0.099 ns
-R005,ace67e8,1,signoff,152776,21743,4223606,0.178,0.0,0.071,0,0,first whole sign-off run: 27 pass; structure (constant rresp), crossings (clock relation) and record fail
+R005,ace67e8,1,signoff,152776,21743,4223606,0.178,0.0,0.071,0,0,"first whole sign-off run: 27 pass; structure (constant rresp), crossings (clock relation) and record fail"
 R006,b651db7,1,signoff,152776,21743,4223606,0.178,0.0,0.071,0,0,whole sign-off run with --record: SIGNOFF PASS; own clock-tree OCV share still open
 R007,039afad,1,final,152138,21743,,0.179,0.0,0.098,0,0,clock trunk to the sinks' centroid (run 6 of 6): clk OCV share 0.133 ns against 0.150; larger spread and skew with OCV; not kept
-R008,380e286,1,eco1,152816,21743,4223911,0.178,0.0,0.071,0,0,ECO 1 (11/16 scaling): 101 added, 61 removed, 0 resized, 0 moved; SIGNOFF PASS in R011
-R009,a77f447,1,eco2,152920,21753,,0.178,0.0,0.070,0,0,ECO 2 (integrator hold): 104 added, 0 resized, 0 moved; chain 15 1398 flops; sign-off in R011
-R010,246afc1,1,kit_drc,152776,21743,4223606,,,,,9357,kit deck with extra and density rules: 9216 off-grid and 6 M2.c1 markers inside kit SRAMs, 135 density markers (no fill)
-R011,a77f447,1,signoff,152776,21743,4223606,0.178,0.0,0.071,0,0,clean run: SIGNOFF PASS on base (28), eco1 (29) and eco2 (29) with --record; every own check passes on each
-R011,a77f447,1,release,152920,21753,,0.178,0.0,0.070,0,0,signoff run --release on base (29 passed), eco1 (30) and eco2 (30): SIGNOFF PASS each, nothing open
+R008,380e286,1,eco1,152816,21743,4223911,0.178,0.0,0.071,0,0,"ECO 1 (11/16 scaling): 101 added, 61 removed, 0 resized, 0 moved; SIGNOFF PASS in R011"
+R009,a77f447,1,eco2,152920,21753,,0.178,0.0,0.070,0,0,"ECO 2 (integrator hold): 104 added, 0 resized, 0 moved; chain 15 1398 flops; sign-off in R011"
+R010,246afc1,1,kit_drc,152776,21743,4223606,,,,,9357,"kit deck with extra and density rules: 9216 off-grid and 6 M2.c1 markers inside kit SRAMs, 135 density markers (no fill)"
+R011,a77f447,1,signoff,152776,21743,4223606,0.178,0.0,0.071,0,0,"clean run: SIGNOFF PASS on base (28), eco1 (29) and eco2 (29) with --record; every own check passes on each"
+R011,a77f447,1,release,152920,21753,,0.178,0.0,0.070,0,0,"signoff run --release on base (29 passed), eco1 (30) and eco2 (30): SIGNOFF PASS each, nothing open"
 R012,9b01e2f,1,final,152375,21743,,0.002,0.0,0.084,0,0,1.1 base before the repair margin: gates per entry and designed static trees; route check setup +0.002 ns at slow
 R013,bc791df,1,eco2,,21753,,0.102,0.0,0.082,0,0,late changes on the 1.1 base: ECO 1 102 added 60 removed; ECO 2 99 added; 0 resized 0 moved
 R014,bc791df,1,signoff,153168,21743,2558571,0.186,0.0,0.078,0,0,clean run: base SIGNOFF PASS (29) at 26.46 mW with --record; own clock-tree check fails (clk skew 0.613 ns); ECO checks not run
 R015,dc11487,1,final,153509,21743,,0.102,0.0,0.084,0,0,clock trim of the routed clk tree: 129 buffers; leaf spread 0.302 to 0.200 ns and skew with OCV 0.613 to 0.467 ns at slow
-R016,dc11487,1,signoff,153509,21743,2561432,0.186,0.0,0.074,0,0,clean run: SIGNOFF PASS with --record and --release on base (29/30) eco1 (30/31) eco2 (30/31); every own check passes; 26.60 mW; kit DRC (all rules, both steppings) marks only SRAM views and missing fill
+R016,dc11487,1,signoff,153509,21743,2561432,0.186,0.0,0.074,0,0,"clean run: SIGNOFF PASS with --record and --release on base (29/30) eco1 (30/31) eco2 (30/31); every own check passes; 26.60 mW; kit DRC (all rules, both steppings) marks only SRAM views and missing fill"
 R017,1ab84b1,1,synthesis,101452,21743,3490043,0.33,,,,,first 1.2 synthesis: load conditions behind gates taken out (1.1 129411 cells)
 R017,1ab84b1,2,synthesis,115377,25805,3782650,0.19,,,,,SISO_COUNT judged again: 2 is 12% over 103000 cells
 R017,1ab84b1,4,synthesis,143423,34291,4391858,-1.21,,,,,SISO_COUNT 4 misses 8 ns at the estimate
