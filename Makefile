@@ -92,7 +92,9 @@ ci_flow: $(CI_FLOW)
 # 3.8 hours on the 1.0 die, so this is run by hand and not by make signoff,
 # and KIT_DRC_FLAGS=--disable_extra_rules leaves them out (about 100 minutes
 # at two parts on the 1.2 die); kit_drc_extra below runs them on tiles side
-# by side. The deck exits 1 on markers, which the count reports.
+# by side. The deck exits 1 on markers, which the count reports. Its angle
+# table takes 11.5 GB on the 1.3 die: two such runs beside a sign-off run
+# ran the 47 GB machine out of memory (runs/R022).
 KIT_DRC       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 REVISION      ?= base
 KIT_DRC_GDS   := $(if $(filter base,$(REVISION)),$(FLOW_BUILD),build/$(REVISION))/final.gds
