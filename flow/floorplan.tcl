@@ -33,32 +33,41 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Spare clusters, which spares.tcl places on a grid over the core, count too.
+# Spare clusters, which spares.tcl places on a grid over the core, count too,
+# and so do the fields of richer clusters where the known late changes sit.
 # A cluster's tie cells each take the tie load limit of data inputs, and
 # every clock input has a tie of its own.
-set cluster_area 0.0
-set data_inputs  0
-set clock_inputs 0
-foreach {kind name count} $spare_cells {
-    set master [$db findMaster $name]
-    set cluster_area [expr {$cluster_area + $count * [dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
-        if {[$mterm getSigType] eq "CLOCK"} {
-            incr clock_inputs $count
-        } else {
-            incr data_inputs $count
+proc cluster_area {cells} {
+    set db [ord::get_db]
+    set area 0.0
+    set data_inputs  0
+    set clock_inputs 0
+    foreach {kind name count} $cells {
+        set master [$db findMaster $name]
+        set area [expr {$area + $count * [dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+            if {[$mterm getSigType] eq "CLOCK"} {
+                incr clock_inputs $count
+            } else {
+                incr data_inputs $count
+            }
         }
     }
+    set tie [$db findMaster [dict get $::tie_cells low]]
+    set ties [expr {int(ceil(double($data_inputs) / $::static_tie_loads)) + $clock_inputs}]
+    expr {$area + $ties * [dbu_to_um [$tie getWidth]] * [dbu_to_um [$tie getHeight]]}
 }
-set tie [$db findMaster [dict get $tie_cells low]]
-set ties [expr {int(ceil(double($data_inputs) / $static_tie_loads)) + $clock_inputs}]
-set cluster_area [expr {$cluster_area + $ties * [dbu_to_um [$tie getWidth]] * [dbu_to_um [$tie getHeight]]}]
+set cluster_area [cluster_area $spare_cells]
+set field_area   0.0
+foreach {field pattern columns rows} $spare_fields {
+    set field_area [expr {$field_area + $columns * $rows * [cluster_area $spare_field_cells]}]
+}
 
 proc spare_area {width height cluster_area} {
     set columns [expr {2 * int(ceil($width / (2.0 * $::spare_pitch_um)))}]
     set rows    [expr {max(1, round($height / $::row_height_um / $::spare_pitch_rows))}]
-    expr {$columns * $rows * $cluster_area}
+    expr {$columns * $rows * $cluster_area + $::field_area}
 }
 
 if {[llength $core_size_um]} {
@@ -73,8 +82,8 @@ if {[llength $core_size_um]} {
     }
 }
 set spares [spare_area $core_width $core_height $cluster_area]
-puts [format "floorplan: spare clusters of %.1f um2, %.0f um2 in all, %.3f utilization with them" \
-    $cluster_area $spares [expr {($cell_area + $macro_area + $spares) / ($core_width * $core_height)}]]
+puts [format "floorplan: spare clusters of %.1f um2 and fields of %.0f um2, %.0f um2 in all, %.3f utilization with them" \
+    $cluster_area $field_area $spares [expr {($cell_area + $macro_area + $spares) / ($core_width * $core_height)}]]
 # A frozen size is a whole number of sites and rows, which the division
 # can miss by a rounding error, so a thousandth of a site is forgiven.
 set sites [expr {int(ceil($core_width / $site_width_um - 0.001))}]

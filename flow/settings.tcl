@@ -26,12 +26,13 @@ set macro_masters {
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# The outline is frozen with the RTL: the core of 6,231 sites by 609 rows gave
-# 56% utilization and 1.3:1 on the frozen 1.3 netlist with its spare cells,
-# and now holds whatever the netlist's area becomes.
+# The outline is frozen with the RTL: the core of 6,243 sites by 610 rows gave
+# 56% utilization and 1.3:1 on the frozen 1.3 netlist with the spare grid
+# and the fields of release 1.4, and now holds whatever the netlist's area
+# becomes.
 set target_utilization  0.56
 set aspect_ratio        1.3
-set core_size_um        {2990.88 2302.02}
+set core_size_um        {2996.64 2305.80}
 set core_margin_um      {11.34 11.34 10.08 10.08}
 set site_name           CoreSite
 set site_width_um       0.48
@@ -188,11 +189,41 @@ set spare_cells {
     nor2    sg13g2_nor2_1     2
     mux2    sg13g2_mux2_1     1
     a21oi   sg13g2_a21oi_1    1
+    xor2    sg13g2_xor2_1     1
     flop    sg13g2_sdfrbpq_1  1
 }
 set spare_pitch_um        200.0
 set spare_pitch_rows      50
 set spare_goal_um         350.0
+
+# Fields of spare cells where the two known late changes sit: name, a pattern
+# of the cells whose centroid after global placement centres the field, and
+# its columns and rows of field clusters. The first change rebuilds the
+# extrinsic scaler's adder and saturation. The second adds ten register flops
+# with their write logic beside the LOOP_CONTROL fields, which sit by the
+# frequency loop, a compare and hold ahead of the integrator's F register,
+# and a read-back term ahead of the AXI4-Lite read data register. Field
+# clusters stand on every second row, so that a cone's wires stay short.
+set spare_field_cells {
+    inv     sg13g2_inv_2      2
+    buf     sg13g2_buf_2      1
+    nand2   sg13g2_nand2_1    3
+    nor2    sg13g2_nor2_1     3
+    a21oi   sg13g2_a21oi_1    3
+    o21ai   sg13g2_o21ai_1    2
+    xor2    sg13g2_xor2_1     1
+    xnor2   sg13g2_xnor2_1    1
+    mux2    sg13g2_mux2_1     2
+    flop    sg13g2_sdfrbpq_1  2
+}
+set spare_fields {
+    scale     *u_extrinsic_scale*                 1 12
+    loop      u_register_file.k?_shift*           1 6
+    frequency u_frequency_loop.finish_frequency*  1 8
+    readback  u_register_file.s_axil_rdata*       1 4
+}
+set spare_field_gap_um     10.0
+set spare_field_pitch_rows 2
 
 # ------------------------------------------------------------------------------
 # Corners
