@@ -4,8 +4,9 @@
 # Included by eco/eco.mk, which calls these rules for each change with its
 # name and variable prefix. The tool variables come from tools.mk.
 
-CONE_SCRIPT  := tools/synth_cone.tcl
-PATCH_SCRIPT := tools/synth_patch.tcl
+CONE_SCRIPT   := tools/synth_cone.tcl
+PATCH_SCRIPT  := tools/synth_patch.tcl
+FABRIC_SCRIPT := tools/synth_fabric.tcl
 
 # ------------------------------------------------------------------------------
 # Synthesis of the changed sources
@@ -84,5 +85,28 @@ build/$(1)/cone_tables.tcl: build/$(1)/patch.hash
 	    grep -E "FLOW-040" build/$(1)/cones/$$$$top.log || true; \
 	done
 	$(PYTHON) scripts/cone_table.py $$(foreach entry,$($(2)_PATCH_CONES),build/$(1)/cones/$$(firstword $$(subst :, ,$$(entry))).v $$(lastword $$(subst :, ,$$(entry)))) > $$@.next
+	mv $$@.next $$@
+endef
+
+# ------------------------------------------------------------------------------
+# Cones mapped onto the spare kinds
+# ------------------------------------------------------------------------------
+# Each entry of FABRIC_CONES is MODULE:RTL:SDC:TABLE. The tables are written
+# in the order given, and the metal-only stage binds their rows to spares.
+define eco_fabric_rules
+build/$(1)/fabric.hash: build/$(1)/src.hash $(foreach entry,$($(2)_FABRIC_CONES),$(word 3,$(subst :, ,$(entry)))) \
+                        eco/eco2/cones.sv $(FABRIC_SCRIPT) flow/settings.tcl scripts/cone_table.py scripts/netlist.py FORCE
+	$$(write_stamp)
+
+build/$(1)/cone_tables.tcl: build/$(1)/fabric.hash | build/$(1)/design.json
+	@mkdir -p build/$(1)/cones
+	@for entry in $($(2)_FABRIC_CONES); do \
+	    set -- $$$$(echo $$$$entry | tr : ' '); \
+	    FABRIC_TOP=$$$$1 FABRIC_RTL=$$$$2 FABRIC_SDC=$$$$3 FABRIC_NETLIST=build/$(1)/cones/$$$$1.v \
+	        $(SYNTH_TOOL) $(FABRIC_SCRIPT) > build/$(1)/cones/$$$$1.log 2>&1 \
+	        || { tail -20 build/$(1)/cones/$$$$1.log; exit 1; }; \
+	    grep -E "FLOW-040" build/$(1)/cones/$$$$1.log || true; \
+	done
+	$(PYTHON) scripts/cone_table.py $$(foreach entry,$($(2)_FABRIC_CONES),build/$(1)/cones/$$(word 1,$$(subst :, ,$$(entry))).v $$(word 4,$$(subst :, ,$$(entry)))) > $$@.next
 	mv $$@.next $$@
 endef
