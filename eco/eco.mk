@@ -4,7 +4,7 @@
 # Stamps work as in flow/flow.mk, so a stage is redone only when the content
 # of its inputs changes.
 
-ECOS := eco1 eco2
+ECOS := eco1 eco2 metal
 
 # ------------------------------------------------------------------------------
 # Changes
@@ -20,7 +20,7 @@ ECO1_START      := build/flow
 ECO1_SCRIPT     := flow/eco_scale.tcl
 ECO1_CONE       := extrinsic_scale
 ECO1_CONE_TABLE := scale_cells
-ECO1_INPUTS     := build/eco1/cone_tables.tcl flow/eco_checks.tcl
+ECO1_INPUTS     := build/eco1/cone_tables.tcl flow/eco_checks.tcl flow/eco_edits.tcl
 
 ECO2_FROM       := build/eco1/src
 ECO2_TREE       := build/eco1/src.hash
@@ -28,7 +28,20 @@ ECO2_START      := build/eco1
 ECO2_SCRIPT     := flow/eco_hold.tcl
 ECO2_CONE       :=
 ECO2_CONE_TABLE :=
-ECO2_INPUTS     := build/eco2/cone_tables.tcl flow/eco_checks.tcl
+ECO2_INPUTS     := build/eco2/cone_tables.tcl flow/eco_checks.tcl flow/eco_edits.tcl
+
+# Both changes in metal alone on the base. The sources are those of the
+# second change, which carry the first too. Each cone is mapped onto the spare
+# kinds, and the stage binds its cells to spares of the base.
+METAL_FROM      := build/eco2/src
+METAL_TREE      := build/eco2/src.hash
+METAL_START     := build/flow
+METAL_SCRIPT    := flow/eco_metal.tcl
+METAL_INPUTS    := build/metal/cone_tables.tcl flow/eco_checks.tcl flow/eco_edits.tcl
+METAL_FROM_READY := build/eco2/design.json
+METAL_FABRIC_CONES := extrinsic_scale:build/metal/src/rtl/extrinsic_scale.sv:eco/metal/scale.sdc:scale_cells \
+                      loop_control_patch:eco/eco2/cones.sv:eco/eco2/cones.sdc:threshold_cells \
+                      frequency_hold_patch:eco/eco2/cones.sv:eco/eco2/cones.sdc:hold_cells
 
 # Patch cones of the second change, each with the table that the stage reads
 ECO2_PATCH_CONES := loop_control_patch:threshold_cells frequency_hold_patch:hold_cells
@@ -36,6 +49,7 @@ ECO2_PATCH_SDC   := eco/eco2/cones.sdc
 
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+METAL_PATCHES :=
 
 # The second copy starts from the first
 ECO2_FROM_READY := build/eco1/design.json
@@ -130,3 +144,6 @@ $(eval $(call eco_table_rules,eco1,ECO1))
 $(eval $(call eco_rules,eco2,ECO2))
 $(eval $(call eco_tool_rules,eco2,ECO2))
 $(eval $(call eco_patch_rules,eco2,ECO2))
+$(eval $(call eco_rules,metal,METAL))
+$(eval $(call eco_tool_rules,metal,METAL))
+$(eval $(call eco_fabric_rules,metal,METAL))
