@@ -120,8 +120,12 @@ clock_gating: checks_netlist
 # ------------------------------------------------------------------------------
 # Distance of every point of the core to each kind, ties, open outputs and
 # counts on the routed layout. Exit 2 means that the check could not run.
+# A metal-only revision is judged against its spare report and the base.
+SPARES_USED     ?= $(wildcard $(REVISION_BUILD)/reports/eco_metal_spares.rpt)
+
 check_spares: | $(FINAL_DB)
-	timeout 300 $(PYTHON) scripts/check_spares.py $(FINAL_DEF) --settings flow/settings.tcl
+	timeout 300 $(PYTHON) scripts/check_spares.py $(FINAL_DEF) --settings flow/settings.tcl \
+	    $(if $(SPARES_USED),--used $(SPARES_USED) --base $(FLOW_BUILD)/final.def)
 
 # ------------------------------------------------------------------------------
 # Idle power
@@ -163,3 +167,20 @@ idle_power: checks_netlist
 	    --idle-activity $(POWER_BUILD)/idle.saif --load-activity $(POWER_BUILD)/load.saif \
 	    --idle-report $(POWER_BUILD)/power_idle.rpt --load-report $(POWER_BUILD)/power_load.rpt \
 	    --report $(CHECKS_BUILD)/idle_power.txt
+
+# ------------------------------------------------------------------------------
+# Sign-off paths
+# ------------------------------------------------------------------------------
+# The five worst setup paths at the slow corner and hold paths at the fast
+# corner of one sign-off folder, from the timing behind its figures. Exits 1
+# when a first row differs from report.json and 2 on an unreadable input.
+SIGNOFF_OUT   ?= build/signoff
+SIGNOFF_NAME  ?= npusch_rx
+PATHS_FORMAT  ?= markdown
+PATHS_BUILD   := $(CHECKS_BUILD)/signoff_paths
+
+.PHONY: signoff_paths
+signoff_paths:
+	@mkdir -p $(PATHS_BUILD)
+	timeout 300 $(PYTHON) scripts/signoff_paths.py $(SIGNOFF_OUT)/$(SIGNOFF_NAME) --format $(PATHS_FORMAT) \
+	    --report $(PATHS_BUILD)/$(SIGNOFF_NAME).$(if $(filter rst,$(PATHS_FORMAT)),rst,md)
