@@ -112,6 +112,69 @@ while {$gap > $step / 2} {
 }
 puts [format "cts: %d buffers at the root of axil_clk, mean arrival %.3f ns after clk" $added [expr {-$gap}]]
 
+# ------------------------------------------------------------------------------
+# Clocked spare fields
+# ------------------------------------------------------------------------------
+# The flops of a clocked field join the tree of their register's gate once
+# the tree is built, so that the tree builder sees the same sinks as without
+# them, and a later change that takes them leaves the tree as it is. Each
+# flop takes the nearest leaf of that gate with room, or a copy of the
+# nearest leaf buffer whose input has room, and its clock tie is removed.
+source [file join [file dirname [info script]] eco_checks.tcl]
+source [file join [file dirname [info script]] eco_edits.tcl]
+set eco_stage cts
+set fanout_limit $clock_fanout
+set touched {}
+dict for {field pattern} $spare_field_clocks {
+    set register [lindex [find_instances $pattern] 0]
+    if {$register eq ""} {
+        error "cts: no register $pattern for field $field"
+    }
+    set tree [tree_leaves [pin_net $register CLK]]
+    set copies 0
+    foreach flop [find_instances "spare_${field}_*_flop_*"] {
+        set place [center $flop]
+        if {[catch {nearest_with_room $tree $place} leaf]} {
+            set best ""
+            foreach net $tree {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isOutputSignal]} continue
+                    set driver [$iterm getInst]
+                    if {[load_count [[$driver getFirstInput] getNet]] >= $fanout_limit} continue
+                    set gap [distance [center $driver] $place]
+                    if {$best eq "" || $gap < $best_gap} {
+                        set best $driver
+                        set best_gap $gap
+                    }
+                }
+            }
+            if {$best eq ""} {
+                error "cts: no leaf buffer of [$register getName]'s tree has room at its input"
+            }
+            set copy [odb::dbInst_create $block [$best getMaster] spare_${field}_leaf_[incr copies]]
+            $copy setLocation {*}[$best getLocation]
+            $copy setPlacementStatus PLACED
+            [$copy getFirstInput] connect [[$best getFirstInput] getNet]
+            set leaf [odb::dbNet_create $block spare_${field}_leaf_net_$copies]
+            $leaf setSigType CLOCK
+            [$copy getFirstOutput] connect $leaf
+            lappend tree $leaf
+        }
+        set tie_net [pin_net $flop CLK]
+        set tie [lindex [lmap iterm [$tie_net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            $iterm getInst
+        }] 0]
+        $tie_net setDoNotTouch 0
+        $tie setDoNotTouch 0
+        [$flop findITerm CLK] disconnect
+        [$flop findITerm CLK] connect $leaf
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+    }
+    puts "cts: field $field clocked from the tree of [$register getName], $copies leaf buffers copied"
+}
+
 # Estimates from the extraction rules follow the routed wires more closely
 # than the kit's wire values, so repair reads them where the tools offer them
 run_hook estimate_rules

@@ -82,8 +82,12 @@ if {$hold < 0.0} {
 # one more pass. A leaf that the tree builder drew across a spread store
 # entry can also leave a far register's clock edge slower than the tree's
 # aim (0.159 ns at the slow corner and 154 ps at the typical corner, over
-# sign-off's 150 ps, on the first 1.3 base). Such registers get a buffer of
-# their own at their centroid. Hold is repaired behind both.
+# sign-off's 150 ps, on the first 1.3 base). A leaf buffer smaller than the
+# largest of its kind is sized up, which makes its registers earlier. On
+# the 1.4 base a buffer in series made them the latest of the tree (3.078
+# ns of insertion with OCV). Registers on a leaf that is already at the
+# largest size get a buffer of their own at their centroid. Hold is
+# repaired behind both.
 read_extraction
 lassign [balance_bounds [balance_tree clk]] register_min register_max
 puts [format "eco: clk registers from %.3f to %.3f ns on the extraction after routing" $register_min $register_max]
@@ -100,7 +104,16 @@ if {$register_max - $register_min > $clock_touch_spread_ns || [dict size $slow_s
     if {$register_max - $register_min > $clock_touch_spread_ns} {
         clock_balance clk $clock_touch_spread_ns $clock_touch_macro_ns $clock_touch_limit {}
     }
+    set resized 0
     dict for {net pins} $slow_sinks {
+        set driver [lindex [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction==output"]] 0]
+        set master [get_property $driver ref_name]
+        if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size] && $size < 16} {
+            set larger ${family}_[expr {max(4, 2 * $size)}]
+            replace_cell $driver $larger
+            incr resized
+            continue
+        }
         set sum_x 0.0
         set sum_y 0.0
         foreach pin $pins {
@@ -113,6 +126,7 @@ if {$register_max - $register_min > $clock_touch_spread_ns || [dict size $slow_s
         insert_buffer -buffer_cell $clock_balance_cell -load_pins $pins -location $location \
             -buffer_name clock_slew -net_name clock_slew
     }
+    puts "eco: $resized leaf drivers sized up for clock slew"
     repair_timing -hold -hold_margin $eco_hold_margin_ns
     detailed_placement
     check_placement

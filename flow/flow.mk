@@ -77,7 +77,7 @@ $(FLOW_BUILD)/route_picture.hash: $(FLOW_BUILD)/final.hash         flow/route_pi
 
 ROUTE_INPUTS := $(STAGE_INPUTS) flow/corners.tcl
 
-$(FLOW_BUILD)/cts.hash:           $(FLOW_BUILD)/detail_place.hash  flow/cts.tcl           $(ROUTE_INPUTS) FORCE
+$(FLOW_BUILD)/cts.hash:           $(FLOW_BUILD)/detail_place.hash  flow/cts.tcl flow/eco_checks.tcl flow/eco_edits.tcl $(ROUTE_INPUTS) FORCE
 	$(write_stamp)
 $(FLOW_BUILD)/global_route.hash:  $(FLOW_BUILD)/cts.hash           flow/global_route.tcl  $(ROUTE_INPUTS) FORCE
 	$(write_stamp)

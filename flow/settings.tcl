@@ -223,7 +223,14 @@ set spare_fields {
     readback  u_register_file.s_axil_rdata*       1 4
 }
 set spare_field_gap_um     10.0
-set spare_field_pitch_rows 2
+set spare_field_pitch_rows 4
+
+# Fields whose flops are clocked in the base by the clock net of a register
+# of the pattern, so that the flops that a change takes already sit on
+# leaves of that register's gate
+set spare_field_clocks {
+    loop u_register_file.kp_shift*
+}
 
 # ------------------------------------------------------------------------------
 # Corners
