@@ -59,11 +59,12 @@ foreach table {scale_cells threshold_cells hold_cells} {
 # ------------------------------------------------------------------------------
 # Spare pool
 # ------------------------------------------------------------------------------
-# A spare is free while every input sits on a tie net of the fabric and no
-# output is connected.
+# A spare is free while every data input sits on a tie net of the fabric and
+# no output is connected. The flops of a clocked field have their clock.
 proc free_spare {inst} {
     foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+        if {[$iterm isInputSignal]} {
             set net [$iterm getNet]
             if {$net eq "NULL" || ![string match spare_*_tied* [$net getName]]} {
                 return 0
@@ -88,8 +89,9 @@ set used {}
 set touched {}
 
 # The free spare of a master nearest to a place, taken out of the pool. A
-# grid cluster keeps its last spare of each kind, so that the grid still
-# reaches every point of the core after the change.
+# grid cluster gives up its last spare of a kind only while the clusters
+# beside it in its row and column keep one, so that the grid still reaches
+# every point of the core after the change.
 proc grid_cluster {inst} {
     if {[regexp {^spare_(\d+_\d+)_} [$inst getName] -> cluster]} {
         return $cluster/[[$inst getMaster] getName]
@@ -107,11 +109,23 @@ dict for {master insts} $pool {
     }
 }
 
-proc take_spare {master place role} {
+proc neighbours_keep {cluster} {
+    regexp {^(\d+)_(\d+)/(.*)$} $cluster -> column row master
+    foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
+        set neighbour [expr {$column + $dx}]_[expr {$row + $dy}]/$master
+        if {[dict exists $::grid_free $neighbour] && [dict get $::grid_free $neighbour] < 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc take_spare {master place role {candidates ""}} {
     set best ""
     foreach inst [expr {[dict exists $::pool $master] ? [dict get $::pool $master] : {}}] {
+        if {$candidates ne "" && $inst ni $candidates} continue
         set cluster [grid_cluster $inst]
-        if {$cluster ne "" && [dict get $::grid_free $cluster] < 2} continue
+        if {$cluster ne "" && [dict get $::grid_free $cluster] < 2 && ![neighbours_keep $cluster]} continue
         set gap [distance [center $inst] $place]
         if {$best eq "" || $gap < $best_gap} {
             set best $inst
@@ -397,7 +411,9 @@ dict for {prefix plan} $plans {
 # ------------------------------------------------------------------------------
 # Threshold flops
 # ------------------------------------------------------------------------------
-# The ten spare flops nearest to the LOOP_CONTROL fields take the threshold.
+# The ten spare flops nearest to the LOOP_CONTROL fields whose clock pins sit
+# on leaves of those fields' gate take the threshold, so the clock tree stays
+# as it is.
 set field_registers [lmap name {
     kp_shift[0] kp_shift[1] kp_shift[2] kp_shift[3]
     ki_shift[0] ki_shift[1] ki_shift[2] ki_shift[3]
@@ -405,10 +421,16 @@ set field_registers [lmap name {
 } { register u_register_file.$name }]
 set field_center [centroid [lmap flop $field_registers { center $flop }]]
 set flop_master [dict get $scan_twin sg13g2_dfrbpq_1]
+set field_leaves [tree_leaves [pin_net [lindex $field_registers 0] CLK]]
+set clocked [lmap inst [dict get $pool $flop_master] {
+    if {[[$inst findITerm CLK] getNet] ni $field_leaves} continue
+    set inst
+}]
+puts "eco_metal: [llength $clocked] free spare flops on [llength $field_leaves] leaves of the fields' gate"
 set thresholds {}
 set threshold_nets {}
 for {set bit 0} {$bit < 10} {incr bit} {
-    set flop [take_spare $flop_master $field_center "hold_threshold\[$bit\]"]
+    set flop [take_spare $flop_master $field_center "hold_threshold\[$bit\]" $clocked]
     set net [odb::dbNet_create $block [format {u_register_file.hold_threshold\[%d\]} $bit]]
     rewire $flop Q $net
     lappend thresholds $flop
@@ -467,47 +489,12 @@ lassign [bind_cells u_frequency_loop.frequency_hold_ $hold_cells $ports $frequen
 split_over_limit $hold_insts u_frequency_loop.frequency_hold_
 
 # ------------------------------------------------------------------------------
-# Clock, reset and scan enable
+# Reset and scan enable
 # ------------------------------------------------------------------------------
-# Each threshold flop joins a leaf of the LOOP_CONTROL fields' gate with room,
-# the strongest first, then the nearest leaf of the same tree. Where every
-# leaf is full, a spare buffer beside the flop copies the nearest leaf buffer
-# whose input has room, a new leaf at the same depth, so that no sink of the
-# base moves.
-set clock_nets  [lsort -unique [lmap flop $field_registers { pin_net $flop CLK }]]
 set reset_nets  [lsort -unique [lmap flop $field_registers { pin_net $flop RESET_B }]]
 set enable_nets [lsort -unique [lmap flop $field_registers { pin_net $flop SCE }]]
-set leaf_copies 0
-set copied_leaves {}
 foreach flop $thresholds {
     set place [center $flop]
-    if {[catch {strongest_with_room $clock_nets $place} leaf] &&
-        [catch {nearest_with_room [concat [tree_leaves [lindex $clock_nets 0]] $copied_leaves] $place} leaf]} {
-        set best ""
-        foreach net [tree_leaves [lindex $clock_nets 0]] {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                set driver [$iterm getInst]
-                if {[load_count [[$driver getFirstInput] getNet]] >= $fanout_limit} continue
-                set gap [distance [center $driver] $place]
-                if {$best eq "" || $gap < $best_gap} {
-                    set best $driver
-                    set best_gap $gap
-                }
-            }
-        }
-        if {$best eq ""} {
-            error "eco_metal: no leaf buffer of the fields' tree has room at its input"
-        }
-        set copy [take_spare $spare_buffer $place "clock leaf copy of [$best getName]"]
-        set leaf [odb::dbNet_create $block u_register_file.eco_leaf_net_[incr leaf_copies]]
-        $leaf setSigType CLOCK
-        rewire $copy A [[$best getFirstInput] getNet]
-        rewire $copy X $leaf
-        lappend copied_leaves $leaf
-        puts "eco_metal: leaf buffer [$best getName] copied by [$copy getName] for [$flop getName]"
-    }
-    rewire $flop CLK $leaf
     rewire $flop RESET_B [leaf_with_room $reset_nets $place]
     rewire $flop SCE     [leaf_with_room $enable_nets $place]
 }
@@ -568,7 +555,17 @@ foreach {kind delay} {setup max hold min} {
     report_checks -path_delay $delay -through $new_pins -group_path_count 10 -endpoint_path_count 1 \
         -fields {slew capacitance fanout} -digits 3 > $report_dir/eco_metal_$kind.rpt
 }
-write_figures $report_dir/eco_metal.rpt [dict create \
+# Worst path through each cone, with its cells and wires
+set cone_figures {}
+foreach {cone insts} [list scale $scale_insts threshold $threshold_insts hold $hold_insts] {
+    set pins [output_pins $insts]
+    dict set cone_figures setup_worst_${cone}_ns [format %.3f [worst_through max $pins]]
+    dict set cone_figures hold_worst_${cone}_ns  [format %.3f [worst_through min $pins]]
+    report_checks -path_delay max -through $pins -group_path_count 1 \
+        -fields {slew capacitance fanout} -digits 3 > $report_dir/eco_metal_${cone}_setup.rpt
+}
+
+write_figures $report_dir/eco_metal.rpt [dict merge [dict create \
     spares_used        [dict size $used] \
     cells_added        [llength [dict get $counts added]] \
     cells_resized      [dict get $counts resized] \
@@ -584,7 +581,7 @@ write_figures $report_dir/eco_metal.rpt [dict create \
     setup_worst_new_ns [format %.3f [worst_through max $new_pins]] \
     hold_wns_start_ns  [format %.3f $hold_before] \
     hold_wns_ns        [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] \
-    hold_worst_new_ns  [format %.3f [worst_through min $new_pins]]]
+    hold_worst_new_ns  [format %.3f [worst_through min $new_pins]]] $cone_figures]
 
 if {[llength [dict get $counts added]] || [dict get $counts resized] || [dict get $counts moved] ||
     [dict get $counts removed]} {

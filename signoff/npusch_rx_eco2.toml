@@ -14,14 +14,16 @@ gds   = "build/eco2/final.gds"
 # ------------------------------------------------------------------------------
 # Change against the routed first change
 # ------------------------------------------------------------------------------
-# The ten threshold flops are new sinks of the clock tree. They are named as
-# synthesis names them (u_register_file.hold_threshold[0]$_DFFE_PP0P_ to [9]),
-# so the stage must keep those names for the exception to match.
+# The ten threshold flops are new sinks of the clock tree, and so are the
+# leaf buffers that the stage copies where the gate's leaves are full. The
+# flops are named as synthesis names them (u_register_file.hold_threshold[0]
+# $_DFFE_PP0P_ to [9]), so the stage must keep those names for the exception
+# to match.
 [frozen]
 start  = "build/eco1/final.def"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_register_file.hold_threshold*"]
-reason = "the integrator hold adds the ten HOLD_THRESHOLD flops of LOOP_CONTROL[21:12] below the clock gate of the other LOOP_CONTROL fields, on leaves of that gate with room, and keeps the rest; on the 1.3 base such leaves exist, so no leaf buffer is copied"
+except = ["u_register_file.hold_threshold*", "u_register_file.eco_leaf_*"]
+reason = "the integrator hold adds the ten HOLD_THRESHOLD flops of LOOP_CONTROL[21:12] below the clock gate of the other LOOP_CONTROL fields; on the 1.4 base the loop field's spare flops fill the room on that gate's leaves, so the stage copies two leaf buffers (u_register_file.eco_leaf_1 and _2) beside the flops at the same depth, and keeps the rest"
 
 [[goal]]
 figure = "eco_changed"
