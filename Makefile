@@ -62,11 +62,13 @@ bench:
 # branch runs the flow at full size through routing with its checks, the
 # early sign-off on the placed design, the static-net trees, the equivalence
 # of the last netlist with the RTL and of release 1.2 with this synthesis,
-# and both late changes with their tests and equivalence. Only the flow
-# branch touches the stage stamps. Its output is printed when both end.
+# both late changes with their tests and equivalence, and the metal-only
+# change with its spare check and its mask comparison with the base, which
+# is also seen to fail on a copy with one cell moved. Only the flow branch
+# touches the stage stamps. Its output is printed when both end.
 CI_TESTS := model-test unit bench xcheck
 CI_FLOW  := place check_floorplan early route route_check check_spares static_report equivalence equivalence_release \
-            ecos $(foreach eco,$(ECOS),$(eco)_tests $(eco)_equivalence)
+            ecos $(foreach eco,$(ECOS),$(eco)_tests $(eco)_equivalence) metal_checks compare_masks_fault
 
 .PHONY: ci ci_tests ci_flow
 ci:
@@ -138,6 +140,7 @@ kit_drc_extra: $(KIT_DRC_GDS)
 SIGNOFF_FLAGS ?=
 BASE_CHECKS   := route_check check_floorplan check_spares check_clock_tree check_macro_load checks xcheck equivalence_release
 ECO_CHECKS    := revision_floorplan check_spares check_clock_tree check_macro_load checks xcheck
+METAL_CHECKS  := compare_masks
 
 revision_vars = REVISION_BUILD=build/$(1) CHECKS_BUILD=build/$(1)/checks DESIGN_JSON=build/$(1)/design.json \
     CASES_DIR=build/$(1)/src/tests/cases PLACED_DB=build/$(1)/final.odb XCHECK_BUILD=build/$(1)/xcheck \
@@ -147,6 +150,11 @@ revision_vars = REVISION_BUILD=build/$(1) CHECKS_BUILD=build/$(1)/checks DESIGN_
 
 REVISIONS     := base $(ECOS)
 VERDICTS      := build/verdicts
+
+# Spares and masks of the metal-only change against the base
+.PHONY: metal_checks
+metal_checks: metal
+	$(MAKE) --no-print-directory check_spares compare_masks $(call revision_vars,metal)
 
 .PHONY: revision_floorplan release $(foreach eco,$(ECOS),$(eco)_equivalence) $(foreach revision,$(REVISIONS),checks_$(revision) signoff_$(revision))
 
@@ -168,7 +176,7 @@ SIGNOFF_LOCK := flock build/signoff.lock
 CHECKS_LOCK  := flock build/checks.lock
 
 signoff: $(foreach revision,$(REVISIONS),checks_$(revision) signoff_$(revision))
-	$(MAKE) --no-print-directory views VIEWS_REVISIONS="base eco2"
+	$(MAKE) --no-print-directory views VIEWS_REVISIONS="base metal"
 	@failed=0; \
 	for revision in $(REVISIONS); do \
 	    for step in checks signoff; do \
@@ -197,7 +205,7 @@ checks_$(1): $(1)
 	@mkdir -p $$(VERDICTS)
 	@rm -f $$(VERDICTS)/checks_$(1)
 	$$(CHECKS_LOCK) sh -c '$$(MAKE) --no-print-directory $(1)_tests && \
-	    $$(MAKE) --no-print-directory -k $$(ECO_CHECKS) $$(call revision_vars,$(1))'; echo $$$$? > $$(VERDICTS)/checks_$(1)
+	    $$(MAKE) --no-print-directory -k $$(ECO_CHECKS) $(if $(filter metal,$(1)),$$(METAL_CHECKS)) $$(call revision_vars,$(1))'; echo $$$$? > $$(VERDICTS)/checks_$(1)
 
 signoff_$(1): $(1)
 	@mkdir -p $$(VERDICTS)

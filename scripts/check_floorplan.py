@@ -28,8 +28,16 @@ DEFAULT_LEFS = [
 # Cells that a chain may pass between two flops
 BUFFERS = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
 
-# Instances of the spare-cell clusters
+# Instances of the spare-cell clusters, and the tie nets of their inputs
 SPARE_PREFIX = "spare_"
+SPARE_TIE = re.compile(r"spare_\w+_tied\d+")
+
+
+def unwired_spare(name, net_of):
+    if not name.startswith(SPARE_PREFIX):
+        return False
+    net = net_of.get((name, "D"))
+    return net is None or SPARE_TIE.fullmatch(net) is not None
 
 # Orientations whose pin edge (the bottom of the macro in R0) faces south
 FACING = {"N": "south", "FN": "south", "S": "north", "FS": "north"}
@@ -388,10 +396,11 @@ def check_scan(report, placed, masters, settings):
                 return net
         return None
 
-    # Spare flops are tied off and join a chain only in a metal-only change,
-    # so they are left out of the chain and scan enable rules
+    # Spare flops are tied off until a metal-only change wires them. Only the
+    # unwired ones, whose D pin is still on a tie net, are left out of the
+    # chain and scan enable rules.
     flops = {name for name, component in components.items()
-             if "SCD" in masters[component["master"]]["pins"] and not name.startswith(SPARE_PREFIX)}
+             if "SCD" in masters[component["master"]]["pins"] and not unwired_spare(name, net_of)}
 
     # The next scan flop, or the port, behind a net and the buffers it feeds
     def follow(net):
@@ -494,7 +503,7 @@ def check_scan(report, placed, masters, settings):
 
     enable = settings["scan_enable_port"][0]
     loose = [name for name, component in components.items()
-             if "SCE" in masters[component["master"]]["pins"] and not name.startswith(SPARE_PREFIX)
+             if "SCE" in masters[component["master"]]["pins"] and not unwired_spare(name, net_of)
              and not from_port(net_of.get((name, "SCE")), enable)]
     report.rule("scan enable", not loose, ", ".join(loose[:4]) or f"every SCE pin driven from {enable}")
     plain = [name for name, component in components.items()

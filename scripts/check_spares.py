@@ -79,6 +79,18 @@ def spare_fields(settings):
     return fields
 
 
+# Fields whose flops take their clock from a register of the base
+def clocked_fields(settings, fields):
+    values = settings.get("spare_field_clocks", [])
+    if len(values) % 2:
+        raise CheckError("settings: spare_field_clocks is not a list of field and pattern")
+    clocked = set(values[0::2])
+    unknown = clocked - set(fields)
+    if unknown:
+        raise CheckError(f"settings: spare_field_clocks names {', '.join(sorted(unknown))}, which spare_fields lacks")
+    return clocked
+
+
 # Grid of clusters as the spares stage lays it: an even number of columns
 # at most the pitch apart, and rows about the row pitch apart
 def cluster_count(settings):
@@ -357,6 +369,10 @@ def untouched_faults(layout, masters, net_of, name, cell, ties, tie_master):
             inputs.append(f"{name}/{pin} is on {net} with {len(drivers)} drivers")
             continue
         driver = drivers[0]
+        if pin in CLOCK_PINS and cell.get("clocked"):
+            if driver in ties or driver == "PIN":
+                inputs.append(f"{name}/{pin} of a clocked field is on {net}, driven by {driver}")
+            continue
         if driver not in ties or ties[driver]["cluster"] != cell["cluster"] \
                 or ties[driver]["master"] != tie_master:
             inputs.append(f"{name}/{pin} is on {net}, driven by {driver}")
@@ -570,6 +586,9 @@ def main():
         layout = read_def(arguments.layout)
         core = core_box(layout, row_height)
         spares, ties = find_spares(layout, masters, grid_kinds, field_kinds, fields)
+        clocked = clocked_fields(settings, fields)
+        for cell in spares.values():
+            cell["clocked"] = cell["field"] in clocked
         if not spares:
             raise CheckError(f"{arguments.layout}: no spare cell found")
         in_fields = sum(1 for cell in spares.values() if cell["field"])

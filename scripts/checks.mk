@@ -184,3 +184,34 @@ signoff_paths:
 	@mkdir -p $(PATHS_BUILD)
 	timeout 300 $(PYTHON) scripts/signoff_paths.py $(SIGNOFF_OUT)/$(SIGNOFF_NAME) --format $(PATHS_FORMAT) \
 	    --report $(PATHS_BUILD)/$(SIGNOFF_NAME).$(if $(filter rst,$(PATHS_FORMAT)),rst,md)
+
+# ------------------------------------------------------------------------------
+# Mask comparison
+# ------------------------------------------------------------------------------
+# A copy of the base GDS with one standard cell moved by one site must fail
+# the comparison with exit 1, with Activ among the frozen layers named. The
+# base GDS is not a prerequisite, so that the test never starts the flow.
+MASKS_FAULT      := $(CHECKS_BUILD)/masks_fault
+MASKS_BASE       ?= $(FLOW_BUILD)/final.gds
+MASKS_MAY_CHANGE ?= Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
+
+# The revision's GDS against the base's, layer by layer
+.PHONY: compare_masks compare_masks_fault
+compare_masks: | $(REVISION_BUILD)/final.gds
+	@mkdir -p $(CHECKS_BUILD)
+	timeout 1800 $(PYTHON) scripts/compare_masks.py --base $(MASKS_BASE) --changed $(REVISION_BUILD)/final.gds \
+	    --may-change $(MASKS_MAY_CHANGE) --csv $(CHECKS_BUILD)/masks.csv
+
+compare_masks_fault:
+	@test -f $(MASKS_BASE) || { echo "compare_masks_fault: no base GDS $(MASKS_BASE)"; exit 2; }
+	@rm -rf $(MASKS_FAULT)
+	@mkdir -p $(MASKS_FAULT)
+	timeout 600 $(PYTHON) scripts/compare_masks.py --base $(MASKS_BASE) --move-one-cell $(MASKS_FAULT)/moved.gds
+	@timeout 1800 $(PYTHON) scripts/compare_masks.py --base $(MASKS_BASE) --changed $(MASKS_FAULT)/moved.gds \
+	    --may-change $(MASKS_MAY_CHANGE) --csv $(MASKS_FAULT)/layers.csv > $(MASKS_FAULT)/compare.txt; \
+	    status=$$?; cat $(MASKS_FAULT)/compare.txt; \
+	    if [ $$status = 1 ] && grep -q "^compare_masks: FAIL, frozen layers changed: .*Activ" $(MASKS_FAULT)/compare.txt; then \
+	        echo "compare_masks_fault: PASS, the copy with one cell moved fails on the front end"; \
+	    else \
+	        echo "compare_masks_fault: FAIL, exit $$status on the copy with one cell moved"; exit 1; \
+	    fi

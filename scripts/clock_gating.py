@@ -5,11 +5,14 @@
 
 import argparse
 import collections
+import re
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist as nl
+
+SPARE_TIE = re.compile(r"spare_\w+_tied\d+")
 
 
 def clock_source(connectivity, net, memo):
@@ -65,10 +68,12 @@ def main():
             cell = cells[cell_name]
             if cell.kind != "ff":
                 continue
-            # Spare flops are left out. Their clock is tied low until a
-            # metal-only change moves it onto a gated leaf.
+            # Spare flops are left out until a metal-only change wires them:
+            # an unwired one has its D pin on a tie net.
             if instance.startswith("spare_"):
-                continue
+                data = connectivity.net_of(instance, "D")
+                if data is None or SPARE_TIE.fullmatch(data):
+                    continue
             if len(cell.clock_pins) != 1:
                 raise nl.NetlistError(f"{cell_name} has {len(cell.clock_pins)} clock pins")
             net = connectivity.net_of(instance, next(iter(cell.clock_pins)))
