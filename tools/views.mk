@@ -7,7 +7,8 @@
 VIEWS_ROOT        ?= build/views
 VIEWS_SOURCE_base ?= build/flow
 VIEWS_SOURCE_eco2 ?= build/eco2
-VIEWS_REVISIONS   ?= base $(if $(wildcard $(VIEWS_SOURCE_eco2)/final.odb),eco2)
+VIEWS_SOURCE_metal ?= build/metal
+VIEWS_REVISIONS   ?= base $(if $(wildcard $(VIEWS_SOURCE_metal)/final.odb),metal)
 VIEWS_THREADS     ?=
 VIEWS_TOP         := npusch_rx
 VIEWS_SCRIPT      := flow/views.tcl
