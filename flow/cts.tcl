@@ -151,11 +151,11 @@ dict for {field pattern} $spare_field_clocks {
             if {$best eq ""} {
                 error "cts: no leaf buffer of [$register getName]'s tree has room at its input"
             }
-            set copy [odb::dbInst_create $block [$best getMaster] spare_${field}_leaf_[incr copies]]
+            set copy [odb::dbInst_create $block [$best getMaster] clkbuf_${field}_field_leaf_[incr copies]]
             $copy setLocation {*}[$best getLocation]
             $copy setPlacementStatus PLACED
             [$copy getFirstInput] connect [[$best getFirstInput] getNet]
-            set leaf [odb::dbNet_create $block spare_${field}_leaf_net_$copies]
+            set leaf [odb::dbNet_create $block clknet_${field}_field_leaf_$copies]
             $leaf setSigType CLOCK
             [$copy getFirstOutput] connect $leaf
             lappend tree $leaf
