@@ -257,3 +257,46 @@ B7   The AND count (1,440), the cell growth       minor    One set of figures fr
 B8   The idle share was given as 7%, but the      minor    The idle share is estimated at 8.5% (1.68 of     Own idle-power check on the 1.3 base
      saving falls in the load window                       19.7 mW)
 ==== ============================================ ======== ================================================ =============================================
+
+7. Metal-only revision
+======================
+
+The spare-cell, outline and late-change sections of the plan (9.6, 9.2 and
+12.3) were read against the requirements before the 1.4 base was signed
+off. The cases found are listed in the following table, each with its fix.
+
+==== ============================================ ======== ================================================ =============================================
+ID   Failing case                                 Severity Fix                                              Covered by
+==== ============================================ ======== ================================================ =============================================
+C1   Six threshold flops hung on a spare buffer   serious  The loop field's twelve flops are clocked in    Sign-off's frozen clock_tree on
+     that copied a full leaf buffer: a new leaf,           the base: once the tree is built each joins a    npusch_rx-metal with no exception; own
+     where the requirements ask for existing               leaf of the register file's root gate, or a      clock-tree check on the base and the metal
+     clock-gate leaves, and new load on the                leaf buffer copied in the base, and the change   revision
+     leaf's parent net                                     takes ten of them without touching the tree
+C2   The 1.4 outline is derived again after the   serious  None: release 1.4 asks for the outline to be    Sign-off's die-area goal on every revision;
+     RTL freeze, although the 1.3 core would               derived again at 56% with the spares counted.    own floorplan check
+     hold the new spares at 56.18%                         The die of 7,024,558 um2 stays inside the
+                                                           7.05 mm2 goal
+C3   Keeping the last spare of each kind in a     moderate A grid cluster gives up its last spare of a      Own spare check on the metal layout (make
+     grid cluster bars every buffer, multiplexer,          kind while the clusters beside it in its row     check_spares), reach of every kind within
+     AOI, XOR and flop of the grid                         and column keep one                              350 um after the change
+C4   Both changes are made in one stage and       moderate None for the stage: release 1.4 asks for one    Sign-off's equiv on npusch_rx-eco1 and on
+     proved only against the RTL of both, so no            metal-only stage. The first change alone is      npusch_rx-metal
+     database proves the first change alone                proved on npusch_rx-eco1, and stepping B
+                                                           ships from npusch_rx-metal
+C5   Fill under new wires would have to change,   moderate The base has no metal fill, and filler cells    make compare_masks, by layer and datatype;
+     against "fill stays as in the base"                   carry only the Metal1 rails; the mask script     router DRC on the metal revision; the kit's
+                                                           compares by layer and datatype                   decks on its GDS
+C6   The threshold crossing from axil_clk to      moderate The stage reports hold through each cone on     ECO stage report (make metal); sign-off's
+     the compare in clk has no hold figure                 the extraction (+0.263 ns at the threshold       hold at the fast corner on npusch_rx-metal
+                                                           cone, +0.326 ns at the hold cone)
+C7   Wired spare flops drop out of the scan and   moderate The scan, scan-enable and gating checks leave   Own floorplan and gating checks on the metal
+     gating checks, which leave spares out by              out only spare flops whose D pin is still on a   revision (make revision_floorplan,
+     name                                                  tie net                                          clock_gating), chain 14 at 1,398 flops
+C8   A split that moves only new loads off a      minor    The split takes at least one load more than its  Plan 9.6; the stage's fanout check on every
+     full net of eight leaves nine, since the              buffer adds, old loads nearest to the new ones   changed net (ECO stage limits report)
+     buffer's input takes a slot                           after the new
+C9   Die area, gates per field cluster, ties     minor    Corrected in plan 9.2, 9.6 and 12.3              Own spare check, which counts every field
+     per field and the scaler's bound cells did                                                             cluster by kind
+     not add up
+==== ============================================ ======== ================================================ =============================================

@@ -661,6 +661,27 @@ core of 6,231 sites by 609 rows is frozen with the 1.3 RTL, as in 1.2. The
 split store gates of section 10.1 (932 copies, about 28,700 um2) are added
 by the layout, as the clock tree is, and do not count at the floorplan.
 
+Release 1.4 keeps the RTL of 1.3 and changes only the spares: the grid
+gains an XOR in each cluster and the fields of section 9.6 are added. The
+outline is derived again in the same way, as the following table gives.
+
+============================== ============== ==============
+Figure                         1.3            1.4
+============================== ============== ==============
+Standard cells with scan flops 2,136,525 um2  2,136,525 um2
+Spare cells                    37,275 um2     52,255 um2
+Macros                         1,679,066 um2  1,679,066 um2
+Starting utilization           0.560          0.560
+Core                           2990.88 x      2996.64 x
+                               2302.02 um     2305.80 um
+Die                            3011.04 x      3016.80 x
+                               2324.70 um     2328.48 um
+Die area                       6,999,765 um2  7,024,558 um2
+============================== ============== ==============
+
+The 1.4 die is 0.35% larger than that of 1.3 and 0.36% inside the goal, and
+its core of 6,243 sites by 610 rows is frozen with it.
+
 9.3 Macro arrangement
 ---------------------
 
@@ -758,8 +779,10 @@ TopMetal2 stays empty. The static drop is at most 2.5% on each rail.
 ---------------
 
 The base carries a fabric of spare cells, so that a change after masks can
-be made in metal alone. Clusters stand at the centres of a grid over the
-core, and each cluster contains the cells listed in the following table.
+be made in metal alone. It has two parts: a regular grid of clusters over
+the whole core for changes that nobody knows yet, and fields of richer
+clusters beside the two late changes that are known (section 12). Each grid
+cluster contains the cells listed in the following table.
 
 ============= ================= ======= ========= ===========================================
 Kind          Cell              In each Area um2  Use
@@ -770,25 +793,93 @@ NAND          sg13g2_nand2_1    2       7.26      any logic with the inverters
 NOR           sg13g2_nor2_1     2       7.26      any logic with the inverters
 Multiplexer   sg13g2_mux2_1     1       18.14     a select or a hold
 AOI           sg13g2_a21oi_1    1       9.07      a gated term
+XOR           sg13g2_xor2_1     1       14.52     a sum bit or a compare
 Scan flop     sg13g2_sdfrbpq_1  1       63.50     a new register with reset and scan
 Tie low       sg13g2_tielo      7       7.26      the cluster's own inputs
 ============= ================= ======= ========= ===========================================
 
-A cluster takes 194.1 um2. The grid has an even number of columns at most
-200 um apart and rows about 50 core rows (189 um) apart, which gives 16 by
-12 clusters (185.9 um by 50.75 rows) on the 1.3 core, 192 in all and
-37,275 um2. An even count keeps the middle of the core, where the clock
+A grid cluster takes 208.7 um2. The grid has an even number of columns at
+most 200 um apart and rows about 50 core rows (189 um) apart, which gives
+16 by 12 clusters (187.3 um by 50.8 rows) on the 1.4 core, 192 in all and
+40,062 um2. An even count keeps the middle of the core, where the clock
 ports enter from the south edge, clear of clusters. A cluster whose spot
 lies on a macro or inside its halo stands at the nearest free row stretch
 outside it. Every point of the core lies within 350 um of each kind,
 measured along x and y as the wires of a change run. The worst point lies
-between combine banks 5 and 6, where the nearest row is 232 um away.
+between combine banks 5 and 6, where the nearest row is 232 um away; on the
+1.4 base it is 327.5 um from an AOI.
 
-Six tie cells each drive four data inputs of the cluster beside them, and
-the flop's CLK has a tie of its own, so that a change that moves it onto a
-clock leaf leaves the other ties as they are. No buffer stands behind a
-tie, and the outputs stay open. The spare flop's D, SCD, SCE, CLK and
-RESET_B are tied low, so it rests in reset with no clock.
+The grid of release 1.3, without the XOR, cannot carry the first late
+change. Mapped onto its kinds alone, the scaler of section 12.1 takes 127
+cells (37 AOI, 39 NAND, 29 NOR, 19 inverters, 2 multiplexers and a
+buffer), while the eight clusters within 350 um of the old cone hold 72
+gates (8 AOI, 16 NAND) and the old cone's 59 cells add 5 AOI and 5 NAND.
+An adder in NAND and NOR gates is also about twice as deep as in the
+library's full set, and across clusters 187 um apart its path would not
+meet the clock. Release 1.4 therefore adds fields where the changes sit.
+Each field cluster contains the cells in the following table, 18 gates and
+two flops in 406.4 um2.
+
+============= ================= ======= ===========================================
+Kind          Cell              In each Use
+============= ================= ======= ===========================================
+Inverter      sg13g2_inv_2      2       inversion
+Buffer        sg13g2_buf_2      1       a net split, a leaf copy
+NAND          sg13g2_nand2_1    3       carry and decode logic
+NOR           sg13g2_nor2_1     3       carry and decode logic
+AOI           sg13g2_a21oi_1    3       carry terms, a gated term
+OAI           sg13g2_o21ai_1    2       carry terms
+XOR           sg13g2_xor2_1     1       a sum bit
+XNOR          sg13g2_xnor2_1    1       a sum bit, a compare
+Multiplexer   sg13g2_mux2_1     2       a select or a hold
+Scan flop     sg13g2_sdfrbpq_1  2       a new register with reset and scan
+Tie low       sg13g2_tielo      14      the cluster's own inputs (12 in the loop
+                                        field, whose flops are clocked)
+============= ================= ======= ===========================================
+
+A field is a column of field clusters on every fourth row, centred on the
+cells of its pattern as global placement leaves them. On every second row
+the scaler's and the integrator's fields pushed registers away from their
+clock leaves, and the routed clk tree missed the OCV target. A field whose box
+would reach into a macro's halo and three rows beyond, where an SRAM's pin
+edge carries its clock leaf and buffers, moves to the nearest clear spot.
+The fields are listed in the following table.
+
+=========== ========================================= ======== =============== ================
+Field       Centred on                                Clusters Cells           Shift to clear
+=========== ========================================= ======== =============== ================
+scale       the extrinsic_scale cone                  12       240 and 168     53.8 um
+                                                                   ties
+loop        KP_SHIFT and KI_SHIFT of LOOP_CONTROL     6        120 and 72 ties 0
+frequency   the 16 finish_frequency registers (F')    8        160 and 112     0
+                                                                   ties
+readback    the AXI4-Lite read data register          4        80 and 56 ties  0
+=========== ========================================= ======== =============== ================
+
+The flops of the loop field are clocked in the base. Once the clock tree
+is built, each joins the nearest leaf with room of the tree of the
+register file's root gate, which clocks KP_SHIFT, or a copy of the
+nearest leaf buffer whose input has room, and its clock tie is removed.
+On the 1.4 base four join leaves with room and eight share one copied
+leaf buffer (clkbuf_loop_field_leaf_1). A change that takes them for new
+registers then leaves the clock tree as it stands, and the requirement
+that new flops join existing clock-gate leaves holds without a new leaf.
+The flops are hung on the tree after it is built, rather than given to
+the tree builder as sinks: tied to the gate's net before the tree was
+built, they moved the clk tree by 0.35 to 0.4 ns, to 3.078 ns of
+insertion with OCV, although no clk sink changed. The twelve flops rest in
+reset, with D, SCD and SCE tied low, and add twelve clock pins to the
+tree. The 30 field clusters take 12,193 um2 as
+the floorplan counts them, with a tie for every clock pin, so the spares
+are counted at 52,255 um2 in all (52,168 um2 as placed). The outline is
+derived again at 56% with them (section 9.2), which gives a core of 6,243
+sites by 610 rows and a die of 7,024,558 um2.
+
+Each tie cell drives at most four data inputs of the cluster beside it,
+and each flop's CLK outside the loop field has a tie of its own, so that a
+change that moves it onto a clock leaf leaves the other ties as they are. No buffer stands
+behind a tie, and the outputs stay open. The spare flop's D, SCD, SCE, CLK
+and RESET_B are tied low, so it rests in reset with no clock.
 
 The spares are placed after the static-net trees, on legal sites and
 fixed, and every spare gate, tie cell and tie net is marked dont_touch, so
@@ -801,15 +892,27 @@ scan and clock-gating checks leave them out by name.
 
 A change in metal alone cuts a spare's input from its tie and joins it to
 the new net on Metal1 to Metal5. Every net is limited to a fanout of 8. A
-spare flop therefore joins the nearest clock-gate leaf net, scan_en net and
-reset net with fewer than eight loads within reach of the cluster, or a
-full net is split with the cluster's spare buffer, which then drives the
-spare flop and part of the old loads. It joins a scan chain between two
-consecutive flops of its own clock domain nearest to it. An own check reads
-the final database and shows that each kind lies within 350 um of every
-point of the core, that every spare input is tied with no buffer behind the
-tie, that every spare output is open and that every count is met (make
-check_spares).
+spare flop therefore joins the nearest scan_en net and reset net with
+fewer than eight loads within reach of the cluster, and takes its clock
+from a leaf of the gate that it belongs behind: in the loop field it
+already sits on one. A grid flop that a future change takes joins the
+nearest leaf of its gate with room, or a spare buffer beside it copies the
+nearest leaf buffer whose input has room, so that no sink of the base
+moves. A data net that new loads take over the limit is split with a spare
+buffer. The buffer takes at least one load more than its own input adds,
+the new loads first and then the old loads nearest to them. The flop joins
+a scan chain between two consecutive flops of its own clock domain nearest
+to it. A grid cluster gives up its last spare of a kind only while the
+clusters beside it in its row and column keep one, so that the grid's
+reach holds after the change. An own check reads the
+final database and shows that each grid kind lies within 350 um of every
+point of the core, that every spare input is tied with no buffer behind
+the tie (the loop field's clock pins on a clock net), that every spare
+output is open and that every count is met, and on a metal-only change
+that every spare that the stage lists is wired, that every other spare is
+as in the base, and what reach is left (make check_spares). The scan,
+scan-enable and clock-gating checks leave out only the spare flops whose D
+pin is still on a tie net, so a flop that a change wires is counted.
 
 10. Clock tree and power
 ========================
@@ -1119,9 +1222,11 @@ after global placement.
 ================
 
 Both late changes are made on the routed base database, in two steppings.
-Stepping A is the base revision. Stepping B carries both changes, the
-first applied to the base database and the second to the database that
-carries the first. Each change is a scripted stage that finds its objects
+Stepping A is the base revision. Stepping B carries both changes. Up to
+release 1.3 it was made with new cells, the first change applied to the
+base database and the second to the database that carries the first. From
+release 1.4 it is made in metal alone on spare cells of the base (section
+12.3), and the two all-layer stages run beside it for comparison. Each change is a scripted stage that finds its objects
 by query, and each is counted against its own start database: at most
 300 instances added or resized and 800 moved. Macros, pins, the power
 grid and the clock tree are kept. Each stepping has its own sign-off
@@ -1259,6 +1364,121 @@ rails, so that a held and an updated F differ. The model implements the hold, so
 decoded blocks and status with it bit for bit. The changed netlist is
 proved equivalent to the changed RTL, and the scan-shift check runs
 through every chain of the changed database.
+
+12.3 Metal-only stepping
+------------------------
+
+From release 1.4, stepping B is made from the routed base by a change in
+metal alone, so that both steppings share every base layer and stepping B
+needs only new metal and via masks. The two changes of sections 12.1 and
+12.2 are made together by one scripted stage (flow/eco_metal.tcl) that
+rewires spare cells and base cells and adds, removes, moves or resizes no
+cell. Stepping B ships from this database (npusch_rx-metal). The
+all-layer stages of the earlier releases still run on the 1.4 base as
+npusch_rx-eco1 and npusch_rx-eco2, and npusch_rx-eco1 holds the proof of
+the first change alone, since the metal-only stage writes no database with
+the first change only.
+
+Each cone of a change is synthesized alone onto the spare kinds, with
+every other cell of the library barred (tools/synth_fabric.tcl). The
+cones, the cells that they take by kind and the spares that the stage
+used on the 1.4 base are listed in the following table.
+
+=================== ===== =================================================== ======================
+Cone                Cells By kind                                             Spares used
+=================== ===== =================================================== ======================
+extrinsic_scale     123   29 NOR, 28 NAND, 26 AOI, 21 OAI, 11 INV, 4 XNOR,    122 and 7 net splits
+                          2 MUX, 1 XOR, 1 BUF
+loop_control_patch  61    16 NOR, 15 INV, 10 NAND, 10 AOI, 10 MUX              61
+frequency_hold_     63    16 MUX, 16 INV, 10 NAND, 9 AOI, 7 NOR, 5 OAI         63
+patch
+threshold flops     10    10 scan flops                                       10
+=================== ===== =================================================== ======================
+
+The scaler's mapped cone drives its bit 7 by a buffer from the input's
+sign bit. The base already has that net, so the stage keeps it and leaves
+the buffer out, which is why 122 of the 123 cells are bound.
+
+The scaler's cone is mapped to a budget of 2.5 ns, so that its depth fits
+the path from the SISO's lambda_extrinsic registers to its extrinsic
+registers with the spare cells' wires, and the two patch cones to 1.5 ns
+(eco/metal/scale.sdc, eco/eco2/cones.sdc). A budget of 3.5 ns gave 95 cells
+but a cone 2.4 times slower than its estimate once bound, 2.0 ns short of
+the clock.
+
+The stage first gives each cell of a cone a place at the mean of what it
+connects to, then binds it to the nearest free spare of its kind, the
+scarcest kinds first, and binds each cell again among its bound
+neighbours until the choice settles. In the two patch cones, which sit in
+paths of the base, each net of the base pulls in proportion to its setup
+slack in the base, so that the read-back term sits at the read data
+register rather than between the threshold flops and the address decoder.
+Of the 263 spares used, 51 are grid cells and 212 field cells, and the
+grid's reach stays within 350 um for every kind (make check_spares).
+
+Base cells are rewired but not reused. The old scaler cone of 59 cells
+stays in place with its inputs on their registers, so that no input
+floats, and its seven drivers of the output bits are cut, which leaves it
+without a load. It is dead logic that toggles with the extrinsic values,
+a few microwatts. The base read path has no cells for the bits [21:12] of
+LOOP_CONTROL, which synthesis folded into the read multiplexer as zero, so
+the read-back term is added after the multiplexer, ahead of the read data
+register. Seven of the scaler's input registers would carry more than
+eight loads with both cones on them, so a spare buffer takes the new
+loads of each.
+
+The ten threshold flops and where they join the base are given in the
+following table, from the stage's spare report. All ten are flops of the
+loop field, which the base already clocks from the register file's root
+gate (section 9.6), and they join scan chain 14 on axil_clk, which grows
+from 1,388 to 1,398 flops.
+
+======= ====================== ============================= ==================== ====================
+Bit     Spare flop             Clock leaf (root gate)        Reset net            scan_en net
+======= ====================== ============================= ==================== ====================
+0       spare_loop_0_1_flop_1  clknet_leaf_178               axil_rst_n_branch_5  scan_en_branch_1403
+1       spare_loop_0_2_flop_1  clknet_loop_field_leaf_1      axil_rst_n_branch_5  scan_en_branch_1403
+2       spare_loop_0_1_flop_2  clknet_leaf_177               axil_rst_n_branch_5  scan_en_branch_1403
+3       spare_loop_0_0_flop_1  clknet_leaf_181               axil_rst_n_branch_5  scan_en_branch_1403
+4       spare_loop_0_3_flop_1  clknet_loop_field_leaf_1      axil_rst_n_branch_4  scan_en_branch_1403
+5       spare_loop_0_2_flop_2  clknet_loop_field_leaf_1      axil_rst_n_branch_4  scan_en_branch_1403
+6       spare_loop_0_0_flop_2  clknet_leaf_179               axil_rst_n_branch_4  scan_en_branch_1402
+7       spare_loop_0_4_flop_1  clknet_loop_field_leaf_1      axil_rst_n_branch_4  scan_en_branch_1402
+8       spare_loop_0_3_flop_2  clknet_loop_field_leaf_1      axil_rst_n_branch_4  scan_en_branch_1402
+9       spare_loop_0_5_flop_1  clknet_loop_field_leaf_1      axil_rst_n_branch_4  scan_en_branch_1402
+======= ====================== ============================= ==================== ====================
+
+The change may alter Metal1 to Metal5 and Via1 to Via4 only. Every layer
+below Metal1 (wells, implants, Activ, GatPoly, Cont), every cell, filler
+and tie with its place, the macros and pins, the ports, the TopMetal1
+supply grid and TopVia1 stay as in the base, and the Metal5 stripes of the
+grid are compared with the base by the supply-grid script. The base has no
+metal fill, and its filler cells carry only the Metal1 rails. A project
+script compares the GDS of the change with the base layer by layer and
+datatype and fails on any change outside the metal and via layers that it
+may alter (make compare_masks). It fails, as it must, on a copy of the
+base GDS with one cell moved by a site (make compare_masks_fault).
+
+On the router's extraction of the 1.4 base, the worst new paths at the
+slow corner with OCV are given in the following table. Sign-off's own
+figures for the change are in the run records.
+
+=================== ========== ======== =========================================================
+Cone                Setup      Hold     Worst setup path
+=================== ========== ======== =========================================================
+extrinsic_scale     +1.565 ns  +0.465 ns lambda_extrinsic[3] to extrinsic[3], 14 spares, 0.334 pF
+                                        on their outputs
+loop_control_patch  +1.273 ns  +0.312 ns read_address[7] to s_axil_rdata[15], through the
+                                        read-back term
+frequency_hold_     +0.575 ns  +0.327 ns cordic_info[32] to finish_frequency[14], the integrator's
+patch                                   adder and the hold multiplexer
+=================== ========== ======== =========================================================
+
+Sign-off judges the change as npusch_rx-metal (signoff/npusch_rx_metal.toml)
+with the base's limits, proved against the RTL of both changes, and with a
+frozen comparison against the base that keeps the base layers, ports,
+pins, their order and the outline, TopMetal1 and TopVia1 by layer, and the
+whole clock tree.
 
 13. Verification
 ================
