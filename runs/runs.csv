@@ -43,3 +43,6 @@ R020,ba5ffa9,1,route,128569,21743,2368799,0.264,0.0,0.073,0,0,1.3 base on the fr
 R021,b37eca2,1,signoff,128572,21743,2368823,0.262,0.0,0.046,0,0,first clean run of 1.3: base SIGNOFF PASS (29) and eco1 (30); eco2 failed its frozen check on an exception for a leaf copy that no longer happens; every own check passes; 26.31 mW
 R021,43ef319,1,signoff,128572,21743,2368823,0.262,0.0,0.046,0,0,clean run: make -j 2 signoff SIGNOFF_FLAGS=--record exit 0 on all six steps (SIGNOFF PASS 29/30/30); die 6999765 um2; 26.31 mW base and 26.36 mW stepping B; kit DRC and make record/release not run
 R022,6bfeb42,1,signoff,128572,21743,2368823,0.262,0.0,0.046,0,0,make record on the build of R021 (runs/signoff.csv byte for byte that of R021) and make release exit 0: SIGNOFF PASS 29/30/30 and 30/31/31; kit decks with every rule on both steppings: 9216 off-grid SRAM pins and 137 density (no fill); 10 M2.c1 in the two-port SRAM row decoder
+R023,b632d06,1,eco,,,,-2.013,,0.058,,0,"first metal-only stage on a 1.4 base: scaler cone mapped at 3.5 ns runs 2.4 times its estimate on spare wires, read-back 1.387 ns short"
+R023,b3aea75,1,eco,129711,21753,2388565,0.203,0.0,0.073,0,0,"1.4 fabric (grid XOR, four fields, loop field hung on the register file's tree after the tree is built): 263 spares bound, no cell added, moved or resized; router extraction"
+R024,b3aea75,1,signoff,129711,21743,2388565,0.319,0.0,0.050,0,0,"clean run of 1.4: make -j 2 signoff SIGNOFF_FLAGS=--record exit 0, SIGNOFF PASS 29/30/30/30 on base, eco1, metal and eco2; metal-only stepping B 25.90 mW, 8 masks changed"
