@@ -838,9 +838,8 @@ Tie low       sg13g2_tielo      14      the cluster's own inputs (12 in the loop
 ============= ================= ======= ===========================================
 
 A field is a column of field clusters on every fourth row, centred on the
-cells of its pattern as global placement leaves them. On every second row
-the scaler's and the integrator's fields pushed registers away from their
-clock leaves, and the routed clk tree missed the OCV target. A field whose box
+cells of its pattern as global placement leaves them, so that the rows
+between its clusters stay with the logic around it. A field whose box
 would reach into a macro's halo and three rows beyond, where an SRAM's pin
 edge carries its clock leaf and buffers, moves to the nearest clear spot.
 The fields are listed in the following table.

@@ -68,15 +68,17 @@ f    Loop field tied to the gate's net     Own clock check fails: insertion     
                                                                                     ns later, with 58 slow clock pins
 g    Slow clock pins size up their         Insertion 2.992 ns, OCV 0.213 ns         The tree as drawn is still 0.25 ns
      leaf driver                                                                    later than without the tie to the gate
+g2   Fields on every fourth row            Insertion 2.836 ns, OCV 0.213 ns         Without the tie to the gate the same
+                                                                                    settings gave 2.586 ns and 0.198 ns
 h    Loop field hung on the tree after     Insertion 2.596 ns, leaf spread 0.197    Kept (b3aea75)
-     it is built; fields on every          ns, OCV 0.198 ns; stage setup +0.203
-     fourth row                            ns, hold +0.073 ns
+     it is built                           ns, OCV 0.198 ns; stage setup +0.203
+                                           ns, hold +0.073 ns
 ==== =================================== ======================================== ==========================================
 
-Run f and run h differ only in when the twelve loop flops join the
-register file's tree. Without them at the tree stage, the same
-placement gave 2.586 ns of insertion with OCV (run h's base before the
-hang); with them, 3.078 ns. The clk tree has no sink in the register
+Runs g2 and h differ only in when the twelve loop flops join the
+register file's tree. Without them at the tree stage, the same settings
+gave 2.586 ns of insertion with OCV; with them, 2.836 ns, and 3.078 ns on
+every second row (run f). The clk tree has no sink in the register
 file, so the builder's result moved with the placement alone, which the
 tie had shifted by tenths of a micron. The hang after the tree keeps the
 builder's input as in run h.
