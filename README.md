@@ -159,9 +159,10 @@ the RTL and of release 1.2 with this synthesis, both all-layer late changes
 and the metal-only stage with their model tests, unit benches and
 equivalence, the metal-only change's spare check and its mask comparison
 with the base, and the mask comparison's failing run on a copy of the base
-with one cell moved. Side by side, a clean clone of 4c8f4de with an empty
-HOME took 879 s through .ci/run on an otherwise idle machine (R019); the
-flow branch of 1.4 has not been timed on an idle machine.
+with one cell moved. A clean clone of 3c5cc39 with an empty HOME passed
+.ci/run in 1,592 s (tests branch 888 s, flow branch 1,590 s) beside a
+sign-off run and a kit deck, so not on an idle machine; in R019 the 1.2
+flow took 879 s on an idle one.
 
 `make signoff` builds every revision from a clean checkout to GDS, the
 base, the two all-layer late changes and the metal-only change, runs the
