@@ -6,12 +6,13 @@ npusch_rx integration notes
 ========
 
 npusch_rx is delivered as a hard block for IHP SG13G2: a flat layout of
-standard cells and 13 SRAM macros on a die of 3011.04 x 2324.70 um, with
+standard cells and 13 SRAM macros on a die of 3016.80 x 2328.48 um, with
 signal routing on Metal2 to Metal5 and a power grid on Metal1, Metal5 and
 TopMetal1. TopMetal2 is left free for the chip. Two steppings share the
-outline, the pins and the grid: stepping A (the base) and stepping B,
-which carries both late changes (section 6). The hand-off views of both
-are built by ``make views`` (section 8).
+outline, the pins, the grid and every layer up to Metal1: stepping A (the
+base) and stepping B, which carries both late changes on Metal2 to Metal5
+and Via1 to Via4 (section 7). The hand-off views of both are built by
+``make views`` (section 8).
 
 2. Pins
 =======
@@ -111,16 +112,20 @@ reset synchronizers and enables every clock gate, so the tester holds
 rst_n and axil_rst_n inactive through the shift. Shift is timed at 40 ns
 on both clocks with 25% of the period for the tester on each side. The
 chains hold 1,354 to 1,388 flops in stepping A, 21,743 in all. Stepping B
-adds the ten HOLD_THRESHOLD flops to chain 15 (1,398 flops). scan_en is
+adds the ten HOLD_THRESHOLD flops to chain 14 (1,398 flops). scan_en is
 held at 0 and scan_mode at 0 in functional mode, and the outputs scan_out
 are then don't-care.
 
 7. Steppings
 ============
 
-The two steppings have the same pins, outline, grid and clock tree, and the
-same timing arcs at the ports. They differ at the registers in one field,
-and inside the decoder in one step, as listed in the following table.
+The two steppings have the same pins, outline, grid and clock tree, the
+same cells in the same places and the same timing arcs at the ports.
+Stepping B is a change in metal alone: it wires spare cells of the base on
+Metal2 to Metal5 and Via1 to Via4, so the two share every mask up to
+Metal1 and those of TopVia1 and TopMetal1. They differ at the registers in
+one field, and inside the decoder in one step, as listed in the following
+table.
 
 =========================== ==================== =========================================
 Item                        Stepping A (base)    Stepping B (both late changes)
@@ -129,12 +134,15 @@ LOOP_CONTROL[21:12]         reserved, reads zero HOLD_THRESHOLD, RW, reset 0 (0 
 Frequency-loop integrator   updated every slot   held for a slot whose CORRELATION is below
                                                  HOLD_THRESHOLD
 Extrinsic scaling           3/4, truncated       11/16, rounded to nearest
-Scan chain 15               1,388 flops          1,398 flops
+Scan chain 14               1,388 flops          1,398 flops
 =========================== ==================== =========================================
 
-Both steppings carry the same 192 clusters of spare cells, each with
-inverters, a buffer, NAND2, NOR2, a multiplexer, an AOI and a scan flop
-(plan, section 9.6), so a later change can be made in metal alone on either.
+Both steppings carry 192 clusters of spare cells on a grid, each with
+inverters, a buffer, NAND2, NOR2, a multiplexer, an AOI, an XOR and a scan
+flop, and four fields of richer clusters (plan, section 9.6), so a later
+change can be made in metal alone on either. Stepping B uses 263 of the
+spares, and every spare kind of the grid still lies within 350 um of every
+point of the core.
 
 Software written for stepping A runs unchanged on stepping B, because the
 threshold resets to 0. Decoded blocks of weak transmissions can differ
@@ -144,8 +152,8 @@ between the steppings because of the scaling.
 =================
 
 ``make views`` writes the hand-off views of each routed revision to
-build/views/REVISION: base from the base layout, and eco2 from the layout
-that carries both late changes. Each view is written again only when the
+build/views/REVISION: base from the base layout, and metal from the
+metal-only layout that carries both late changes. Each view is written again only when the
 content of its inputs changes. The Liberty models are written at the slow,
 typical and fast corners, each in a session with only that corner's
 libraries and parasitics loaded and with the functional constraints less
