@@ -70,8 +70,8 @@ metal-only change from 1.4, the all-layer changes before.
 | Masks changed by stepping B | metal and via only (1.4) | | Metal2 to Metal5, Via1 to Via4 | | all layers | | all layers | own (compare_masks) |
 | Mutants caught, all and control | 85% and 70% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | sign-off mutants |
 | DRC and LVS, kit decks | clean | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | sign-off drc and lvs |
-| Kit DRC, main and density rules | clean | running (R025) | 9,216 off-grid SRAM pins, 140 density (R025) | 9,216 off-grid SRAM pins, 137 density (R022) | 9,216 off-grid SRAM pins, 137 density (R022) | 9,216 off-grid SRAM pins, 140 density (R019) | 9,216 off-grid SRAM pins, 140 density (R019) | make kit_drc |
-| Kit DRC, extra rules on tiles | clean | not run | not run | 10 M2.c1 in SRAMs (R021) | 10 M2.c1 in SRAMs (R022) | 10 M2.c1 in SRAMs (R019) | 10 M2.c1 in SRAMs (R019) | make kit_drc_extra |
+| Kit DRC, main and density rules | clean | 9,216 off-grid SRAM pins, 140 density (R025) | 9,216 off-grid SRAM pins, 140 density (R025) | 9,216 off-grid SRAM pins, 137 density (R022) | 9,216 off-grid SRAM pins, 137 density (R022) | 9,216 off-grid SRAM pins, 140 density (R019) | 9,216 off-grid SRAM pins, 140 density (R019) | make kit_drc |
+| Kit DRC, extra rules on tiles | clean | not run | running (R025) | 10 M2.c1 in SRAMs (R021) | 10 M2.c1 in SRAMs (R022) | 10 M2.c1 in SRAMs (R019) | 10 M2.c1 in SRAMs (R019) | make kit_drc_extra |
 | Cells added or resized, and moved, per ECO | 300 and 800 | | 0/0 (both changes, metal only); all layers: 101/0 (ECO 1), 100/0 (ECO 2) | | 99/0 (ECO 1), 98/0 (ECO 2) | | 166/0 (ECO 1), 100/0 (ECO 2) | sign-off goals |
 
 The 1.3 and 1.2 stepping B columns are the all-layer changes. The figures
@@ -119,11 +119,17 @@ clean checkout of b3aea75 with every own check passing (R024).
 
 Open, with the reason:
 
-- The kit's decks with every rule have not yet run on the 1.4 GDS. The
-  main and density rules are running on stepping B and then on the base
-  (R025); the extra rules on tiles and `make record` and `make release`
-  in the clean clone are not run yet. Until then the release bars of 1.4
-  are not shown.
+- The kit's main and density rules mark the kit's SRAM views and the
+  missing fill on both 1.4 steppings, rule for rule the same on each, and
+  nothing in the block's own cells or wires (R025): 9,216 off-grid Metal1
+  pins of the single-port SRAMs, 8 global densities and 132 windows (the
+  GDS carries no fill; 129 at 1.3). They are not a pass. The extra rules
+  on tiles are running on stepping B and have not run on the base.
+- `make release` in the clean clone of R024 ended with exit 0 on
+  npusch_rx, npusch_rx-eco1 and npusch_rx-eco2 (SIGNOFF PASS 30, 31 and
+  31, the record item passed); npusch_rx-metal was running. `make record`
+  has not run on its own, since `make -j 2 signoff SIGNOFF_FLAGS=--record`
+  wrote the record.
 - The clk tree as its stage builds it misses the plan's split before the
   touch-up: leaf spread 0.378 ns and skew with OCV 0.674 ns at the slow
   corner on the routed 1.4 base (0.459 and 0.818 ns on 1.3), against 0.25
