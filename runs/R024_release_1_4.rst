@@ -120,9 +120,13 @@ The metal-only change draws 0.05 mW more than the all-layer one: the old
 scaler cone stays in place and toggles, and the spare cells' wires are
 longer than those of cells placed where the change needs them.
 
-5. Not run here
+5. Release bars
 ===============
 
-The kit's decks with every rule on the 1.4 GDS are R025. `make record` was
-not run on its own, since `make -j 2 signoff SIGNOFF_FLAGS=--record` wrote
-the record; `make release` runs in the same clone afterwards.
+`make release` then ran in the same clone, with runs/signoff.csv as the
+signed-off run wrote it, and ended with exit 0 after 97 minutes: SIGNOFF
+PASS 30, 31, 31 and 31 on npusch_rx, npusch_rx-eco1, npusch_rx-eco2 and
+npusch_rx-metal, the record item passing on each. No stage was rebuilt.
+`make record` was not run on its own, since `make -j 2 signoff
+SIGNOFF_FLAGS=--record` wrote the record. The kit's decks with every rule
+on the 1.4 GDS are R025.

@@ -114,8 +114,9 @@ layers, clock tree, TopMetal1 and TopVia1, its proof against the RTL of
 both changes, the mask comparison with the base and its failing test on a
 copy with one cell moved, the own checks that name the spares taken and
 measure the fabric's reach after the change, the worst paths from
-sign-off's own timing, and SIGNOFF PASS on all four configurations from a
-clean checkout of b3aea75 with every own check passing (R024).
+sign-off's own timing, SIGNOFF PASS on all four configurations from a
+clean checkout of b3aea75 with every own check passing, and `make
+release` with exit 0 in that checkout (R024).
 
 Open, with the reason:
 
@@ -125,11 +126,11 @@ Open, with the reason:
   pins of the single-port SRAMs, 8 global densities and 132 windows (the
   GDS carries no fill; 129 at 1.3). They are not a pass. The extra rules
   on tiles are running on stepping B and have not run on the base.
-- `make release` in the clean clone of R024 ended with exit 0 on
-  npusch_rx, npusch_rx-eco1 and npusch_rx-eco2 (SIGNOFF PASS 30, 31 and
-  31, the record item passed); npusch_rx-metal was running. `make record`
-  has not run on its own, since `make -j 2 signoff SIGNOFF_FLAGS=--record`
-  wrote the record.
+- `make record` has not run on its own in 1.4, since `make -j 2 signoff
+  SIGNOFF_FLAGS=--record` wrote the record (R024). `make release` in the
+  same clean clone ended with exit 0 after 97 minutes: SIGNOFF PASS 30, 31,
+  31 and 31 on npusch_rx, npusch_rx-eco1, npusch_rx-eco2 and
+  npusch_rx-metal, each with the record item passed.
 - The clk tree as its stage builds it misses the plan's split before the
   touch-up: leaf spread 0.378 ns and skew with OCV 0.674 ns at the slow
   corner on the routed 1.4 base (0.459 and 0.818 ns on 1.3), against 0.25
