@@ -817,16 +817,43 @@ module combiner (
   logic        zero_last;
   logic        zero_pick_valid;
   logic [4:0]  zero_pick;
+  logic [23:0] zero_passed;
+  logic [23:0] zero_upper;
+  logic        zero_wrap;
+  logic [23:0] zero_upper_reach;
+  logic [23:0] zero_pending_reach;
+  logic [23:0] zero_candidates;
+  logic [23:0] zero_lower;
+  logic [23:0] zero_grant;
+  logic [11:0] zero_base;
+
+  // Round robin from the allocation after the last one zeroed, which
+  // zero_passed marks together with all below it. Two OR prefixes, over the
+  // pending allocations above it and over all of them, stand in for a
+  // priority loop, which synthesizes to a ripple chain too long for the cycle.
+  assign zero_upper      = zero_pending & ~zero_passed;
+  assign zero_wrap       = (zero_upper == 24'd0);
+  assign zero_pick_valid = (zero_pending != 24'd0);
 
   always_comb begin
-    zero_pick_valid = 1'b0;
-    zero_pick       = 5'd0;
-    for (int n = 23; n >= 0; n--) begin
-      if (zero_pending[n]) begin
-        zero_pick_valid = 1'b1;
-        zero_pick       = 5'(n);
-      end
+    zero_upper_reach   = zero_upper;
+    zero_pending_reach = zero_pending;
+    for (int step = 1; step < 24; step = 2 * step) begin
+      zero_upper_reach   = zero_upper_reach | (zero_upper_reach << step);
+      zero_pending_reach = zero_pending_reach | (zero_pending_reach << step);
     end
+  end
+
+  assign zero_candidates = zero_wrap ? zero_pending : zero_upper;
+  assign zero_lower      = zero_wrap ? {zero_pending_reach[22:0], 1'b0} : {zero_upper_reach[22:0], 1'b0};
+  assign zero_grant      = zero_candidates & ~zero_lower;
+
+  for (genvar b = 0; b < 5; b++) begin : g_zero_pick
+    assign zero_pick[b] = |(zero_grant & grant_mask(b, 1));
+  end
+
+  for (genvar b = 0; b < 12; b++) begin : g_zero_base
+    assign zero_base[b] = |(zero_grant & grant_mask(b, 144));
   end
 
   assign region_ready = ~zero_pending;
@@ -836,9 +863,11 @@ module combiner (
     if (!reset_n) begin
       zero_pending <= '0;
       zero_active  <= 1'b0;
+      zero_passed  <= '0;
     end else begin
       if (!zero_active & zero_pick_valid) begin
-        zero_active <= 1'b1;
+        zero_active  <= 1'b1;
+        zero_passed  <= ~zero_lower;
       end else if (zero_last) begin
         zero_active <= 1'b0;
       end
@@ -850,7 +879,7 @@ module combiner (
     if (!zero_active & zero_pick_valid) begin
       zero_allocation <= zero_pick;
       zero_count      <= 8'd0;
-      zero_address    <= 12'(zero_pick) * 12'd144;
+      zero_address    <= zero_base;
     end else if (zero_write) begin
       zero_count   <= zero_count + 8'd1;
       zero_address <= zero_address + 12'd1;
@@ -964,6 +993,13 @@ module combiner (
   // --------------------------------------------------------------------------
   // Functions
   // --------------------------------------------------------------------------
+  // Allocations n whose scale x n has the given bit set
+  function automatic logic [23:0] grant_mask(input int bit_index, input int scale);
+    for (int n = 0; n < 24; n++) begin
+      grant_mask[n] = ((scale * n) >> bit_index) & 1;
+    end
+  endfunction
+
   function automatic logic [4:0] bit_reverse(input logic [4:0] value);
     return {value[0], value[1], value[2], value[3], value[4]};
   endfunction

@@ -21,10 +21,13 @@ module ingress (
   input  logic [23:0][7:0]   desc_slots,
   input  logic [23:0][1:0]   desc_slot_repeat,
   input  logic [23:0]        alloc_active,
+  input  logic [23:0]        final_repetition,
   input  logic [23:0]        activate_pulse,
   input  logic               drop_clear_strobe,
   output logic [15:0]        drop_count,
   output logic [23:0][15:0]  desc_slots_received,
+  output logic               repetition_start,
+  output logic [4:0]         repetition_allocation,
 
   output logic               slot_enable,
   output logic               slot_write,
@@ -141,6 +144,8 @@ module ingress (
   logic [23:0][5:0]   queued;
   logic [23:0]        dmrs_stored;
   logic [23:0]        dmrs_in_flight;
+  logic [23:0]        slot_last;
+  logic [23:0]        last_taken;
   logic               dmrs_candidate_valid;
   logic               job_candidate_valid;
   logic               drop_clear;
@@ -194,9 +199,12 @@ module ingress (
     end
   end
 
+  // An allocation that has taken its last RE no longer matches, so the REs
+  // that follow on its tone go to the next allocation or are dropped.
   always_comb begin
     for (int n = 0; n < 24; n++) begin
-      match[n] = alloc_active[n] & (desc_carrier[n] == hold_carrier) & (desc_tone[n] == hold_tone);
+      match[n] = alloc_active[n] & ~last_taken[n]
+               & (desc_carrier[n] == hold_carrier) & (desc_tone[n] == hold_tone);
     end
   end
 
@@ -326,6 +334,9 @@ module ingress (
     end
   end
 
+  // Lowest index first is enough here. Each DMRS comes with six other REs of
+  // its slot, and the port takes one RE in four cycles, so DMRS arrive at most
+  // once in 28 cycles on average while the estimator starts one every 16.
   always_comb begin
     dmrs_pick_valid = 1'b0;
     dmrs_pick       = 5'd0;
@@ -501,6 +512,8 @@ module ingress (
   logic [23:0][5:0] written_set;
   logic [23:0][5:0] queued_set;
   logic [23:0][5:0] entry_clear;
+  logic [9:0]       look_codeword_slot;
+  logic [9:0]       look_codeword_last;
 
   assign write_select      = {24{write_start}} & (24'd1 << look_index);
   assign dmrs_select       = {24{dmrs_issue}} & (24'd1 << dmrs_candidate);
@@ -509,6 +522,11 @@ module ingress (
   assign data_select       = 6'd1 << data_index;
   assign job_symbol_select = 6'd1 << job_candidate_symbol;
   assign before_mask_done  = desc_scs[dmrs_done_allocation] ? 6'b001111 : 6'b000111;
+
+  // A DMRS is written only while none of its allocation is pending, so
+  // codeword_slot then holds the slot's place in its codeword repetition.
+  assign look_codeword_slot = codeword_slot[look_index];
+  assign look_codeword_last = ({2'd0, desc_slots[look_index]} << desc_slot_repeat[look_index]) - 10'd1;
 
   // Data REs after the DMRS queue at once when their slot's DMRS is done.
   // All others wait for the DMRS, which then queues every symbol before it,
@@ -530,6 +548,9 @@ module ingress (
   // or job candidate that may issue. An offer that is not taken clocks the
   // entry once with its value held. The queue state is cleared once its
   // allocation ends, so the gate opens for that clear only while a bit is set.
+  // slot_ready, slot_last and last_taken may stay set after the end until
+  // the unit clock next runs. They act only while the allocation is active,
+  // and its activation pulse runs the clock and clears them.
   logic        write_offer;
   logic        dmrs_offer;
   logic        job_offer;
@@ -553,7 +574,8 @@ module ingress (
     assign job_here   = job_offer & (job_candidate == 5'(n));
 
     assign state_clear[n]  = ~alloc_active[n] & ((written[n] != 6'd0) | (queued[n] != 6'd0)
-                                                | dmrs_stored[n] | slot_ready[n]);
+                                                | dmrs_stored[n] | slot_ready[n]
+                                                | slot_last[n] | last_taken[n]);
     assign state_update[n] = state_clear[n] | done_select[n]
                            | (alloc_active[n] & (write_here | dmrs_here | job_here));
     assign count_update[n] = activate_pulse[n] | (alloc_active[n] & dmrs_here);
@@ -580,12 +602,16 @@ module ingress (
         dmrs_stored[n]    <= 1'b0;
         dmrs_in_flight[n] <= 1'b0;
         slot_ready[n]     <= 1'b0;
+        slot_last[n]      <= 1'b0;
+        last_taken[n]     <= 1'b0;
       end else begin
         if (!alloc_active[n]) begin
           written[n]     <= 6'd0;
           queued[n]      <= 6'd0;
           dmrs_stored[n] <= 1'b0;
           slot_ready[n]  <= 1'b0;
+          slot_last[n]   <= 1'b0;
+          last_taken[n]  <= 1'b0;
         end else begin
           written[n] <= (written[n] | written_set[n]) & ~entry_clear[n];
           queued[n]  <= (queued[n] | queued_set[n]) & ~entry_clear[n];
@@ -596,6 +622,14 @@ module ingress (
             dmrs_stored[n] <= 1'b0;
           end else if (done_select[n]) begin
             slot_ready[n] <= 1'b1;
+          end
+
+          // Symbol 6 of the last slot of the last repetition is the last RE
+          if (write_select[n] & is_dmrs) begin
+            slot_last[n] <= (look_codeword_slot == look_codeword_last);
+          end
+          if (write_select[n] & ~is_dmrs & (data_index == 3'd5) & slot_last[n] & final_repetition[n]) begin
+            last_taken[n] <= 1'b1;
           end
         end
 
@@ -625,6 +659,23 @@ module ingress (
     end
   end
 
+  // The DMRS that opens a codeword repetition is reported to
+  // allocation_control, whose final_repetition follows two edges later, well
+  // before symbol 6 of the same slot.
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      repetition_start <= 1'b0;
+    end else begin
+      repetition_start <= write_start & is_dmrs & (look_codeword_slot == 10'd0);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (write_start) begin
+      repetition_allocation <= look_index;
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       job_pointer <= '0;
@@ -647,6 +698,7 @@ module ingress (
       hold_overrun : assert (!(transfer & ((hold_state == HOLD_LOOKUP) | (hold_state == HOLD_DECIDE))));
       done_in_flight : assert (!(dmrs_done & !dmrs_in_flight[dmrs_done_allocation]));
       pair_in_write : assert (!(pair_second & write_start));
+      write_after_last : assert (!(write_start & last_taken[look_index]));
     end
   end
 

@@ -214,8 +214,13 @@ module npusch_rx #(
   logic [23:0] combiner_busy;
   logic        block_push;
   logic [4:0]  block_allocation;
+  logic        queue_push;
+  logic [4:0]  queue_allocation;
   logic        region_freed;
   logic [4:0]  region_freed_allocation;
+  logic        repetition_start;
+  logic [4:0]  repetition_allocation;
+  logic [23:0] final_repetition;
 
   allocation_control u_allocation_control (
     .clk                     (clk),
@@ -225,17 +230,23 @@ module npusch_rx #(
     .register_reset          (register_reset),
     .activate_strobe         (activate_strobe),
     .cancel_strobe           (cancel_strobe),
+    .desc_repetitions        (desc_repetitions),
     .block_push              (block_push),
     .block_allocation        (block_allocation),
     .region_freed            (region_freed),
     .region_freed_allocation (region_freed_allocation),
     .ingress_busy            (ingress_busy),
     .combiner_busy           (combiner_busy),
+    .repetition_start        (repetition_start),
+    .repetition_allocation   (repetition_allocation),
     .alloc_active            (alloc_active),
     .alloc_waiting           (alloc_waiting),
     .alloc_region_free       (alloc_region_free),
     .activate_pulse          (activate_pulse),
-    .cancel_request          (cancel_request)
+    .cancel_request          (cancel_request),
+    .final_repetition        (final_repetition),
+    .queue_push              (queue_push),
+    .queue_allocation        (queue_allocation)
   );
 
   // --------------------------------------------------------------------------
@@ -263,45 +274,48 @@ module npusch_rx #(
   logic        job_absent;
 
   ingress u_ingress (
-    .clk                  (clk),
-    .reset_n              (core_reset_n),
-    .scan_en              (scan_en),
-    .phase                (phase),
-    .re_valid             (re_valid),
-    .re_ready             (re_ready),
-    .re_data_i            (re_data_i),
-    .re_data_q            (re_data_q),
-    .re_carrier           (re_carrier),
-    .re_tone              (re_tone),
-    .re_symbol            (re_symbol),
-    .desc_scs             (desc_scs),
-    .desc_carrier         (desc_carrier),
-    .desc_tone            (desc_tone),
-    .desc_slots           (desc_slots),
-    .desc_slot_repeat     (desc_slot_repeat),
-    .alloc_active         (alloc_active),
-    .activate_pulse       (activate_pulse),
-    .drop_clear_strobe    (drop_clear_strobe),
-    .drop_count           (drop_count),
-    .desc_slots_received  (desc_slots_received),
-    .slot_enable          (slot_enable),
-    .slot_write           (slot_write),
-    .slot_address         (slot_address),
-    .slot_write_data      (slot_write_data),
-    .dmrs_ready           (dmrs_ready),
-    .dmrs_start           (dmrs_start),
-    .dmrs_allocation      (dmrs_allocation),
-    .dmrs_first           (dmrs_first),
-    .dmrs_cover_index     (dmrs_cover_index),
-    .dmrs_restart         (dmrs_restart),
-    .dmrs_done            (dmrs_done),
-    .dmrs_done_allocation (dmrs_done_allocation),
-    .region_ready         (region_ready),
-    .job_start            (job_start),
-    .job_allocation       (job_allocation),
-    .job_symbol           (job_symbol),
-    .job_absent           (job_absent),
-    .ingress_busy         (ingress_busy)
+    .clk                   (clk),
+    .reset_n               (core_reset_n),
+    .scan_en               (scan_en),
+    .phase                 (phase),
+    .re_valid              (re_valid),
+    .re_ready              (re_ready),
+    .re_data_i             (re_data_i),
+    .re_data_q             (re_data_q),
+    .re_carrier            (re_carrier),
+    .re_tone               (re_tone),
+    .re_symbol             (re_symbol),
+    .desc_scs              (desc_scs),
+    .desc_carrier          (desc_carrier),
+    .desc_tone             (desc_tone),
+    .desc_slots            (desc_slots),
+    .desc_slot_repeat      (desc_slot_repeat),
+    .alloc_active          (alloc_active),
+    .final_repetition      (final_repetition),
+    .activate_pulse        (activate_pulse),
+    .drop_clear_strobe     (drop_clear_strobe),
+    .drop_count            (drop_count),
+    .desc_slots_received   (desc_slots_received),
+    .repetition_start      (repetition_start),
+    .repetition_allocation (repetition_allocation),
+    .slot_enable           (slot_enable),
+    .slot_write            (slot_write),
+    .slot_address          (slot_address),
+    .slot_write_data       (slot_write_data),
+    .dmrs_ready            (dmrs_ready),
+    .dmrs_start            (dmrs_start),
+    .dmrs_allocation       (dmrs_allocation),
+    .dmrs_first            (dmrs_first),
+    .dmrs_cover_index      (dmrs_cover_index),
+    .dmrs_restart          (dmrs_restart),
+    .dmrs_done             (dmrs_done),
+    .dmrs_done_allocation  (dmrs_done_allocation),
+    .region_ready          (region_ready),
+    .job_start             (job_start),
+    .job_allocation        (job_allocation),
+    .job_symbol            (job_symbol),
+    .job_absent            (job_absent),
+    .ingress_busy          (ingress_busy)
   );
 
   sram_512x64 u_slot_buffer (
@@ -595,8 +609,8 @@ module npusch_rx #(
     .desc_k                  (desc_k),
     .desc_f1                 (desc_f1),
     .desc_f2                 (desc_f2),
-    .block_push              (block_push),
-    .block_allocation        (block_allocation),
+    .block_push              (queue_push),
+    .block_allocation        (queue_allocation),
     .load_request            (load_request),
     .load_address            (load_address),
     .load_grant              (load_grant),

@@ -236,6 +236,9 @@ module register_file (
 
   assign activation_blocked = valid_written & write_data[0] & core_reset;
 
+  // A cancel is answered from the Active level just before the edge that
+  // takes the write. The core takes back a block that completes at that edge,
+  // so the answer holds.
   always_comb begin
     for (int n = 0; n < 24; n++) begin
       descriptor_hit[n]   = descriptor_write & (write_address[9:5] == 5'(n + 8));

@@ -63,9 +63,11 @@ module turbo_decoder #(
   logic load_done;
   logic loaded_pending;
   logic decoding;
+  logic queue_flush;
 
-  assign unit_enable = block_push || register_reset || queued_count != 5'd0 || load_active
-                    || load_done || loaded_pending || decoding || result_valid || region_freed;
+  assign unit_enable = block_push || register_reset || queue_flush || queued_count != 5'd0
+                    || load_active || load_done || loaded_pending || decoding || result_valid
+                    || region_freed;
 
   clock_gate u_root_gate (
     .clk         (clk),
@@ -83,14 +85,19 @@ module turbo_decoder #(
   logic [4:0] queue_head;
   logic       queue_pop;
   logic       load_start;
+  logic       flushing;
   logic       drop;
   logic       load_region_done;
   logic [4:0] load_region_allocation;
 
+  // The register reset drops every queued block, one a cycle, and the flush
+  // goes on after the reset until the queue is empty. A block can free its
+  // region only in a cycle where the load frees none.
   assign queue_head = queue_entry[queue_read];
+  assign flushing   = register_reset || queue_flush;
   assign load_start = !load_active && !load_done && !loaded_pending && queued_count != 5'd0
-                   && !register_reset;
-  assign drop       = register_reset && queued_count != 5'd0 && !load_region_done;
+                   && !flushing;
+  assign drop       = flushing && queued_count != 5'd0 && !load_region_done;
   assign queue_pop  = load_start || drop;
 
   for (genvar entry = 0; entry < 24; entry++) begin : g_queue_entry
@@ -140,10 +147,25 @@ module turbo_decoder #(
     end
   end
 
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      queue_flush <= 1'b0;
+    end else begin
+      queue_flush <= register_reset || (queue_flush && queued_count != 5'd0);
+    end
+  end
+
+  // No block is pushed while the flush runs. The register reset cancels every
+  // allocation, and one activated after it has its region zeroed (144 cycles)
+  // before it can complete, which takes longer than the flush.
   /* verilator lint_off SYNCASYNCNET */
   queue_never_overflows : assert property (
     @(posedge gated_clk) disable iff (reset_n !== 1'b1)
     !(block_push && queued_count == 5'd24 && !queue_pop));
+
+  flush_takes_no_push : assert property (
+    @(posedge gated_clk) disable iff (reset_n !== 1'b1)
+    !(flushing && block_push));
   /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
