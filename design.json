@@ -64,16 +64,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=smoke +seed=1",
+      "+test=smoke,shared_tone +seed=1",
       "+test=offsets +seed=1",
       "+test=reuse +seed=1",
-      "+test=saturated +seed=1",
+      "+test=saturated,zero_order +seed=1",
       "+test=absent +seed=1",
       "+test=weak128 +seed=1",
       "+test=nco375 +seed=1",
       "+test=backpressure +seed=1",
-      "+test=resets +seed=1",
-      "+test=phases +seed=1",
+      "+test=resets,reset_flush +seed=1",
+      "+test=phases,cancel_race +seed=1",
       "+test=registers +seed=1"
     ],
     "timescale": "1ns/1ps"

@@ -225,6 +225,7 @@ module npusch_rx_tb;
   // ==========================================================================
   int              error_count   = 0;
   longint unsigned last_progress = 0;
+  real             test_start_ns = 0.0;
   bit              finished      = 1'b0;
 
   function automatic void finish_run();
@@ -267,8 +268,8 @@ module npusch_rx_tb;
       report_error($sformatf("watchdog: no progress for %0d clk cycles", PROGRESS_LIMIT));
       finish_run();
     end
-    if ($realtime > max_time_ns) begin
-      report_error($sformatf("watchdog: run longer than %0.0f ns", max_time_ns));
+    if ($realtime - test_start_ns > max_time_ns) begin
+      report_error($sformatf("watchdog: test longer than %0.0f ns", max_time_ns));
       finish_run();
     end
   end
@@ -1490,6 +1491,278 @@ module npusch_rx_tb;
   endtask
 
   // ==========================================================================
+  // Single-slot allocations
+  // ==========================================================================
+  // K 40 (F1 3, F2 10), one slot at 15 kHz
+  localparam logic [31:0] SHORT_BLOCK   = {5'd0, 9'd10, 9'd3, 9'd40};
+  localparam logic [31:0] SINGLE_SLOT   = 32'h0000_0001;
+  localparam logic [31:0] STATE_WAITING = 32'h0000_0800;
+
+  // Allocation n takes carrier n mod 4 and tone n / 4
+  function automatic logic [31:0] single_slot_control(int index);
+    return 32'h1 | (32'(index % 4) << 2) | (32'(index / 4) << 4);
+  endfunction
+
+  function automatic logic [127:0] single_slot_re(int index, int symbol);
+    logic [127:0] record;
+    record        = unmatched_re();
+    record[27:26] = 2'(index % 4);
+    record[25:20] = 6'(index / 4);
+    record[19:12] = 8'(symbol);
+    return record;
+  endfunction
+
+  task automatic activate_single_slot(input int index);
+    write_expect(descriptor_address(index, DESC_BLOCK), SHORT_BLOCK, RESP_OKAY);
+    write_expect(descriptor_address(index, DESC_LENGTH), SINGLE_SLOT, RESP_OKAY);
+    write_expect(descriptor_address(index, DESC_CTRL), single_slot_control(index), RESP_OKAY);
+  endtask
+
+  function automatic string response_name(logic [1:0] response);
+    if (response === RESP_OKAY)
+      return "OKAY";
+    if (response === RESP_SLVERR)
+      return "SLVERR";
+    return $sformatf("%b", response);
+  endfunction
+
+  // Port log, sampled on the falling clk edge where both the bench's inputs
+  // and the outputs have settled. Each entry holds the cycle count after the
+  // edge that completes the handshake.
+  longint unsigned write_accept_cycle = 0;
+  longint unsigned header_cycle [ALLOCATIONS];
+  logic [31:0]     header_word  [ALLOCATIONS];
+  int              header_count [ALLOCATIONS];
+
+  task automatic clear_port_log();
+    for (int n = 0; n < ALLOCATIONS; n++) begin
+      header_cycle[n] = 0;
+      header_word[n]  = '0;
+      header_count[n] = 0;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    // axil_clk is low here when the next clk edge is an axil_clk edge
+    if (axil_clk === 1'b0 && s_axil_awvalid && s_axil_awready === 1'b1)
+      write_accept_cycle = cycle + 1;
+    if (m_axis_tvalid === 1'b1 && m_axis_tready && m_axis_tuser === 1'b1 && m_axis_tdata[4:0] < ALLOCATIONS) begin
+      header_cycle[m_axis_tdata[4:0]] = cycle + 1;
+      header_word[m_axis_tdata[4:0]]  = m_axis_tdata;
+      header_count[m_axis_tdata[4:0]]++;
+    end
+  end
+
+  // ==========================================================================
+  // Test: cancel_race
+  // ==========================================================================
+  // The stream is stalled behind RACE_AHEAD completed blocks, so no
+  // allocation of the sweep can leave Waiting before the stream is released.
+  // At each step the cancel follows the allocation's last RE by two more clk
+  // cycles. re_ready keeps the parity of the core reset release, so the sweep
+  // runs after a release on either parity to reach every offset.
+  localparam int RACE_AHEAD  = 4;
+  localparam int RACE_STEPS  = 9;
+  localparam int RACE_LEAD   = 48;
+  localparam int DRAIN_LIMIT = 2_000;
+
+  // An activation zeroes its 144-word region first. Waiting that out lets
+  // every RE be combined as it arrives, which keeps the sweep's timing.
+  localparam int ZEROING_CYCLES = 200;
+
+  task automatic cancel_sweep(input int parity);
+    longint unsigned start;
+    longint unsigned last_re  [ALLOCATIONS];
+    longint unsigned accepted [ALLOCATIONS];
+    logic [1:0]      answer   [ALLOCATIONS];
+    logic [31:0]     data;
+    logic [1:0]      response;
+    bit              completed;
+    bit              taken;
+    int              index;
+    int              refused;
+
+    core_reset_on_parity(parity);
+    poll(REG_STATUS, 32'h0, STATUS_CORE_RESET, DRAIN_TIMEOUT, "cancel_race: CORE_RESET clear");
+    start_case(1'b0);
+    clear_port_log();
+    tready_low_until = '1;
+
+    // Blocks ahead
+    for (index = 0; index < RACE_AHEAD; index++) begin
+      activate_single_slot(index);
+      repeat (ZEROING_CYCLES)
+        clk_tick();
+      for (int symbol = 0; symbol < 7; symbol++)
+        offer_re(single_slot_re(index, symbol), 1'b0, taken);
+    end
+    poll(descriptor_address(RACE_AHEAD - 1, DESC_STATUS), STATE_WAITING, STATE_MASK, DRAIN_TIMEOUT,
+         "cancel_race: last block ahead Waiting");
+
+    // Sweep
+    refused = 0;
+    for (int step = 0; step < RACE_STEPS; step++) begin
+      index = RACE_AHEAD + step;
+      activate_single_slot(index);
+      repeat (ZEROING_CYCLES)
+        clk_tick();
+      for (int symbol = 0; symbol < 7; symbol++)
+        offer_re(single_slot_re(index, symbol), 1'b0, taken);
+      last_re[index] = last_re_cycle;
+      while (cycle < last_re[index] + longint'(RACE_LEAD + 2 * step))
+        clk_tick();
+      axil_write(descriptor_address(index, DESC_CTRL), single_slot_control(index) & ~32'h1, 4'hF,
+                 response, completed);
+      accepted[index] = write_accept_cycle;
+      answer[index]   = response;
+      $display("%0.1f ns: allocation %0d, last RE at cycle %0d, cancel taken at cycle %0d (%0d later), %s",
+               $realtime, index, last_re[index], accepted[index], accepted[index] - last_re[index],
+               completed ? response_name(response) : "no response");
+
+      // Draining, then Idle
+      if (completed && response === RESP_OKAY) begin
+        start = cycle;
+        do
+          read_value(descriptor_address(index, DESC_STATUS), data);
+        while ((data & STATE_MASK) !== STATE_IDLE && cycle < start + DRAIN_LIMIT);
+        if ((data & STATE_MASK) !== STATE_IDLE)
+          report_error({$sformatf("cancel_race: allocation %0d, cancel answered OKAY at cycle %0d (%0d after its last RE), ",
+                                  index, accepted[index], accepted[index] - last_re[index]),
+                        $sformatf("reads DESC_STATUS %h %0d clk cycles later; ", data, cycle - start),
+                        "a cancelled allocation drains and becomes Idle (interface specification, section 4.4)"});
+      end else if (completed && response === RESP_SLVERR) begin
+        refused++;
+      end else if (completed) begin
+        report_error($sformatf("cancel_race: allocation %0d, cancel answered %b", index, response));
+      end
+    end
+
+    // Every allocation of the sweep stayed behind the stalled queue
+    read_value(descriptor_address(RACE_AHEAD - 1, DESC_STATUS), data);
+    if ((data & STATE_MASK) !== STATE_WAITING)
+      report_error($sformatf("cancel_race: allocation %0d left Waiting during the sweep (DESC_STATUS %h)",
+                             RACE_AHEAD - 1, data));
+    if (refused == 0 || refused == RACE_STEPS)
+      report_error($sformatf("cancel_race: %0d of %0d cancels refused, so the sweep missed the offset where they turn to SLVERR",
+                             refused, RACE_STEPS));
+
+    tready_low_until = 0;
+    wait_for_packets(RACE_AHEAD + refused, "cancel_race");
+    settle("cancel_race");
+
+    // Blocks against answers
+    for (index = 0; index < RACE_AHEAD; index++)
+      if (header_count[index] != 1)
+        report_error($sformatf("cancel_race: allocation %0d completed ahead of the sweep and delivered %0d blocks",
+                               index, header_count[index]));
+    for (index = RACE_AHEAD; index < RACE_AHEAD + RACE_STEPS; index++) begin
+      if (answer[index] === RESP_OKAY && header_count[index] != 0)
+        report_error({$sformatf("cancel_race: allocation %0d, cancel answered OKAY at cycle %0d (%0d after its last RE), ",
+                                index, accepted[index], accepted[index] - last_re[index]),
+                      $sformatf("block delivered at cycle %0d (header %h); ", header_cycle[index], header_word[index]),
+                      "a cancel of an Active allocation produces no block, and one of a Waiting allocation ",
+                      "is refused (interface specification, sections 4.2 and 4.4)"});
+      if (answer[index] === RESP_SLVERR && header_count[index] != 1)
+        report_error({$sformatf("cancel_race: allocation %0d, cancel answered SLVERR at cycle %0d (%0d after its last RE), ",
+                                index, accepted[index], accepted[index] - last_re[index]),
+                      $sformatf("%0d blocks delivered; ", header_count[index]),
+                      "a refused cancel leaves the allocation Waiting, and its block follows ",
+                      "(interface specification, sections 4.2 and 4.4)"});
+    end
+  endtask
+
+  task automatic test_cancel_race();
+    for (int parity = 0; parity < 2; parity++)
+      cancel_sweep(parity);
+  endtask
+
+  // ==========================================================================
+  // Test: reset_flush
+  // ==========================================================================
+  // Every allocation completes with the stream stalled, so the decoder queue
+  // is full when the register reset of the minimum length arrives.
+  localparam int REGISTER_RESET_MIN = 8;
+  localparam int FLUSH_STABLE       = 2_000;
+  localparam int FLUSH_GAP          = 200;
+
+  task automatic test_reset_flush();
+    logic [31:0]     data;
+    logic [31:0]     previous;
+    logic [23:0]     waiting;
+    longint unsigned reset_cycle;
+    longint unsigned start;
+    bit              taken;
+
+    start_case(1'b0);
+    clear_port_log();
+    tready_low_until = '1;
+
+    // Every allocation complete
+    for (int n = 0; n < ALLOCATIONS; n++)
+      activate_single_slot(n);
+    for (int symbol = 0; symbol < 7; symbol++)
+      for (int n = 0; n < ALLOCATIONS; n++)
+        offer_re(single_slot_re(n, symbol), 1'b1, taken);
+    re_valid = 1'b0;
+    for (int n = 0; n < ALLOCATIONS; n++)
+      poll(descriptor_address(n, DESC_STATUS), 32'h0, STATE_ACTIVE, DRAIN_TIMEOUT,
+           $sformatf("reset_flush: allocation %0d complete", n));
+
+    // The decoder fills up behind the stalled stream. Queued blocks are
+    // taken once REGION_FREE holds still.
+    start = cycle;
+    read_value(REG_REGION_FREE, previous);
+    forever begin
+      repeat (FLUSH_STABLE)
+        clk_tick();
+      read_value(REG_REGION_FREE, data);
+      if (data === previous || cycle > start + DRAIN_TIMEOUT)
+        break;
+      previous = data;
+    end
+    waiting = '0;
+    for (int n = 0; n < ALLOCATIONS; n++) begin
+      read_value(descriptor_address(n, DESC_STATUS), data);
+      waiting[n] = (data & STATE_MASK) === STATE_WAITING;
+    end
+    $display("%0.1f ns: %0d blocks waiting (%h)", $realtime, $countones(waiting), waiting);
+    if (waiting == '0)
+      report_error("reset_flush: no block waits in the decoder queue before the register reset");
+
+    // Register reset of the minimum length
+    axil_tick();
+    reset_cycle = cycle;
+    axil_rst_n  = 1'b0;
+    repeat (REGISTER_RESET_MIN)
+      axil_tick();
+    axil_rst_n = 1'b1;
+    wait_register_release();
+    repeat (FLUSH_GAP)
+      clk_tick();
+
+    // Queue flushed
+    for (int n = 0; n < ALLOCATIONS; n++) begin
+      if (waiting[n]) begin
+        read_value(descriptor_address(n, DESC_STATUS), data);
+        if ((data & STATE_MASK) !== STATE_IDLE)
+          report_error({$sformatf("reset_flush: allocation %0d reads DESC_STATUS %h after the register reset ", n, data),
+                        $sformatf("of %0d axil_clk cycles from cycle %0d; ", REGISTER_RESET_MIN, reset_cycle),
+                        "a block waiting in the decoder queue is dropped and its region freed ",
+                        "(interface specification, section 5.2)"});
+      end
+    end
+
+    tready_low_until = 0;
+    settle("reset_flush");
+    for (int n = 0; n < ALLOCATIONS; n++)
+      if (waiting[n] && header_count[n] != 0)
+        report_error({$sformatf("reset_flush: allocation %0d waited in the decoder queue at the register reset ", n),
+                      $sformatf("(cycle %0d), block delivered at cycle %0d (header %h); ",
+                                reset_cycle, header_cycle[n], header_word[n]),
+                      "a block waiting at the register reset is dropped (interface specification, section 5.2)"});
+  endtask
+
+  // ==========================================================================
   // Test: phases
   // ==========================================================================
   // The synchronizer releases two edges after rst_n rises, which is an edge
@@ -1725,38 +1998,477 @@ module npusch_rx_tb;
   endtask
 
   // ==========================================================================
-  // Main sequence
+  // Reference allocation
   // ==========================================================================
-  initial begin : main
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cases=%s", case_root));
-    void'($value$plusargs("max_ns=%f", max_time_ns));
-    player_state = seed_state(seed, 1);
-    tready_state = seed_state(seed, 2);
-    axil_state   = seed_state(seed, 3);
-    gap_state    = seed_state(seed, 4);
-    for (int n = 0; n < ALLOCATIONS; n++)
-      control_written[n] = '0;
-    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+  // The first allocation that a case activates, kept so that a test can place
+  // it on other descriptors and tones. Its block depends only on the fields,
+  // the samples and the global registers. With those as in the case, the
+  // case's packet serves on any descriptor once ALLOCATION and SEQUENCE are set.
+  localparam int REFERENCE_DEPTH = 1024;
 
-    clk_tick();
-    power_on_reset();
+  logic [31:0]  reference_control = '0;
+  logic [31:0]  reference_fields [4];
+  logic [127:0] reference_res [REFERENCE_DEPTH];
+  logic [31:0]  reference_packet [16];
+  int           reference_re_count = 0;
+  int           reference_beats    = 0;
 
-    case (test_name)
+  function automatic bit take_reference(string name);
+    logic [127:0] record;
+    logic [11:0]  address;
+    logic [11:0]  offset;
+    int           index;
+    int           activation;
+    int           position;
+    if (!load_case(name))
+      return 1'b0;
+
+    // Activation
+    activation = -1;
+    index      = 0;
+    for (int i = 0; i < stimulus_length && activation < 0; i++) begin
+      record  = stimulus[i];
+      address = record[123:112];
+      if (record[127:124] == OP_WRITE && record[75:74] == RESP_OKAY && record[80]
+          && is_descriptor(address) && descriptor_offset(address) == DESC_CTRL) begin
+        activation        = i;
+        index             = descriptor_index(address);
+        reference_control = record[111:80];
+      end
+    end
+    if (activation < 0) begin
+      report_error($sformatf("case %s activates no allocation", name));
+      return 1'b0;
+    end
+
+    // DESC_BLOCK to DESC_DMRS as last written before the activation
+    for (int word = 0; word < 4; word++)
+      reference_fields[word] = '0;
+    for (int i = 0; i < activation; i++) begin
+      record  = stimulus[i];
+      address = record[123:112];
+      offset  = descriptor_offset(address);
+      if (record[127:124] == OP_WRITE && record[75:74] == RESP_OKAY && record[79:76] == 4'hF
+          && is_descriptor(address) && descriptor_index(address) == index
+          && offset >= DESC_BLOCK && offset <= DESC_DMRS)
+        reference_fields[offset / 4 - 1] = record[111:80];
+    end
+
+    // REs on its tone, less those on symbol 7
+    reference_re_count = 0;
+    for (int i = activation + 1; i < stimulus_length && reference_re_count < REFERENCE_DEPTH; i++) begin
+      record = stimulus[i];
+      if (record[127:124] == OP_RE && record[27:26] == reference_control[3:2]
+          && record[25:20] == reference_control[9:4] && record[14:12] != 3'd7) begin
+        reference_res[reference_re_count] = record;
+        reference_re_count++;
+      end
+    end
+
+    // Its packet
+    position = 0;
+    while (position < packet_word_total && packet_words[position][4:0] != 5'(index))
+      position += 1 + payload_beats(packet_words[position]);
+    if (position >= packet_word_total) begin
+      report_error($sformatf("case %s has no packet of allocation %0d", name, index));
+      return 1'b0;
+    end
+    reference_beats = 1 + payload_beats(packet_words[position]);
+    for (int beat = 0; beat < reference_beats; beat++)
+      reference_packet[beat] = packet_words[position + beat];
+    $display("reference: allocation %0d of case %s, %0d REs, K = %0d", index, name,
+             reference_re_count, reference_packet[0][19:11]);
+    return 1'b1;
+  endfunction
+
+  // Fields of the reference on descriptor n, SLOTS replaced when slots > 0
+  task automatic place_reference(input int index, input int slots);
+    logic [31:0] value;
+    for (int word = 0; word < 4; word++) begin
+      value = reference_fields[word];
+      if (12'(4 * (word + 1)) == DESC_LENGTH && slots > 0)
+        value[7:0] = 8'(slots);
+      write_expect(descriptor_address(index, 12'(4 * (word + 1))), value, RESP_OKAY);
+    end
+  endtask
+
+  function automatic logic [31:0] reference_activation(int carrier, int tone);
+    logic [31:0] value;
+    value      = reference_control;
+    value[0]   = 1'b1;
+    value[3:2] = 2'(carrier);
+    value[9:4] = 6'(tone);
+    return value;
+  endfunction
+
+  // Reference REs from first on, back to back on one tone
+  task automatic send_reference(input int carrier, input int tone, input int first, input int count);
+    logic [127:0] record;
+    bit           taken;
+    for (int i = first; i < first + count; i++) begin
+      record        = reference_res[i];
+      record[27:26] = 2'(carrier);
+      record[25:20] = 6'(tone);
+      offer_re(record, i + 1 < first + count, taken);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: zero_order
+  // ==========================================================================
+  // Regions are zeroed one after another, 144 words each, so a region is zero
+  // at most 24 x 144 = 3,456 cycles after its activation whatever the other
+  // descriptors do (interface specification, section 4.3). Each activation
+  // here gets its one slot right away, so it completes and leaves Active
+  // (section 4.4) once its held REs are combined. 1,000 cycles are allowed
+  // for that combining and for the read that sees it.
+  localparam int ZERO_BOUND    = 24 * 144 + 1_000;
+  localparam int ZERO_DURATION = 20_000;
+  localparam int ZERO_REUSED   = 4;
+
+  // Activation and the first slot of the reference
+  task automatic activate_one_slot(input int index, output longint unsigned activated);
+    write_expect(descriptor_address(index, DESC_CTRL), reference_activation(index % 4, index / 4),
+                 RESP_OKAY);
+    activated = cycle;
+    send_reference(index % 4, index / 4, 0, 7);
+  endtask
+
+  task automatic test_zero_order();
+    longint unsigned activated [ALLOCATIONS];
+    bit              watched [ALLOCATIONS];
+    bit              overdue [ALLOCATIONS];
+    longint unsigned start;
+    longint unsigned longest;
+    logic [31:0]     status;
+    int              activations;
+    int              open;
+    string           rule;
+
+    if (!take_reference("smoke"))
+      return;
+
+    // ITER_LIMIT = 1 keeps decoding short at SISO_COUNT = 1. Descriptors 0 to
+    // 3 then come back to Idle fast enough to keep region zeroing busy.
+    write_expect(REG_CONTROL, 32'h0000_0011, RESP_OKAY);
+    start_case(1'b0);
+    for (int n = 0; n < ALLOCATIONS; n++) begin
+      watched[n] = 1'b0;
+      overdue[n] = 1'b0;
+      place_reference(n, 1);
+    end
+    activations = 0;
+    longest     = 0;
+    rule        = "a region is zeroed within 3,456 cycles of activation (interface specification, section 4.3)";
+
+    // Descriptors 4 to 23 one after another
+    for (int n = ZERO_REUSED; n < ALLOCATIONS; n++) begin
+      activate_one_slot(n, activated[n]);
+      watched[n] = 1'b1;
+      activations++;
+    end
+
+    // Then 0 to 3 whenever they read Idle, every activation watched
+    start = cycle;
+    open  = ALLOCATIONS - ZERO_REUSED;
+    while (cycle < start + ZERO_DURATION
+           || (open > 0 && cycle < start + ZERO_DURATION + 2 * ZERO_BOUND)) begin
+      open = 0;
+      for (int n = 0; n < ALLOCATIONS; n++) begin
+        if (watched[n] || (n < ZERO_REUSED && cycle < start + ZERO_DURATION)) begin
+          read_value(descriptor_address(n, DESC_STATUS), status);
+          if (watched[n] && status[12] !== 1'b1) begin
+            watched[n] = 1'b0;
+            if (cycle - activated[n] > longest)
+              longest = cycle - activated[n];
+          end else if (watched[n] && !overdue[n] && cycle > activated[n] + ZERO_BOUND) begin
+            overdue[n] = 1'b1;
+            report_error($sformatf("zero_order: allocation %0d reads ACTIVE at cycle %0d, activated at cycle %0d; %s",
+                                   n, cycle, activated[n], rule));
+          end else if (!watched[n] && (status & STATE_MASK) == STATE_IDLE) begin
+            activate_one_slot(n, activated[n]);
+            watched[n] = 1'b1;
+            activations++;
+          end
+        end
+        if (watched[n])
+          open++;
+      end
+    end
+    $display("zero_order: %0d activations, at most %0d cycles in Active", activations, longest);
+    wait_for_packets(activations, "zero_order");
+    settle("zero_order");
+  endtask
+
+  // ==========================================================================
+  // Test: shared_tone
+  // ==========================================================================
+  // Two descriptors on one tone: the lower index takes every RE until it has
+  // taken its last one, the higher one the REs that follow (interface
+  // specification, sections 2.3 and 3.3). One more RE after both is dropped.
+  // At most two blocks are queued, so the higher one's block follows its last
+  // RE within 2 x 10,500 + 1,000 cycles at SISO_COUNT = 1 (section 4.5).
+  localparam int SHARED_CARRIER = 1;
+  localparam int SHARED_TONE    = 21;
+  localparam int SHARED_GAP     = 48;
+  localparam int SHARED_WAIT    = 2 * 10_500 + 1_000;
+
+  task automatic test_shared_tone();
+    logic [31:0]     activation;
+    logic [31:0]     status;
+    logic [31:0]     drops;
+    logic [127:0]    extra;
+    longint unsigned lower_last;
+    longint unsigned upper_last;
+    longint unsigned extra_cycle;
+    longint unsigned last;
+    int              lower;
+    int              upper;
+    int              gap;
+    int              position;
+    int              allocation;
+    int              errors;
+    bit              taken;
+    string           what;
+    string           taking_rule;
+    string           dropping_rule;
+
+    if (!take_reference("smoke"))
+      return;
+    activation    = reference_activation(SHARED_CARRIER, SHARED_TONE);
+    taking_rule   = "REs after the lower index's last RE go to the higher one (interface specification, section 3.3)";
+    dropping_rule = "an RE that no allocation takes is counted in DROP_COUNT (interface specification, section 2.3)";
+
+    for (int round = 0; round < 4; round++) begin
+      lower = 3 * round;
+      upper = ALLOCATIONS - 1 - 3 * round;
+      gap   = SHARED_GAP * round;
+      what  = $sformatf("shared_tone: allocations %0d and %0d, gap %0d", lower, upper, gap);
+      $display("%0.1f ns: %s", $realtime, what);
+
+      // Both Active on carrier 1, tone 21
+      place_reference(lower, 0);
+      place_reference(upper, 0);
+      write_expect(descriptor_address(lower, DESC_CTRL), activation, RESP_OKAY);
+      write_expect(descriptor_address(upper, DESC_CTRL), activation, RESP_OKAY);
+      clear_counters();
+
+      // The reference block from each, lower first
+      position = 0;
+      for (int packet = 0; packet < 2; packet++) begin
+        for (int beat = 0; beat < reference_beats; beat++)
+          packet_words[position + beat] = reference_packet[beat];
+        packet_words[position][4:0]   = 5'(packet == 0 ? lower : upper);
+        packet_words[position][31:20] = 12'(packet);
+        position += reference_beats;
+      end
+      packet_words[position] = 32'hFFFF_FFFF;
+      packet_word_total      = position;
+      packet_total           = 2;
+      start_case(1'b1);
+      errors = error_count;
+
+      // Lower's slots, the gap, upper's slots, the gap, one more RE
+      send_reference(SHARED_CARRIER, SHARED_TONE, 0, reference_re_count);
+      lower_last = last_re_cycle;
+      repeat (gap)
+        clk_tick();
+      send_reference(SHARED_CARRIER, SHARED_TONE, 0, reference_re_count);
+      upper_last = last_re_cycle;
+      repeat (gap)
+        clk_tick();
+      extra          = reference_res[0];
+      extra[27:26]   = 2'(SHARED_CARRIER);
+      extra[25:20]   = 6'(SHARED_TONE);
+      extra[19:15]   = reference_res[reference_re_count - 1][19:15] + 5'd1;
+      offer_re(extra, 1'b0, taken);
+      extra_cycle = last_re_cycle;
+
+      // Both blocks
+      while (packets_in_case < 2 && cycle < upper_last + SHARED_WAIT)
+        clk_tick();
+      wait_quiet(QUIET_CYCLES);
+      sink_strict = 1'b0;
+      if (error_count > errors)
+        report_error($sformatf("%s: blocks not as the model gives (errors above), last REs at cycles %0d and %0d; %s",
+                               what, lower_last, upper_last, taking_rule));
+      for (int packet = 0; packet < 2; packet++) begin
+        allocation = packet == 0 ? lower : upper;
+        last       = packet == 0 ? lower_last : upper_last;
+        if (!done_mask[allocation])
+          report_error($sformatf("%s: no block from allocation %0d by cycle %0d, last RE at cycle %0d; %s",
+                                 what, allocation, cycle, last, taking_rule));
+      end
+      read_value(REG_DROP_COUNT, drops);
+      if (drops[15:0] !== 16'd1)
+        report_error($sformatf("%s: DROP_COUNT %0d after the RE at cycle %0d, expected 1; %s",
+                               what, drops[15:0], extra_cycle, dropping_rule));
+
+      // Both Idle again, a stuck one cancelled
+      for (int packet = 0; packet < 2; packet++) begin
+        allocation = packet == 0 ? lower : upper;
+        last       = packet == 0 ? lower_last : upper_last;
+        read_value(descriptor_address(allocation, DESC_STATUS), status);
+        if ((status & STATE_MASK) == STATE_ACTIVE) begin
+          report_error($sformatf("%s: allocation %0d reads ACTIVE at cycle %0d, last RE at cycle %0d; %s",
+                                 what, allocation, cycle, last, taking_rule));
+          write_expect(descriptor_address(allocation, DESC_CTRL), activation & ~32'h1, RESP_OKAY);
+        end
+      end
+      settle(what);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test list
+  // ==========================================================================
+  // A case after the first starts as at time zero. Both resets are asserted
+  // in the cycle before an axil_clk rising edge, the checks are off until
+  // the power-on reset turns them on, and the bench's own state and random
+  // streams go back to their start values.
+  task automatic restart_bench();
+    while (axil_clk !== 1'b0)
+      clk_tick();
+    core_checks_on     = 1'b0;
+    register_checks_on = 1'b0;
+    assert_resets(RESET_BOTH);
+    scan_mode          = 1'b0;
+
+    // Ports idle
+    re_valid       = 1'b0;
+    re_data_i      = '0;
+    re_data_q      = '0;
+    re_carrier     = '0;
+    re_tone        = '0;
+    re_symbol      = '0;
+    s_axil_awaddr  = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata   = '0;
+    s_axil_wstrb   = '0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_bready  = 1'b0;
+    s_axil_araddr  = '0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready  = 1'b0;
+
+    // Sink and player
+    sink_strict       = 1'b0;
+    expected_pointer  = 0;
+    sequence_base     = '0;
+    in_packet         = 1'b0;
+    beats_left        = 0;
+    current_header    = '0;
+    packets_in_case   = 0;
+    sequence_counter  = 0;
+    block_counter     = 0;
+    done_mask         = '0;
+    forbidden_mask    = '0;
+    tready_low_until  = 0;
+    tready_random     = 1'b0;
+    tready_value      = 1'b1;
+    tready_run        = 0;
+    axil_drive_phase  = 0;
+    axil_random       = 1'b0;
+    transfer_cycles   = 0;
+    re_gaps           = 1'b0;
+    re_stop           = 1'b0;
+    block_count_base  = '0;
+    drain_pending     = 1'b0;
+    stimulus_length   = 0;
+    packet_word_total = 0;
+    packet_total      = 0;
+    case_allocations  = '0;
+    spare             = ALLOCATIONS - 1;
+    spare_scramble    = '0;
+    first_re_record   = 0;
+    re_record_count   = 0;
+    targeted_done     = 1'b0;
+
+    // Cycle marks from the new start
+    last_progress    = cycle;
+    last_beat_cycle  = cycle;
+    last_tlast_cycle = cycle;
+    last_re_cycle    = cycle;
+    drain_start      = cycle;
+    test_start_ns    = $realtime;
+  endtask
+
+  function automatic void split_tests(input string list, output string names [$]);
+    int first;
+    names = {};
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i == first)
+          report_error($sformatf("test list '%s' has an empty name at character %0d", list, i));
+        else
+          names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
       "resets": test_resets();
+      "cancel_race": test_cancel_race();
+      "reset_flush": test_reset_flush();
       "phases": test_phases();
       "registers": test_registers();
+      "zero_order": test_zero_order();
+      "shared_tone": test_shared_tone();
       default: begin
-        if (test_name == "backpressure") begin
+        if (name == "backpressure") begin
           tready_random = 1'b1;
           re_gaps       = 1'b1;
           axil_random   = 1'b1;
         end
-        if (load_case(test_name))
-          play_case(test_name);
+        if (load_case(name))
+          play_case(name);
       end
     endcase
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+  initial begin : main
+    string names [$];
+    int    errors_before;
+    int    failures_before;
+    int    errors;
+    int    failures;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("max_ns=%f", max_time_ns));
+    split_tests(test_name, names);
+
+    for (int index = 0; index < names.size(); index++) begin
+      if (index > 0)
+        restart_bench();
+      player_state = seed_state(seed, 1);
+      tready_state = seed_state(seed, 2);
+      axil_state   = seed_state(seed, 3);
+      gap_state    = seed_state(seed, 4);
+      for (int n = 0; n < ALLOCATIONS; n++)
+        control_written[n] = '0;
+      $display("test %s seed %0d clk period %0.3f ns", names[index], seed, period_ns);
+      errors_before   = error_count;
+      failures_before = checker_failures;
+
+      clk_tick();
+      power_on_reset();
+      run_test(names[index]);
+
+      // Verdict of each listed test
+      errors   = error_count - errors_before;
+      failures = checker_failures - failures_before;
+      if (names.size() > 1 && errors + failures == 0)
+        $display("test %s passed", names[index]);
+      else if (names.size() > 1)
+        $display("test %s failed: %0d errors, %0d assertion failures", names[index], errors, failures);
+    end
 
     finish_run();
   end
