@@ -150,6 +150,12 @@ module tb_front_end;
   logic [63:0]        bank_write_data;
   logic [6:0][63:0]   bank_read_data;
 
+  logic               repetition_start;
+  logic [4:0]         repetition_allocation;
+  logic [23:0]        final_repetition;
+  logic               queue_push;
+  logic [4:0]         queue_allocation;
+
   allocation_control u_allocation_control (
     .clk (clk), .reset_n (reset_n), .scan_en (1'b0), .phase (phase), .register_reset (1'b0),
     .activate_strobe (activate_strobe), .cancel_strobe (24'd0),
@@ -157,7 +163,10 @@ module tb_front_end;
     .region_freed (region_freed), .region_freed_allocation (region_freed_allocation),
     .ingress_busy (ingress_busy), .combiner_busy (combiner_busy),
     .alloc_active (alloc_active), .alloc_waiting (alloc_waiting), .alloc_region_free (alloc_region_free),
-    .activate_pulse (activate_pulse), .cancel_request (cancel_request)
+    .activate_pulse (activate_pulse), .cancel_request (cancel_request),
+    .desc_repetitions (desc_repetitions), .repetition_start (repetition_start),
+    .repetition_allocation (repetition_allocation), .final_repetition (final_repetition),
+    .queue_push (queue_push), .queue_allocation (queue_allocation)
   );
 
   ingress u_ingress (
@@ -166,7 +175,8 @@ module tb_front_end;
     .re_carrier (re_carrier), .re_tone (re_tone), .re_symbol (re_symbol),
     .desc_scs (desc_scs), .desc_carrier (desc_carrier), .desc_tone (desc_tone),
     .desc_slots (desc_slots), .desc_slot_repeat (desc_slot_repeat),
-    .alloc_active (alloc_active), .activate_pulse (activate_pulse),
+    .alloc_active (alloc_active), .final_repetition (final_repetition), .activate_pulse (activate_pulse),
+    .repetition_start (repetition_start), .repetition_allocation (repetition_allocation),
     .drop_clear_strobe (drop_clear_strobe), .drop_count (drop_count), .desc_slots_received (desc_slots_received),
     .slot_enable (slot_enable), .slot_write (slot_write), .slot_address (slot_address),
     .slot_write_data (slot_write_data),

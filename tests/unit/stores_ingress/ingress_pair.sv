@@ -21,10 +21,13 @@ module ingress_pair (
   input  logic [23:0][7:0]   desc_slots,
   input  logic [23:0][1:0]   desc_slot_repeat,
   input  logic [23:0]        alloc_active,
+  input  logic [23:0]        final_repetition,
   input  logic [23:0]        activate_pulse,
   input  logic               drop_clear_strobe,
   output logic [15:0]        drop_count,
   output logic [23:0][15:0]  desc_slots_received,
+  output logic               repetition_start,
+  output logic [4:0]         repetition_allocation,
 
   output logic               slot_enable,
   output logic               slot_write,
@@ -55,6 +58,8 @@ module ingress_pair (
   logic              reference_re_ready;
   logic [15:0]       reference_drop_count;
   logic [23:0][15:0] reference_desc_slots_received;
+  logic              reference_repetition_start;
+  logic [4:0]        reference_repetition_allocation;
   logic              reference_slot_enable;
   logic              reference_slot_write;
   logic [8:0]        reference_slot_address;
@@ -73,24 +78,26 @@ module ingress_pair (
   // Both get the same scan_en
   ingress_release11 u_reference (
     .*,
-    .scan_en             (scan_en),
-    .re_ready            (reference_re_ready),
-    .drop_count          (reference_drop_count),
-    .desc_slots_received (reference_desc_slots_received),
-    .slot_enable         (reference_slot_enable),
-    .slot_write          (reference_slot_write),
-    .slot_address        (reference_slot_address),
-    .slot_write_data     (reference_slot_write_data),
-    .dmrs_start          (reference_dmrs_start),
-    .dmrs_allocation     (reference_dmrs_allocation),
-    .dmrs_first          (reference_dmrs_first),
-    .dmrs_cover_index    (reference_dmrs_cover_index),
-    .dmrs_restart        (reference_dmrs_restart),
-    .job_start           (reference_job_start),
-    .job_allocation      (reference_job_allocation),
-    .job_symbol          (reference_job_symbol),
-    .job_absent          (reference_job_absent),
-    .ingress_busy        (reference_ingress_busy)
+    .scan_en               (scan_en),
+    .re_ready              (reference_re_ready),
+    .drop_count            (reference_drop_count),
+    .desc_slots_received   (reference_desc_slots_received),
+    .repetition_start      (reference_repetition_start),
+    .repetition_allocation (reference_repetition_allocation),
+    .slot_enable           (reference_slot_enable),
+    .slot_write            (reference_slot_write),
+    .slot_address          (reference_slot_address),
+    .slot_write_data       (reference_slot_write_data),
+    .dmrs_start            (reference_dmrs_start),
+    .dmrs_allocation       (reference_dmrs_allocation),
+    .dmrs_first            (reference_dmrs_first),
+    .dmrs_cover_index      (reference_dmrs_cover_index),
+    .dmrs_restart          (reference_dmrs_restart),
+    .job_start             (reference_job_start),
+    .job_allocation        (reference_job_allocation),
+    .job_symbol            (reference_job_symbol),
+    .job_absent            (reference_job_absent),
+    .ingress_busy          (reference_ingress_busy)
   );
 
   ingress u_current (
@@ -109,13 +116,16 @@ module ingress_pair (
   localparam int DMRS_STORED    = 5;
   localparam int DMRS_IN_FLIGHT = 6;
   localparam int SLOT_READY     = 7;
-  localparam int PORT_GATE      = 8;
-  localparam int STORES         = 9;
+  localparam int SLOT_LAST      = 8;
+  localparam int LAST_TAKEN     = 9;
+  localparam int PORT_GATE      = 10;
+  localparam int STORES         = 11;
 
   // port_gate holds every register behind that gate: port_data_i,
   // port_data_q, port_carrier, port_tone and port_symbol
   string store_name [STORES] = '{"slots_received", "codeword_slot", "seen", "queued", "written",
-                                 "dmrs_stored", "dmrs_in_flight", "slot_ready", "port_gate"};
+                                 "dmrs_stored", "dmrs_in_flight", "slot_ready", "slot_last", "last_taken",
+                                 "port_gate"};
 
   `include "store_compare.svh"
 
@@ -141,6 +151,8 @@ module ingress_pair (
       written[DMRS_STORED]++;
       written[DMRS_IN_FLIGHT]++;
       written[SLOT_READY]++;
+      written[SLOT_LAST]++;
+      written[LAST_TAKEN]++;
     end
     if (u_reference.port_load) written[PORT_GATE]++;
 
@@ -150,6 +162,8 @@ module ingress_pair (
     compare_port("re_ready", reference_re_ready, re_ready);
     compare_port("drop_count", reference_drop_count, drop_count);
     compare_port("desc_slots_received", reference_desc_slots_received, desc_slots_received);
+    compare_port("repetition_start", reference_repetition_start, repetition_start);
+    compare_port("repetition_allocation", reference_repetition_allocation, repetition_allocation);
     compare_port("slot_enable", reference_slot_enable, slot_enable);
     compare_port("slot_write", reference_slot_write, slot_write);
     compare_port("slot_address", reference_slot_address, slot_address);
@@ -176,6 +190,8 @@ module ingress_pair (
       compare_store(DMRS_IN_FLIGHT, entry, -1, u_reference.dmrs_in_flight[entry],
                     u_current.dmrs_in_flight[entry]);
       compare_store(SLOT_READY, entry, -1, u_reference.slot_ready[entry], u_current.slot_ready[entry]);
+      compare_store(SLOT_LAST, entry, -1, u_reference.slot_last[entry], u_current.slot_last[entry]);
+      compare_store(LAST_TAKEN, entry, -1, u_reference.last_taken[entry], u_current.last_taken[entry]);
     end
     compare_store(PORT_GATE, 0, -1,
                   {u_reference.port_data_i, u_reference.port_data_q, u_reference.port_carrier,

@@ -6,6 +6,11 @@
 release11_commit=dc11487
 release12_commit=dddb977
 
+# The four repairs of 1.5 change what the ingress, combiner, allocation states
+# and decoder queue do. Each release copy gets them, so that a pair compares
+# the store changes alone.
+repairs_commit=ac736b9
+
 stop() {
   echo "$bench: $*"
   echo "$bench: 0 passed, 1 failed"
@@ -30,9 +35,17 @@ release_copy() {
 
   rm -rf "$folder"
   mkdir -p "$folder"
+  git -C "$root" cat-file -e "$repairs_commit^{commit}" 2> /dev/null \
+    || stop "commit $repairs_commit (the 1.5 repairs) is not in $root"
   for name in "$@"; do
     git -C "$root" show "$commit:rtl/$name.sv" > "$folder/$name.sv" 2> /dev/null \
       || stop "rtl/$name.sv is not in $label"
+    git -C "$root" diff "$repairs_commit^" "$repairs_commit" -- "rtl/$name.sv" > "$folder/$name.repairs"
+    if [ -s "$folder/$name.repairs" ]; then
+      patch --quiet --fuzz=0 --no-backup-if-mismatch "$folder/$name.sv" "$folder/$name.repairs" > /dev/null \
+        || stop "the 1.5 repairs do not apply to $label rtl/$name.sv"
+    fi
+    rm -f "$folder/$name.repairs"
   done
 
   sed -E -i \
