@@ -1,31 +1,31 @@
 diff -ruN -x cases -x __pycache__ eco1/design.json eco2/design.json
---- eco1/design.json	2026-12-24 02:55:35.000000000 +0000
-+++ eco2/design.json	2026-12-24 04:12:13.057903531 +0000
+--- eco1/design.json	2026-12-26 16:19:35.905010086 +0000
++++ eco2/design.json	2026-12-26 16:52:06.660653627 +0000
 @@ -65,16 +65,16 @@
      "plusargs": [
        "+test=workload +seed=1",
-       "+test=smoke +seed=1",
+       "+test=smoke,shared_tone +seed=1",
 -      "+test=offsets +seed=1",
 -      "+test=reuse +seed=1",
 +      "+test=offsets,hold_equal +seed=1",
 +      "+test=reuse,hold_reactivate +seed=1",
-       "+test=saturated +seed=1",
+       "+test=saturated,zero_order +seed=1",
        "+test=absent +seed=1",
 -      "+test=weak128 +seed=1",
 -      "+test=nco375 +seed=1",
 +      "+test=weak128,hold_freeze +seed=1",
 +      "+test=nco375,hold_midway +seed=1",
        "+test=backpressure +seed=1",
-       "+test=resets +seed=1",
-       "+test=phases +seed=1",
+       "+test=resets,reset_flush +seed=1",
+       "+test=phases,cancel_race +seed=1",
 -      "+test=registers +seed=1"
 +      "+test=registers,hold_registers +seed=1"
      ],
      "timescale": "1ns/1ps"
    },
 diff -ruN -x cases -x __pycache__ eco1/model/gen_cases.py eco2/model/gen_cases.py
---- eco1/model/gen_cases.py	2026-12-24 02:55:35.000000000 +0000
-+++ eco2/model/gen_cases.py	2026-12-24 04:10:20.630783542 +0000
+--- eco1/model/gen_cases.py	2026-12-26 15:42:56.169317000 +0000
++++ eco2/model/gen_cases.py	2026-12-26 16:52:01.526600529 +0000
 @@ -3,6 +3,7 @@
  # gen_cases.py : testbench stimulus and expected packets
  # ============================================================================
@@ -426,8 +426,8 @@ diff -ruN -x cases -x __pycache__ eco1/model/gen_cases.py eco2/model/gen_cases.p
  
  
 diff -ruN -x cases -x __pycache__ eco1/model/npusch_model.py eco2/model/npusch_model.py
---- eco1/model/npusch_model.py	2026-12-24 04:10:20.619573069 +0000
-+++ eco2/model/npusch_model.py	2026-12-24 04:10:20.631417559 +0000
+--- eco1/model/npusch_model.py	2026-12-26 16:52:01.295501537 +0000
++++ eco2/model/npusch_model.py	2026-12-26 16:52:01.534520149 +0000
 @@ -38,7 +38,8 @@
  RESET_ABSENT_MIN   = 0x00000100
  
@@ -503,51 +503,17 @@ diff -ruN -x cases -x __pycache__ eco1/model/npusch_model.py eco2/model/npusch_m
              allocation.theta = wrap16(base + 7 * allocation.frequency + sra(error, self.kp_shift))
  
 diff -ruN -x cases -x __pycache__ eco1/tb/npusch_rx_tb.sv eco2/tb/npusch_rx_tb.sv
---- eco1/tb/npusch_rx_tb.sv	2026-12-24 02:55:35.000000000 +0000
-+++ eco2/tb/npusch_rx_tb.sv	2026-12-24 04:16:03.865824084 +0000
-@@ -225,6 +225,7 @@
-   // ==========================================================================
-   int              error_count   = 0;
-   longint unsigned last_progress = 0;
-+  real             test_start_ns = 0.0;
-   bit              finished      = 1'b0;
- 
-   function automatic void finish_run();
-@@ -267,8 +268,8 @@
-       report_error($sformatf("watchdog: no progress for %0d clk cycles", PROGRESS_LIMIT));
-       finish_run();
-     end
--    if ($realtime > max_time_ns) begin
--      report_error($sformatf("watchdog: run longer than %0.0f ns", max_time_ns));
-+    if ($realtime - test_start_ns > max_time_ns) begin
-+      report_error($sformatf("watchdog: test longer than %0.0f ns", max_time_ns));
-       finish_run();
-     end
-   end
-@@ -1725,38 +1726,186 @@
+--- eco1/tb/npusch_rx_tb.sv	2026-12-26 16:19:35.586969408 +0000
++++ eco2/tb/npusch_rx_tb.sv	2026-12-26 16:52:06.661601184 +0000
+@@ -2320,6 +2320,40 @@
    endtask
  
    // ==========================================================================
--  // Main sequence
 +  // Test: hold_registers
-   // ==========================================================================
--  initial begin : main
--    void'($value$plusargs("test=%s", test_name));
--    void'($value$plusargs("seed=%d", seed));
--    void'($value$plusargs("cases=%s", case_root));
--    void'($value$plusargs("max_ns=%f", max_time_ns));
--    player_state = seed_state(seed, 1);
--    tready_state = seed_state(seed, 2);
--    axil_state   = seed_state(seed, 3);
--    gap_state    = seed_state(seed, 4);
--    for (int n = 0; n < ALLOCATIONS; n++)
--      control_written[n] = '0;
--    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
++  // ==========================================================================
 +  localparam logic [31:0] HOLD_THRESHOLD_MASK = 32'h003F_F000;
 +  localparam logic [31:0] LOOP_CONTROL_RESET  = 32'h0000_0253;
- 
--    clk_tick();
--    power_on_reset();
++
 +  // HOLD_THRESHOLD is a register field, so the core reset keeps it and the
 +  // register reset clears it
 +  task automatic test_hold_registers();
@@ -577,162 +543,20 @@ diff -ruN -x cases -x __pycache__ eco1/tb/npusch_rx_tb.sv eco2/tb/npusch_rx_tb.s
 +  endtask
 +
 +  // ==========================================================================
-+  // Test list
-+  // ==========================================================================
-+  // A case after the first starts as at time zero. Both resets are asserted
-+  // in the cycle before an axil_clk rising edge, the checks are off until
-+  // the power-on reset turns them on, and the bench's own state and random
-+  // streams go back to their start values.
-+  task automatic restart_bench();
-+    while (axil_clk !== 1'b0)
-+      clk_tick();
-+    core_checks_on     = 1'b0;
-+    register_checks_on = 1'b0;
-+    assert_resets(RESET_BOTH);
-+    scan_mode          = 1'b0;
- 
--    case (test_name)
-+    // Ports idle
-+    re_valid       = 1'b0;
-+    re_data_i      = '0;
-+    re_data_q      = '0;
-+    re_carrier     = '0;
-+    re_tone        = '0;
-+    re_symbol      = '0;
-+    s_axil_awaddr  = '0;
-+    s_axil_awvalid = 1'b0;
-+    s_axil_wdata   = '0;
-+    s_axil_wstrb   = '0;
-+    s_axil_wvalid  = 1'b0;
-+    s_axil_bready  = 1'b0;
-+    s_axil_araddr  = '0;
-+    s_axil_arvalid = 1'b0;
-+    s_axil_rready  = 1'b0;
-+
-+    // Sink and player
-+    sink_strict       = 1'b0;
-+    expected_pointer  = 0;
-+    sequence_base     = '0;
-+    in_packet         = 1'b0;
-+    beats_left        = 0;
-+    current_header    = '0;
-+    packets_in_case   = 0;
-+    sequence_counter  = 0;
-+    block_counter     = 0;
-+    done_mask         = '0;
-+    forbidden_mask    = '0;
-+    tready_low_until  = 0;
-+    tready_random     = 1'b0;
-+    tready_value      = 1'b1;
-+    tready_run        = 0;
-+    axil_drive_phase  = 0;
-+    axil_random       = 1'b0;
-+    transfer_cycles   = 0;
-+    re_gaps           = 1'b0;
-+    re_stop           = 1'b0;
-+    block_count_base  = '0;
-+    drain_pending     = 1'b0;
-+    stimulus_length   = 0;
-+    packet_word_total = 0;
-+    packet_total      = 0;
-+    case_allocations  = '0;
-+    spare             = ALLOCATIONS - 1;
-+    spare_scramble    = '0;
-+    first_re_record   = 0;
-+    re_record_count   = 0;
-+    targeted_done     = 1'b0;
-+
-+    // Cycle marks from the new start
-+    last_progress    = cycle;
-+    last_beat_cycle  = cycle;
-+    last_tlast_cycle = cycle;
-+    last_re_cycle    = cycle;
-+    drain_start      = cycle;
-+    test_start_ns    = $realtime;
-+  endtask
-+
-+  function automatic void split_tests(input string list, output string names [$]);
-+    int first;
-+    names = {};
-+    first = 0;
-+    for (int i = 0; i <= list.len(); i++) begin
-+      if (i == list.len() || list[i] == ",") begin
-+        if (i == first)
-+          report_error($sformatf("test list '%s' has an empty name at character %0d", list, i));
-+        else
-+          names.push_back(list.substr(first, i - 1));
-+        first = i + 1;
-+      end
-+    end
-+  endfunction
-+
-+  task automatic run_test(input string name);
-+    case (name)
-       "resets": test_resets();
+   // Test list
+   // ==========================================================================
+   // A case after the first starts as at time zero. Both resets are asserted
+@@ -2415,6 +2449,7 @@
+       "reset_flush": test_reset_flush();
        "phases": test_phases();
        "registers": test_registers();
 +      "hold_registers": test_hold_registers();
+       "zero_order": test_zero_order();
+       "shared_tone": test_shared_tone();
        default: begin
--        if (test_name == "backpressure") begin
-+        if (name == "backpressure") begin
-           tready_random = 1'b1;
-           re_gaps       = 1'b1;
-           axil_random   = 1'b1;
-         end
--        if (load_case(test_name))
--          play_case(test_name);
-+        if (load_case(name))
-+          play_case(name);
-       end
-     endcase
-+  endtask
-+
-+  // ==========================================================================
-+  // Main sequence
-+  // ==========================================================================
-+  initial begin : main
-+    string names [$];
-+    int    errors_before;
-+    int    failures_before;
-+    int    errors;
-+    int    failures;
-+    void'($value$plusargs("test=%s", test_name));
-+    void'($value$plusargs("seed=%d", seed));
-+    void'($value$plusargs("cases=%s", case_root));
-+    void'($value$plusargs("max_ns=%f", max_time_ns));
-+    split_tests(test_name, names);
-+
-+    for (int index = 0; index < names.size(); index++) begin
-+      if (index > 0)
-+        restart_bench();
-+      player_state = seed_state(seed, 1);
-+      tready_state = seed_state(seed, 2);
-+      axil_state   = seed_state(seed, 3);
-+      gap_state    = seed_state(seed, 4);
-+      for (int n = 0; n < ALLOCATIONS; n++)
-+        control_written[n] = '0;
-+      $display("test %s seed %0d clk period %0.3f ns", names[index], seed, period_ns);
-+      errors_before   = error_count;
-+      failures_before = checker_failures;
-+
-+      clk_tick();
-+      power_on_reset();
-+      run_test(names[index]);
-+
-+      // Verdict of each listed test
-+      errors   = error_count - errors_before;
-+      failures = checker_failures - failures_before;
-+      if (names.size() > 1 && errors + failures == 0)
-+        $display("test %s passed", names[index]);
-+      else if (names.size() > 1)
-+        $display("test %s failed: %0d errors, %0d assertion failures", names[index], errors, failures);
-+    end
- 
-     finish_run();
-   end
 diff -ruN -x cases -x __pycache__ eco1/tests/model/test_model.py eco2/tests/model/test_model.py
---- eco1/tests/model/test_model.py	2026-12-24 04:10:20.619928334 +0000
-+++ eco2/tests/model/test_model.py	2026-12-24 04:10:20.632327212 +0000
+--- eco1/tests/model/test_model.py	2026-12-26 16:52:01.308011145 +0000
++++ eco2/tests/model/test_model.py	2026-12-26 16:52:01.548422898 +0000
 @@ -207,6 +207,144 @@
  
  
@@ -879,9 +703,9 @@ diff -ruN -x cases -x __pycache__ eco1/tests/model/test_model.py eco2/tests/mode
  # ----------------------------------------------------------------------------
  def test_descriptor_writes_follow_allocation_state():
 diff -ruN -x cases -x __pycache__ eco1/tests/unit/register_file/tb_register_file.sv eco2/tests/unit/register_file/tb_register_file.sv
---- eco1/tests/unit/register_file/tb_register_file.sv	2026-12-24 02:55:35.000000000 +0000
-+++ eco2/tests/unit/register_file/tb_register_file.sv	2026-12-24 04:10:20.632581608 +0000
-@@ -89,7 +89,29 @@
+--- eco1/tests/unit/register_file/tb_register_file.sv	2026-12-26 15:42:56.206783505 +0000
++++ eco2/tests/unit/register_file/tb_register_file.sv	2026-12-26 16:52:01.558348821 +0000
+@@ -90,7 +90,29 @@
    logic [4:0]        queued_count;
    logic              phase;
  
@@ -912,7 +736,7 @@ diff -ruN -x cases -x __pycache__ eco1/tests/unit/register_file/tb_register_file
  
    phase_flag u_phase_flag (
      .clk          (clk),
-@@ -476,9 +498,9 @@
+@@ -540,9 +562,9 @@
      write_expect(12'h004, 32'h0000_0003, 4'h2, OKAY, "CONTROL write without its byte");
      read_expect(12'h004, 32'h0000_001F, "CONTROL byte 0 not strobed");
      write_expect(12'h008, 32'hFFFF_FFFF, 4'hF, OKAY, "LOOP_CONTROL write");
