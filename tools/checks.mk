@@ -109,8 +109,10 @@ equivalence_netlist: $(EQUIV_BUILD)/rtl/inputs.stamp checks_netlist
 # write condition, which the closed gates make invisible. Both syntheses keep
 # the register names, so the 1.2 netlist, synthesized anew from its commit, is
 # proved against this one register by register with each gate taken as the
-# enable of its flops.
+# enable of its flops. The 1.5 repairs change what other units do, so they
+# are applied to the 1.2 source first.
 RELEASE_COMMIT := dddb977
+REPAIRS_COMMIT := ac736b9
 EQUIV_RELEASE  := $(EQUIV_BUILD)/release12
 
 .PHONY: equivalence_release
@@ -119,6 +121,9 @@ equivalence_release: $(SYNTH_NETLIST)
 	@rm -rf $(EQUIV_RELEASE)
 	@mkdir -p $(EQUIV_RELEASE)/in $(EQUIV_RELEASE)/source
 	git archive $(RELEASE_COMMIT) rtl constraints tools | tar -x -C $(EQUIV_RELEASE)/source
+	git cat-file -e $(REPAIRS_COMMIT)^{commit}
+	git diff $(REPAIRS_COMMIT)^ $(REPAIRS_COMMIT) -- rtl > $(EQUIV_RELEASE)/repairs.patch
+	patch -p1 --fuzz=0 --quiet -d $(EQUIV_RELEASE)/source -i $(abspath $(EQUIV_RELEASE))/repairs.patch
 	cd $(EQUIV_RELEASE)/source && DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$$(ls rtl/*.sv | sort | tr '\n' ' ')" \
 	SDC_FILE=$(SYNTH_SDC) SYNTH_NETLIST=../release12.v SYNTH_REPORTS=../reports \
 	    timeout 600 $(SYNTH_TOOL) tools/synth.tcl > ../synth.log 2>&1 || { tail -20 ../synth.log; exit 1; }
