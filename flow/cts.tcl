@@ -76,6 +76,50 @@ clock_tree_synthesis -sink_clustering_size $clock_fanout -buf_list $clock_tree_c
     {*}[run_hook clock_tree_options]
 
 # ------------------------------------------------------------------------------
+# clk trunk
+# ------------------------------------------------------------------------------
+# The builder sizes the trunk from the clk pin to the unit gates for its wires
+# alone. On the 1.5 base four inv_4 in a row and a buf_8 on 0.33 pF took
+# 0.94 ns of every register's insertion. Each tree cell of clk that drives
+# only tree cells and clock gates is sized to the largest of its kind, which
+# shortens the path that every register shares and leaves the branches
+# below the gates as they are.
+set trunk {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ni $clock_tree_cells} continue
+        set output [[$inst getFirstOutput] getNet]
+        set inner 1
+        foreach load [$output getITerms] {
+            if {[$load isOutputSignal]} continue
+            set master [[$load getInst] getMaster]
+            if {[$master getName] ni $clock_tree_cells && [$master getName] ne $clock_gate_master} {
+                set inner 0
+            }
+        }
+        if {$inner} {
+            lappend trunk $inst
+        }
+        lappend nets $output
+    }
+}
+set resized 0
+foreach inst $trunk {
+    regexp {^(sg13g2_(?:buf|inv))_\d+$} [[$inst getMaster] getName] -> family
+    if {[[$inst getMaster] getName] ne "${family}_16"} {
+        replace_cell [$inst getName] ${family}_16
+        incr resized
+    }
+}
+puts "cts: $resized of [llength $trunk] trunk cells of clk sized up"
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # axil_clk against clk
 # ------------------------------------------------------------------------------
 # Paths cross between the two domains, but each tree is balanced alone and the

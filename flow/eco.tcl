@@ -55,16 +55,24 @@ detailed_route -output_drc $report_dir/eco_drc.rpt \
     -verbose 1
 
 # ------------------------------------------------------------------------------
-# Hold on the extraction
+# Setup and hold on the extraction
 # ------------------------------------------------------------------------------
-# The touch-up's buffers and the repair's new wires were timed on estimates, and
-# on the 1.2 base the extraction then left two macro inputs 0.03 ns short of
-# hold. Where it leaves any, hold is repaired once more on the extraction.
-read_extraction
-set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-puts [format "eco: hold %.3f ns on the extraction after the first route" $hold]
-if {$hold < 0.0} {
+# The touch-up's buffers and the repair's new wires were timed on estimates. On
+# the 1.2 base the extraction then left two macro inputs 0.03 ns short of
+# hold, and on the 1.5 base, after the touch-ups, one SRAM read bit
+# 0.10 ns short of setup behind a buf_1 on 0.29 pF. Where the extraction
+# leaves either, both are repaired once more on it.
+proc repair_on_extraction {when} {
+    global eco_setup_margin_ns eco_hold_margin_ns report_dir bottom_layer top_layer
+    read_extraction
+    set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+    puts [format "eco: setup %.3f ns and hold %.3f ns on the extraction %s" $setup $hold $when]
+    if {$setup >= 0.0 && $hold >= 0.0} {
+        return
+    }
     global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin_ns
     repair_timing -hold -hold_margin $eco_hold_margin_ns
     detailed_placement
     check_placement
@@ -73,13 +81,17 @@ if {$hold < 0.0} {
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -verbose 1
 }
+
+repair_on_extraction "after the first route"
+
 # ------------------------------------------------------------------------------
 # Second touch-up and clock slew on the extraction
 # ------------------------------------------------------------------------------
 # The touch-up's buffers are timed without their wires, and the router moves
 # the clock wires around them, so the extraction after routing can leave
-# registers early again (0.285 ns of spread on the first 1.3 base). They get
-# one more pass. A leaf that the tree builder drew across a spread store
+# registers early again (0.285 ns of spread on the first 1.3 base, and the
+# second pass on the 1.5 base left 0.297 ns). Each pass is followed by a new
+# extraction, up to clock_touch_passes passes. A leaf that the tree builder drew across a spread store
 # entry can also leave a far register's clock edge slower than the tree's
 # aim (0.159 ns at the slow corner and 154 ps at the typical corner, over
 # sign-off's 150 ps, on the first 1.3 base). A leaf buffer smaller than the
@@ -88,18 +100,25 @@ if {$hold < 0.0} {
 # ns of insertion with OCV). Registers on a leaf that is already at the
 # largest size get a buffer of their own at their centroid. Hold is
 # repaired behind both.
-read_extraction
-lassign [balance_bounds [balance_tree clk]] register_min register_max
-puts [format "eco: clk registers from %.3f to %.3f ns on the extraction after routing" $register_min $register_max]
-set slow_sinks [dict create]
-foreach pin [all_registers -clock_pins] {
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew > $clock_slew_aim_ns} {
-        dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+for {set pass 1} {1} {incr pass} {
+    read_extraction
+    lassign [balance_bounds [balance_tree clk]] register_min register_max
+    puts [format "eco: clk registers from %.3f to %.3f ns on the extraction, pass %d" $register_min $register_max $pass]
+    set slow_sinks [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $clock_slew_aim_ns} {
+            dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+        }
     }
-}
-puts "eco: [llength [concat {*}[dict values $slow_sinks]]] register clock pins over $clock_slew_aim_ns ns of slew"
-if {$register_max - $register_min > $clock_touch_spread_ns || [dict size $slow_sinks]} {
+    puts "eco: [llength [concat {*}[dict values $slow_sinks]]] register clock pins over $clock_slew_aim_ns ns of slew"
+    if {$register_max - $register_min <= $clock_touch_spread_ns && ![dict size $slow_sinks]} {
+        break
+    }
+    if {$pass > $clock_touch_passes} {
+        puts "eco: the clk tree still spreads after $clock_touch_passes passes"
+        break
+    }
     global_route -start_incremental
     if {$register_max - $register_min > $clock_touch_spread_ns} {
         clock_balance clk $clock_touch_spread_ns $clock_touch_macro_ns $clock_touch_limit {}
@@ -135,6 +154,8 @@ if {$register_max - $register_min > $clock_touch_spread_ns || [dict size $slow_s
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -verbose 1
 }
+repair_on_extraction "after the touch-ups"
+
 filler_placement $filler_cells
 global_connect
 check_placement

@@ -222,6 +222,15 @@ set spare_fields {
     frequency u_frequency_loop.finish_frequency*  1 8
     readback  u_register_file.s_axil_rdata*       1 4
 }
+# Registers moved onto the centroid of a pattern after global placement. The
+# LOOP_CONTROL shifts are read by the frequency loop and by the register
+# file's read data, and placement can leave them anywhere between the two
+# (500 um from the loop on one base). Beside the F register they bring the
+# loop field, and with it the threshold compare, next to the loop.
+set placement_anchors {
+    u_register_file.k?_shift*  u_frequency_loop.finish_frequency*
+}
+
 set spare_field_gap_um     10.0
 set spare_field_pitch_rows 4
 
@@ -314,6 +323,7 @@ set clock_balance_rounds    8
 set clock_touch_spread_ns   0.20
 set clock_touch_macro_ns    0.10
 set clock_touch_limit       2000
+set clock_touch_passes      3
 
 # Slew aimed at register clock pins at the slow corner. It comes to 99 ps at
 # the typical corner, under the 150 ps that sign-off allows there.
