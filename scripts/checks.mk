@@ -185,6 +185,13 @@ signoff_paths:
 	timeout 300 $(PYTHON) scripts/signoff_paths.py $(SIGNOFF_OUT)/$(SIGNOFF_NAME) --format $(PATHS_FORMAT) \
 	    --report $(PATHS_BUILD)/$(SIGNOFF_NAME).$(if $(filter rst,$(PATHS_FORMAT)),rst,md)
 
+# Worst setup and hold slack between clk and axil_clk at every corner of
+# one sign-off folder, and the skew between the two clock pins that they
+# leave to the chip
+.PHONY: crossing_slack
+crossing_slack:
+	timeout 300 $(PYTHON) scripts/crossing_slack.py $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
+
 # ------------------------------------------------------------------------------
 # Mask comparison
 # ------------------------------------------------------------------------------
