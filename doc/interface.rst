@@ -87,12 +87,16 @@ A transfer takes place on a rising clk edge where re_valid and re_ready are
 both high. re_ready is registered and can fall at any time. After a transfer
 the block deasserts re_ready for at least three cycles, so at most one RE
 is taken every four cycles. Each RE is looked up by (re_carrier, re_tone)
-among the active allocations, and the lowest-numbered active allocation
-that matches takes it. An RE is dropped, and DROP_COUNT is incremented, when
+among the active allocations that have not yet taken their last RE, and
+the lowest-numbered one that matches takes it. An allocation has taken its
+last RE once it has taken symbol 6 of the last of its N_slots x L x M
+slots (section 3.2). An RE is dropped, and DROP_COUNT is incremented, when
 
-* no active allocation matches,
+* no such allocation matches,
 * re_symbol[2:0] is 7, or
 * its allocation is being cancelled (section 4.4).
+
+A dropped RE is counted at the third clk edge after its transfer.
 
 For an allocation with subcarrier spacing SCS = 0 (15 kHz) the DMRS symbol
 is symbol 3; for SCS = 1 (3.75 kHz) it is symbol 4. Every other symbol is a
@@ -106,7 +110,11 @@ when the front end skips a symbol.
 
 The block takes REs at this rate while the combiner and estimator keep up.
 When their queues are full, re_ready stays low until there is room, so REs
-are never lost inside the block.
+are never lost inside the block. A data RE of a symbol before the DMRS
+waits in the ingress while the DMRS of the same allocation's previous slot
+is still being processed, about 32 clk cycles from that DMRS's transfer,
+and re_ready stays low for every allocation meanwhile. One allocation sent
+alone at the full rate is therefore taken at about one RE per 8.3 cycles.
 
 2.4 Decoded-block stream
 ------------------------
@@ -116,8 +124,7 @@ high, then ceil(K/32) payload beats, the last one with m_axis_tlast high.
 m_axis_tuser is low on payload beats, and m_axis_tlast is low on the header.
 The outputs hold while m_axis_tvalid is high and m_axis_tready is low
 (standard AXI4-Stream rules). Packets leave in the order in which their
-allocations completed, that is in the order in which their last REs were
-taken at the ingress.
+allocations enter Waiting (section 4.4).
 
 The header beat is specified in the following table.
 
@@ -147,18 +154,28 @@ The register file is an AXI4-Lite slave on axil_clk with 32-bit data and a
 12-bit byte address; bits [1:0] of the address are ignored. It handles one
 write and one read at a time, independently:
 
-* A write is accepted in the first cycle in which s_axil_awvalid and
-  s_axil_wvalid are both high and no write response is pending. In that
-  cycle s_axil_awready and s_axil_wready are both high. The response
-  (s_axil_bvalid) follows in a later cycle and stays until s_axil_bready.
-* A read is accepted in the first cycle in which s_axil_arvalid is high and
-  no read response is pending (s_axil_arready high in that cycle). The data
-  (s_axil_rvalid) follows in a later cycle and stays until s_axil_rready.
+* A write is accepted in the third cycle in which s_axil_awvalid and
+  s_axil_wvalid are both high, because the valids are registered at the
+  pins. While a write response is pending no write is accepted, and the
+  earliest acceptance is then the second cycle after the response has been
+  taken. s_axil_awready and s_axil_wready are both high in the cycle of
+  acceptance. The response (s_axil_bvalid) follows in a later cycle and
+  stays until s_axil_bready.
+* A read is accepted in the same way, in the third cycle in which
+  s_axil_arvalid is high, or while a read response is pending, in the
+  second cycle after it has been taken (s_axil_arready high in that
+  cycle). The data (s_axil_rvalid) follows in a later cycle and stays until
+  s_axil_rready.
 * Bytes whose s_axil_wstrb bit is low keep their value.
 * Writes take effect in the order in which they are accepted, and every
   write sees the effect of every earlier write, in either clock domain.
 * A read accepted in the same cycle as a write to the same register returns
-  the value from before the write.
+  the value from before the write. A read accepted once the write's
+  s_axil_bvalid is high returns the value after the write. A read accepted
+  between the write's acceptance and its response may return either,
+  because registers of the core (the DROP_COUNT and DONE clears, and
+  DESC_STATUS after an activation or a cancel) change two axil_clk edges
+  after the write's acceptance.
 * Reads of unmapped addresses return zero. Writes to unmapped addresses
   and to read-only registers have no effect. Both answer OKAY.
 * A write that breaks a descriptor rule (section 4) has no effect on any
@@ -178,22 +195,27 @@ Offset  Name            Access Reset        Fields
                                             [21:12] reserved (reads zero, writes ignored)
 0x00C   ABSENT_MIN      RW     0x00000100   [15:0] minimum soft-magnitude sum of a present block
 0x010   STATUS          RO     0x00000000   [0] CORE_RESET, [1] DECODER_BUSY, [6:2] QUEUED
-0x014   DROP_COUNT      RW     0x00000000   [15:0] dropped REs, saturating; any write clears it
+0x014   DROP_COUNT      RW     0x00000000   [15:0] dropped REs, saturating
 0x018   BLOCK_COUNT     RO     0x00000000   [15:0] packets delivered, modulo 65536
 0x01C   REGION_FREE     RO     0x00FFFFFF   [23:0] region-free bit of each allocation
 0x020   DONE            W1C    0x00000000   [23:0] block delivered, per allocation
 ======= =============== ====== ============ ====================================================
 
-ITER_LIMIT sets the largest number of iterations; 0 is taken as 1 and
-values above 8 as 8. With EARLY_STOP = 1 a block ends after the first
-iteration whose CRC-24A check passes. With EARLY_STOP = 0 every block runs
-ITER_LIMIT iterations. KP_SHIFT, KI_SHIFT and AVG_SHIFT are the loop and
-averaging shifts of the design plan, section 6. In stepping B,
-LOOP_CONTROL[21:12] holds HOLD_THRESHOLD (RW, reset 0, section 3.4). STATUS.CORE_RESET reads 1
-while the core is held in reset by rst_n; QUEUED counts blocks that wait for
-the decoder. The reset values of STATUS, DROP_COUNT, BLOCK_COUNT,
-REGION_FREE and DONE are also what they read while rst_n holds the core in
-reset.
+Bits outside the listed fields read zero and ignore writes. ITER_LIMIT
+sets the largest number of iterations. CONTROL reads back the value
+written, and the decoder takes 0 as 1 and values above 8 as 8. With
+EARLY_STOP = 1 a block ends after the first iteration whose CRC-24A check
+passes. With EARLY_STOP = 0 every block runs ITER_LIMIT iterations.
+KP_SHIFT, KI_SHIFT and AVG_SHIFT are the loop and averaging shifts of the
+design plan, section 6. Any write to DROP_COUNT clears it, whatever its
+byte strobes. In stepping B, LOOP_CONTROL[21:12] holds HOLD_THRESHOLD (RW,
+reset 0, section 3.4). STATUS.CORE_RESET reads 1 while the core is held in
+reset by rst_n; QUEUED counts blocks that wait for the decoder. The reset
+values of STATUS, DROP_COUNT, BLOCK_COUNT, REGION_FREE and DONE are also
+what they read while rst_n holds the core in reset. A block takes
+ABSENT_MIN when its load starts, and ITER_LIMIT and EARLY_STOP when its
+decoding starts, so a write to them while blocks wait applies to every
+block whose load or decoding starts after the write's response.
 
 Descriptor n (n = 0 to 23) occupies eight words at 0x100 + 0x20 n. Its
 registers are listed in the following table; offsets are from the
@@ -207,7 +229,7 @@ Offset Name         Access Reset Fields
 0x08   DESC_LENGTH  RW     0     [7:0] SLOTS, [9:8] SLOT_REPEAT, [17:10] REPETITIONS
 0x0C   DESC_SCRAMB  RW     0     [30:0] C_INIT
 0x10   DESC_DMRS    RW     0     [15:0] COVER
-0x14   DESC_STATUS  RO     0     [9:0] CORRELATION, [10] REGION_FREE, [11] WAITING, [12] ACTIVE,
+0x14   DESC_STATUS  RO     0x400 [9:0] CORRELATION, [10] REGION_FREE, [11] WAITING, [12] ACTIVE,
                                  [31:16] FREQUENCY (signed)
 0x18   DESC_COUNT   RO     0     [15:0] SLOTS_RECEIVED, [31:16] STALE
 0x1C   (reserved)   RO     0
@@ -240,10 +262,13 @@ Field meanings:
   latest slot (design plan, section 6.3). FREQUENCY is the loop's frequency
   word F after the latest slot. Both read zero until the second DMRS.
 * REGION_FREE, WAITING and ACTIVE give the allocation state of section 4.
-* SLOTS_RECEIVED counts DMRS REs taken since activation. STALE counts data
-  REs not combined because their slot number did not match (section 2.3).
-  CORRELATION, FREQUENCY, SLOTS_RECEIVED and STALE are cleared on
-  activation and hold their values after the allocation completes.
+* SLOTS_RECEIVED counts the DMRS REs that the channel estimator has taken
+  since activation. The estimator takes a DMRS after the allocation's
+  earlier data REs and after its region's zeroing, so the count can lag
+  the REs taken at the ingress. STALE counts data REs not combined because
+  their slot number did not match (section 2.3). CORRELATION, FREQUENCY,
+  SLOTS_RECEIVED and STALE are cleared on activation and hold their values
+  after the allocation completes.
 
 3.3 Conflicting requests
 ------------------------
@@ -254,7 +279,8 @@ Where requests meet on one register or resource, the outcome is as follows.
 * DONE: a delivery and a write of 1 to the same bit in the same cycle
   leave the bit set.
 * Two active descriptors with the same CARRIER and TONE: the lower index
-  takes every RE; the higher one receives nothing.
+  takes every RE until it has taken its last one, and the higher index
+  takes the REs that follow.
 * A cancel and the last RE of the same allocation in the same cycle: the
   cancel wins and no block is produced.
 * Several allocations that complete together enter the decoder queue in
@@ -305,7 +331,11 @@ Draining    0      0       0           Cancelled; the combiner is discarding its
 
 An allocation moves from Waiting to Idle once the decoder's load has read
 its combine region; its block is then decoded and delivered from the
-decoder's own memory. Draining lasts a few hundred cycles at most.
+decoder's own memory. Draining ends once no work of the allocation is
+left. Without zeroing queued for its region, an allocation drains within
+about 200 clk cycles of the cancel's response. If its region's zeroing
+(section 4.3) has not yet run, it drains once that zeroing is done, which
+can wait behind the zeroing of 23 other regions.
 
 4.2 Descriptor rules
 --------------------
@@ -330,9 +360,13 @@ reads a half-written descriptor.
 On activation the core zeroes the allocation's combine region (144 words)
 before it combines any of its REs, so positions that are never sent read
 zero, and its context words are written in full at its first DMRS before
-any of them is read. Regions are zeroed one word per cycle, one allocation
-after another, so 24 activations together take 3,456 cycles; REs taken
-meanwhile are held and combined afterwards.
+any of them is read. Regions are zeroed one at a time, in turn from the
+allocation after the last one zeroed, so an activation waits behind at
+most the 23 others. A region is zeroed one word per cycle in the cycles
+that the combiner's own bank accesses and the decoder's load leave free,
+and takes 145 cycles when the banks are otherwise idle, so 24 activations
+together take 3,480 cycles. REs taken meanwhile are held and combined
+afterwards.
 
 4.4 Completion and cancel
 -------------------------
@@ -341,7 +375,8 @@ When the last data RE of the allocation's N_slots x L x M slots has been
 combined, the allocation moves to Waiting and its block enters the decoder
 queue. When a cancel is written, the allocation moves to Draining: REs for
 it are dropped, its queued combine work is discarded, no block is
-produced, and it then becomes Idle.
+produced, and it then becomes Idle. Whether the REs taken just before the
+cancel acts are counted in DROP_COUNT is not specified.
 
 4.5 Worst-case wait for a free region
 -------------------------------------
@@ -353,7 +388,9 @@ allocations complete in one subframe, the last region is freed after the
 most 23 x 5,500 + 1,000 = 127,500 cycles (1.02 ms), and at SISO_COUNT = 1
 at most 23 x 10,500 + 1,000 = 242,500 cycles (1.94 ms). Back-pressure on
 the stream port adds to the wait, since a block that cannot be delivered
-holds the decoder.
+holds the decoder. Up to three blocks leave Waiting while the stream is
+stalled: the block held for the stream, one in the decoder and one
+loaded.
 
 5. Resets
 =========
@@ -393,7 +430,8 @@ effect
 * the core treats every allocation as cancelled: Active allocations go to
   Draining, blocks that wait in the decoder queue are dropped and their
   regions freed, and a load in progress is abandoned. A block that is
-  already being decoded is finished and delivered.
+  already being decoded, or that has been loaded and waits for the
+  decoder, is finished and delivered.
 
 REs for unknown allocations are taken and dropped as usual during this
 reset. axil_rst_n must stay low for at least 8 axil_clk cycles (128 ns).

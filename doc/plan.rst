@@ -54,9 +54,11 @@ The crossings are listed in the following table.
 ============================= ================= =====================================================
 Signal                        Direction         Rule
 ============================= ================= =====================================================
-activate and cancel strobes   axil_clk to clk   act in a phase cycle
+activate strobe               axil_clk to clk   acts in a phase cycle
+cancel strobe                 axil_clk to clk   acts in both clk cycles of the strobe, and takes back a block completed at its first edge
 DROP_COUNT and DONE clears    axil_clk to clk   act in a phase cycle; a set in the same cycle wins
-descriptor and global fields  axil_clk to clk   levels, changed only while the allocation is Idle
+descriptor and loop fields    axil_clk to clk   levels, changed only while the allocation is Idle
+decoder fields                axil_clk to clk   levels, ABSENT_MIN taken at a load's start, ITER_LIMIT and EARLY_STOP at a decoding's start
 HOLD_THRESHOLD (stepping B)   axil_clk to clk   level, may change at any time (section 12.2)
 allocation states, counters   clk to axil_clk   levels, read by the register file
 register reset level          axil_clk to clk   level, sampled by a clk register
@@ -285,7 +287,7 @@ For a DMRS RE of slot s with antenna samples y_a = I_a + j Q_a, and theta
 the allocation's stored NCO phase:
 
 1. Strip: h_a = (1 - 2 sigma(s)) ((I_a + Q_a) + j (Q_a - I_a)), 14 bits.
-2. Derotate: g_a = rot(h_a, theta), at most 15 bits.
+2. Derotate: g_a = rot(h_a, theta) (theta = 0 for s = 0), at most 15 bits.
 3. For s = 0: avg_a = g_a, prev_a = g_a, F = 0, theta = 0, e = 0, and the
    correlation is not computed.
 4. For s > 0, the correlation with the previous derotated estimates is
@@ -839,7 +841,15 @@ Tie low       sg13g2_tielo      14      the cluster's own inputs (12 in the loop
 
 A field is a column of field clusters on every fourth row, centred on the
 cells of its pattern as global placement leaves them, so that the rows
-between its clusters stay with the logic around it. A field whose box
+between its clusters stay with the logic around it. The KP_SHIFT and
+KI_SHIFT registers are read by the frequency loop and by the register
+file's read data, and global placement can leave them anywhere between
+the two: on the first 1.5 placement they stood 500 um from the loop, and
+the loop field with them 770 um from the frequency field, so the threshold
+compare of stepping B missed setup by 1.717 ns. After global placement
+they are therefore moved onto the centroid of the finish_frequency
+registers (setting placement_anchors), and the loop field stands beside
+the frequency field. A field whose box
 would reach into a macro's halo and three rows beyond, where an SRAM's pin
 edge carries its clock leaf and buffers, moves to the nearest clear spot.
 The fields are listed in the following table.
@@ -847,10 +857,10 @@ The fields are listed in the following table.
 =========== ========================================= ======== =============== ================
 Field       Centred on                                Clusters Cells           Shift to clear
 =========== ========================================= ======== =============== ================
-scale       the extrinsic_scale cone                  12       240 and 168     53.8 um
+scale       the extrinsic_scale cone                  12       240 and 168     0
                                                                    ties
-loop        KP_SHIFT and KI_SHIFT of LOOP_CONTROL     6        120 and 72 ties 0
-frequency   the 16 finish_frequency registers (F')    8        160 and 112     0
+loop        KP_SHIFT and KI_SHIFT of LOOP_CONTROL     6        120 and 72 ties 15.1 um
+frequency   the 16 finish_frequency registers (F')    8        160 and 112     30.2 um
                                                                    ties
 readback    the AXI4-Lite read data register          4        80 and 56 ties  0
 =========== ========================================= ======== =============== ================
@@ -859,8 +869,8 @@ The flops of the loop field are clocked in the base. Once the clock tree
 is built, each joins the nearest leaf with room of the tree of the
 register file's root gate, which clocks KP_SHIFT, or a copy of the
 nearest leaf buffer whose input has room, and its clock tie is removed.
-On the 1.4 base four join leaves with room and eight share one copied
-leaf buffer (clkbuf_loop_field_leaf_1). A change that takes them for new
+On the 1.5 base every flop joins a leaf with room, and no leaf buffer is
+copied. A change that takes them for new
 registers then leaves the clock tree as it stands, and the requirement
 that new flops join existing clock-gate leaves holds without a new leaf.
 The flops are hung on the tree after it is built, rather than given to
@@ -993,15 +1003,29 @@ latest and every macro clock pin at most 0.10 ns ahead of the earliest
 register. One buffer at a gate or a branch moves all of its sinks, where
 the 1.2 trim at the leaves needed one for each leaf. The touch-up's buffers
 are timed without their wires, and the router moves the clock wires around
-them, so the stage extracts the routed result again and makes a second pass
-where the registers still spread more than 0.20 ns. The latest register is
-never moved, so insertion does not change. In the same pass, every register
-whose clock slew at the slow corner lies over the tree's aim of 0.15 ns
-gets a buffer of its own at the centroid of such registers on its net. On
-the 1.3 base one register behind a leaf drawn 200 um across a spread store
-entry had 0.159 ns, which came to 154 ps at the typical corner, over the
-150 ps that sign-off allows. The figures of the 1.3 base are in runs R020
-and R021.
+them, so the stage extracts the routed result again and makes up to three
+more passes while the registers still spread more than 0.20 ns. In each
+pass, every register whose clock slew at the slow corner lies over the
+tree's aim of 0.15 ns has its leaf driver sized up, or gets a buffer of its
+own at the centroid of such registers on its net. On the 1.3 base one
+register behind a leaf drawn 200 um across a spread store entry had 0.159
+ns, which came to 154 ps at the typical corner, over the 150 ps that
+sign-off allows. The figures of the 1.3 base are in runs R020 and R021.
+
+The builder sizes the trunk from the clk pin to the unit gates for its
+wires alone. On the 1.5 base it drove the trunk with four inv_4 in a row
+and a buf_8 on 0.33 pF, 0.94 ns that every register shares, and the
+insertion came to 3.179 ns with OCV (3.009 ns on the same netlist without
+the anchor of section 9.6). The tree stage therefore sizes every tree cell
+of clk that drives only tree cells and clock gates to the largest of its
+kind (45 of 58 on the 1.5 base), which shortens the shared path and leaves
+the branches below the gates as they are. The routed 1.5 base then has
+2.867 ns of insertion and 0.502 ns of skew with OCV at the slow corner.
+Its leaf spread (0.273 ns) and OCV share (0.219 ns) miss the split above:
+the touch-up raised the branch of u_allocation_control through three
+balance buffers above its root gate, which made its repetition counters
+the latest registers once routed, and the passes after that find no
+branch that they can delay without passing them (run R026).
 
 10.2 Power of release 1.0
 -------------------------
