@@ -78,35 +78,30 @@ clock_tree_synthesis -sink_clustering_size $clock_fanout -buf_list $clock_tree_c
 # ------------------------------------------------------------------------------
 # clk trunk
 # ------------------------------------------------------------------------------
-# The builder sizes the trunk from the clk pin to the unit gates for its wires
-# alone. On the 1.5 base four inv_4 in a row and a buf_8 on 0.33 pF took
-# 0.94 ns of every register's insertion. Each tree cell of clk that drives
-# only tree cells and clock gates is sized to the largest of its kind, which
-# shortens the path that every register shares and leaves the branches
-# below the gates as they are.
+# The builder sizes the trunk from the clk pin for its wires alone. On the
+# 1.5 base it drove it with four inv_4 in a row, 0.6 ns that every register
+# shares. Each tree cell of clk that drives one tree cell and nothing else
+# is a repeater of that shared path, and is sized to the largest of its
+# kind. Sizing every cell above the unit gates as well cost 1.4 mW of clock
+# power on the 1.5 base and unbalanced the small units' branches.
 set trunk {}
-set nets [list [[$block findBTerm clk] getNet]]
-while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
+set net [[$block findBTerm clk] getNet]
+while {1} {
+    set loads [lmap iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ni $clock_tree_cells} continue
-        set output [[$inst getFirstOutput] getNet]
-        set inner 1
-        foreach load [$output getITerms] {
-            if {[$load isOutputSignal]} continue
-            set master [[$load getInst] getMaster]
-            if {[$master getName] ni $clock_tree_cells && [$master getName] ne $clock_gate_master} {
-                set inner 0
-            }
-        }
-        if {$inner} {
-            lappend trunk $inst
-        }
-        lappend nets $output
-    }
+        set iterm
+    }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {[[$inst getMaster] getName] ni $clock_tree_cells} break
+    set output [[$inst getFirstOutput] getNet]
+    set next [lmap iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+    if {[llength $next] != 1 || [[[[lindex $next 0] getInst] getMaster] getName] ni $clock_tree_cells} break
+    lappend trunk $inst
+    set net $output
 }
 set resized 0
 foreach inst $trunk {
