@@ -58,12 +58,36 @@ cells or wires.
 4. Extra rules
 ==============
 
-The extra rules run on 4x2 tiles of the metal-only GDS with the project's
-tile script (scripts/kit_drc_tiles.py, two tiles at a time). At the time
-of this record one tile had ended with exit 0 (r1c0, 2,130 s, 1.37 GB) and
-the others were running. The base's tiles have not run.
+The extra rules ran with `make kit_drc_extra` (the kit's
+sg13g2_maximal.drc, unchanged, on 4x2 tiles with a halo of 32 um) on
+both steppings, on a clean clone of b3aea75 built again on a new machine.
+Its final DEFs are byte for byte those above (c8f1317591130ef3 and
+dff80e7126ab4594), and the tiles read its GDS (c1cf516fa4e3c373 and
+81ca43b1cb083874, which differ from the table above only as the writer's
+time stamps do). The base's tiles ran from the tile script's own command
+line with a slot folder of their own, so that both steppings ran four
+tiles each beside a sign-off run.
 
-5. Not run here
-===============
+All 16 tiles ended with exit 0, in 2,901 to 4,326 s each, at most 1.56 GB
+a tile. Both steppings give the same nine markers, line for line, and
+the target exits 1 on them, as it must.
 
-The extra rules on the base GDS, and the rest of the tiles of stepping B.
+    rule                   placed in cells  cells
+    M2.c1                       9        8  RM_IHPSG13_2P_ROWDEC6:m0 RM_IHPSG13_2P_ROWDEC6:m90 RM_IHPSG13_2P_ROWDEC6:r0 RM_IHPSG13_2P_ROWDEC6:r180
+    kit_drc_tiles: 9 markers placed on npusch_rx from 8 tiles (4x2, halo 32.0 um) in 7905 s
+
+Each is a Metal2 spacing marker inside the kit's two-port SRAM row
+decoder, in the tiles of the two right-hand macro columns (r0c3 and r1c3).
+Release 1.3 gave ten of the same kind (R022); the count follows the
+orientations of the four two-port macros. Nothing is marked in the
+block's own cells or wires. The markers stand open in the README, not as
+a pass.
+
+5. Record
+=========
+
+`make record` ran on its own in the same clone after the rebuild, one
+configuration after the other, and ended with exit 0: SIGNOFF PASS 29, 30,
+30 and 30 on npusch_rx, npusch_rx-eco1, npusch_rx-eco2 and
+npusch_rx-metal. The runs/signoff.csv that it wrote is byte for byte the
+one that `make -j 2 signoff SIGNOFF_FLAGS=--record` wrote in R024.

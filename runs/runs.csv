@@ -47,3 +47,4 @@ R023,b632d06,1,eco,,,,-2.013,,0.058,,0,"first metal-only stage on a 1.4 base: sc
 R023,b3aea75,1,eco,129711,21753,2388565,0.203,0.0,0.073,0,0,"1.4 fabric (grid XOR, four fields, loop field hung on the register file's tree after the tree is built): 263 spares bound, no cell added, moved or resized; router extraction"
 R024,b3aea75,1,signoff,129711,21743,2388565,0.319,0.0,0.050,0,0,"clean run of 1.4: make -j 2 signoff SIGNOFF_FLAGS=--record exit 0, SIGNOFF PASS 29/30/30/30 on base, eco1, metal and eco2; metal-only stepping B 25.90 mW, 8 masks changed"
 R025,b3aea75,1,signoff,129711,21753,2388565,0.319,0.0,0.050,0,0,"kit decks on the 1.4 GDS: main and density rules on base and metal-only stepping B alike, 9216 off-grid SRAM pins and 140 density (no fill); extra rules on tiles of stepping B running"
+R025,b3aea75,1,signoff,129711,21753,2388565,0.319,0.0,0.050,0,0,"extra rules on 4x2 tiles of both 1.4 steppings: 9 M2.c1 in the two-port SRAM row decoder on each, nothing in the block's own cells; make record alone exit 0 (SIGNOFF PASS 29/30/30/30), record byte for byte that of R024"
