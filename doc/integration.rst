@@ -45,31 +45,47 @@ rows and the SRAMs, which join the Metal1 rails and the SRAMs' Metal4 pins.
 The chip feeds the straps from TopMetal2 at every crossing.
 
 The static drop inside the block, with every strap fed and the workload's
-power (26.3 mW at the typical corner), is 0.06% on VDD and on VSS (0.68 mV
-and 0.67 mV, sign-off run R021 of release 1.3) against the block's limit of
+power (25.82 mW at the typical corner), is 0.07% (0.89 mV on the worse
+rail) in sign-off run R024 of release 1.4, against the block's limit of
 2.5% per rail. The chip's own grid must therefore keep its drop at the
-straps within its budget less 0.06%, and at most 2.44% of the supply if
+straps within its budget less 0.07%, and at most 2.43% of the supply if
 the chip holds each block to the same 2.5%. Idle, the standard cells draw
-2.1 mW of the 22.1 mW under load (9.3%, make idle_power, R021).
+1.80 mW of the 21.53 mW under load (8.3%, make idle_power, R024).
 
 4. Clocks and resets
 ====================
 
 clk (125 MHz) and axil_clk (62.5 MHz) must come from one source with their
 rising edges aligned, because paths between the two domains are timed as
-single-cycle paths. The block's two trees are balanced to each other
-(mean register arrivals within 0.16 ns at the slow corner), so the chip's
-tree must deliver both clocks to the pins with their edges aligned to
-within the chip's own timing of the crossing. The insertion delay of each
-clock, from its pin to the registers and macros, is given in the
-following table (make check_clock_tree on the 1.3 base, run R021).
+single-cycle paths. The insertion delay of each clock, from its pin to the
+registers and macros, is given in the following table (make
+check_clock_tree on the 1.4 base, run R025). The latest arrival at the
+slow corner includes the 5% OCV derate.
 
 ========= ================== =================== ==================
 Clock     Latest, slow (ns)  Mean, slow (ns)     Latest, fast (ns)
 ========= ================== =================== ==================
-clk       2.760              2.519               1.181
-axil_clk  2.516              2.360               1.010
+clk       2.596              2.363               1.152
+axil_clk  2.424              2.282               1.013
 ========= ================== =================== ==================
+
+The block's two trees are balanced to each other within 0.082 ns of mean
+register arrival at the slow corner. The chip's tree must deliver the two
+clocks to the pins within the skew that the crossing paths leave, which
+the following table gives as the worst sign-off slack of each kind (make
+crossing_slack on the 1.4 base's sign-off, run R025).
+
+=================== ============== =========== ================================================
+Crossing            Check, corner  Slack (ns)  Path
+=================== ============== =========== ================================================
+axil_clk to clk     hold, fast     +0.052      u_register_file.desc_c_init to u_channel_estimator.c_init
+clk to axil_clk     hold, fast     +0.321      u_allocation_control.alloc_active to u_register_file.cancel_strobe
+clk to axil_clk     setup, slow    +1.632      u_allocation_control.alloc_waiting to u_register_file.desc_c_init
+axil_clk to clk     setup, slow    +2.214      u_phase_flag.toggle to u_allocation_control.alloc_waiting
+=================== ============== =========== ================================================
+
+The clk pin may therefore arrive at most 0.052 ns after the axil_clk pin,
+and the axil_clk pin at most 0.321 ns after the clk pin.
 
 rst_n and axil_rst_n may be asserted and released at any time, and in any
 order or overlap. Each is synchronized inside the block by two flops on its

@@ -91,3 +91,24 @@ configuration after the other, and ended with exit 0: SIGNOFF PASS 29, 30,
 30 and 30 on npusch_rx, npusch_rx-eco1, npusch_rx-eco2 and
 npusch_rx-metal. The runs/signoff.csv that it wrote is byte for byte the
 one that `make -j 2 signoff SIGNOFF_FLAGS=--record` wrote in R024.
+
+6. Clock figures of the 1.4 base
+================================
+
+On the same clone, make check_clock_tree and make crossing_slack (on the
+base's sign-off folder of the record run) gave the figures of the
+integration notes, sections 3 and 4. Every clock figure is within its
+limit at both corners, as in R024.
+
+========= ================================ ================================
+Clock     Slow: insertion with OCV, mean   Fast: insertion
+========= ================================ ================================
+clk       2.596 ns, 2.363 ns               1.152 ns
+axil_clk  2.424 ns, 2.282 ns               1.013 ns
+========= ================================ ================================
+
+    fast_1p32V_m40C   hold   axil_clk  clk         +0.052  u_register_file.desc_c_init[433]$_DFFE_PP0P_/Q -> u_channel_estimator.c_init[30]$_DFFE_PP_/D
+    fast_1p32V_m40C   hold   clk       axil_clk    +0.321  u_allocation_control.alloc_active[13]$_DFF_PP0_/Q -> u_register_file.cancel_strobe[13]$_DFF_PP0_/D
+    slow_1p08V_125C   setup  clk       axil_clk    +1.632  u_allocation_control.alloc_waiting[11]$_DFF_PP0_/Q -> u_register_file.desc_c_init[368]$_DFFE_PP0P_/D
+    slow_1p08V_125C   setup  axil_clk  clk         +2.214  u_phase_flag.toggle$_DFF_PP0_/Q -> u_allocation_control.alloc_waiting[18]$_DFF_PP0_/D
+    clk pin may arrive up to 0.052 ns after axil_clk, and axil_clk up to 0.321 ns after clk
