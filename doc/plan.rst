@@ -1012,20 +1012,19 @@ register behind a leaf drawn 200 um across a spread store entry had 0.159
 ns, which came to 154 ps at the typical corner, over the 150 ps that
 sign-off allows. The figures of the 1.3 base are in runs R020 and R021.
 
-The builder sizes the trunk from the clk pin to the unit gates for its
-wires alone. On the 1.5 base it drove the trunk with four inv_4 in a row
-and a buf_8 on 0.33 pF, 0.94 ns that every register shares, and the
-insertion came to 3.179 ns with OCV (3.009 ns on the same netlist without
-the anchor of section 9.6). The tree stage therefore sizes every tree cell
-of clk that drives only tree cells and clock gates to the largest of its
-kind (45 of 58 on the 1.5 base), which shortens the shared path and leaves
-the branches below the gates as they are. The routed 1.5 base then has
-2.867 ns of insertion and 0.502 ns of skew with OCV at the slow corner.
-Its leaf spread (0.273 ns) and OCV share (0.219 ns) miss the split above:
-the touch-up raised the branch of u_allocation_control through three
-balance buffers above its root gate, which made its repetition counters
-the latest registers once routed, and the passes after that find no
-branch that they can delay without passing them (run R026).
+The builder sizes the trunk from the clk pin for its wires alone. On the
+1.5 base it drove it with four inv_4 in a row, 0.6 ns that every register
+shares, and the insertion came to 3.179 ns with OCV (3.009 ns on the same
+netlist without the anchor of section 9.6). The tree stage therefore sizes
+each tree cell of clk that drives one tree cell and nothing else, the
+repeaters of that shared path, to the largest of its kind. On the routed
+1.5 base the insertion is then 2.963 ns and the skew with OCV 0.495 ns at
+the slow corner, but the leaf spread (0.259 ns) and the OCV share (0.229
+ns) miss the split above, and the workload draws 27.06 mW against the
+goal of 27.0 mW, 0.54 mW of it in 474 balance buffers (run R026). The
+touch-up's first pass raises branches to the latest register on its
+estimate, routing then carries one of them about 0.09 ns past it, and
+the next pass fills the rest of the tree behind the new latest.
 
 10.2 Power of release 1.0
 -------------------------

@@ -15,6 +15,22 @@ base, npusch_rx) and stepping B (npusch_rx-metal), which carries both late
 changes (extrinsic scaling by 11/16, integrator hold below a correlation
 threshold) wired to spare cells of the base in metal alone.
 
+**Commits after 1.4 (toward release 1.5): four RTL repairs, not signed
+off.** The RTL at the head of the repository mends four faults seen at the
+ports of both steppings: a cancel answered OKAY could be followed by its
+block, region zeroing took the lowest pending index and could starve an
+activation, REs that followed an allocation's last RE on a shared tone
+were taken by it and lost, and a register reset of the minimum length left
+blocks in the decoder queue (commit ac736b9, section Status). Each has a
+testbench test that fails on the RTL before ac736b9 and passes on it
+(R026). The design was laid out again: route timing closes on the base
+and on all three late changes, and the metal-only stage binds its cones
+to spares as before. The 1.5 base misses the power goal by 0.06 mW and the
+plan's clock split, and no 1.5 configuration has passed sign-off yet
+(R026). The figures below are those of the signed-off releases; the
+README's statements of the RTL and the specification are those of the
+head.
+
 **Release 1.4 (metal-only stepping B), commit b3aea75: signed off on both
 steppings.** Stepping B now changes Metal2 to Metal5 and Via1 to Via4
 alone, so it needs eight new masks where 1.3 needed a full set. The base
@@ -71,7 +87,7 @@ metal-only change from 1.4, the all-layer changes before.
 | Mutants caught, all and control | 85% and 70% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | sign-off mutants |
 | DRC and LVS, kit decks | clean | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | sign-off drc and lvs |
 | Kit DRC, main and density rules | clean | 9,216 off-grid SRAM pins, 140 density (R025) | 9,216 off-grid SRAM pins, 140 density (R025) | 9,216 off-grid SRAM pins, 137 density (R022) | 9,216 off-grid SRAM pins, 137 density (R022) | 9,216 off-grid SRAM pins, 140 density (R019) | 9,216 off-grid SRAM pins, 140 density (R019) | make kit_drc |
-| Kit DRC, extra rules on tiles | clean | not run | running (R025) | 10 M2.c1 in SRAMs (R021) | 10 M2.c1 in SRAMs (R022) | 10 M2.c1 in SRAMs (R019) | 10 M2.c1 in SRAMs (R019) | make kit_drc_extra |
+| Kit DRC, extra rules on tiles | clean | 9 M2.c1 in SRAMs (R025) | 9 M2.c1 in SRAMs (R025) | 10 M2.c1 in SRAMs (R021) | 10 M2.c1 in SRAMs (R022) | 10 M2.c1 in SRAMs (R019) | 10 M2.c1 in SRAMs (R019) | make kit_drc_extra |
 | Cells added or resized, and moved, per ECO | 300 and 800 | | 0/0 (both changes, metal only); all layers: 101/0 (ECO 1), 100/0 (ECO 2) | | 99/0 (ECO 1), 98/0 (ECO 2) | | 166/0 (ECO 1), 100/0 (ECO 2) | sign-off goals |
 
 The 1.3 and 1.2 stepping B columns are the all-layer changes. The figures
@@ -116,21 +132,50 @@ copy with one cell moved, the own checks that name the spares taken and
 measure the fabric's reach after the change, the worst paths from
 sign-off's own timing, SIGNOFF PASS on all four configurations from a
 clean checkout of b3aea75 with every own check passing, and `make
-release` with exit 0 in that checkout (R024).
+release` with exit 0 in that checkout (R024). On a clean checkout of
+b3aea75 built again, `make record` on its own ended with exit 0 on all
+four and wrote the same record, and the kit's extra rules ran on every
+tile of both steppings (R025).
 
-Open, with the reason:
+Closed at the head: the four RTL repairs of ac736b9 with their tests
+(cancel_race, reset_flush, zero_order and shared_tone, each in an existing
+bench run), the release pairs and the release 1.2 proof with the repair
+diff applied, and the interface specification's rules for them. A clean
+clone of c41d4c2 passed the test command (R026).
+
+Open at the head, with the reason:
+
+- No 1.5 configuration is signed off. The whole sign-off of an earlier
+  1.5 base (layout D of R026) passed 28 of 29 checks and failed the goals
+  check on power, 27.58 mW against 27.0 mW. The head's base (layout E)
+  draws 27.06 mW (sign-off's power check alone). Against 1.4 the clock
+  group draws about 1.4 mW more, 0.54 mW of it in 474 balance buffers of
+  the touch-up, where 1.4 had 143. npusch_rx-eco1, npusch_rx-eco2 and
+  npusch_rx-metal have not been signed off on a 1.5 base, and the kit
+  decks, `make record` and `make release` have not run on 1.5.
+- The 1.5 clk tree meets the requirement's insertion (2.963 ns with OCV)
+  and skew (0.495 ns), but its leaf spread (0.259 ns) and OCV share (0.229
+  ns) miss the plan's split of 0.25 and 0.2 ns (plan 10.1, R026).
+- Three of the seven mutants that survive on 1.5 sit in the new last-RE
+  logic (slot_last, final_repetition, repetition_count). shared_tone sends
+  allocations of one repetition only; a test with REPETITIONS above 0 on a
+  shared tone is still to be written.
+- The DMRS dispatch keeps the lowest index first. It is bounded only while
+  the REs of each allocation arrive in time order (interface
+  specification, section 2.3), because each DMRS then comes with six other
+  REs of its slot; input that breaks that order can hold a higher
+  descriptor's DMRS back for as long as it lasts.
+
+Open in 1.4, with the reason:
 
 - The kit's main and density rules mark the kit's SRAM views and the
   missing fill on both 1.4 steppings, rule for rule the same on each, and
   nothing in the block's own cells or wires (R025): 9,216 off-grid Metal1
   pins of the single-port SRAMs, 8 global densities and 132 windows (the
   GDS carries no fill; 129 at 1.3). They are not a pass. The extra rules
-  on tiles are running on stepping B and have not run on the base.
-- `make record` has not run on its own in 1.4, since `make -j 2 signoff
-  SIGNOFF_FLAGS=--record` wrote the record (R024). `make release` in the
-  same clean clone ended with exit 0 after 97 minutes: SIGNOFF PASS 30, 31,
-  31 and 31 on npusch_rx, npusch_rx-eco1, npusch_rx-eco2 and
-  npusch_rx-metal, each with the record item passed.
+  mark nine Metal2 spacings (M2.c1) inside the kit's two-port SRAM row
+  decoder on each stepping, line for line alike, and nothing of the
+  block's own (R025).
 - The clk tree as its stage builds it misses the plan's split before the
   touch-up: leaf spread 0.378 ns and skew with OCV 0.674 ns at the slow
   corner on the routed 1.4 base (0.459 and 0.818 ns on 1.3), against 0.25
@@ -142,7 +187,8 @@ Open, with the reason:
   file between its readers, not next to the AXI4-Lite pins. Regions that
   pulled them together failed at global route (plan 9.3, R017).
 - The store benches and the release proof take releases 1.1 and 1.2 from
-  git at run time, so they need the repository's history.
+  git at run time, with the repair diff of ac736b9 applied, so they need
+  the repository's history.
 - The floorplan check reads the utilization at the floorplan, before the
   spares are placed (0.552), while the outline counts them (0.560).
 - The metal-only stage leaves the old scaler cone of 59 cells in place
@@ -162,14 +208,17 @@ command, and the four-state smoke run. The flow branch runs the flow at
 full size through detailed routing with its route check, the floorplan
 and scan check, the spare-cell check, the early sign-off on the placed
 design, the static-net report, the equivalence of the last netlist with
-the RTL and of release 1.2 with this synthesis, both all-layer late changes
+the RTL and of release 1.2 (with the repairs of ac736b9 applied) with this
+synthesis, both all-layer late changes
 and the metal-only stage with their model tests, unit benches and
 equivalence, the metal-only change's spare check and its mask comparison
 with the base, and the mask comparison's failing run on a copy of the base
-with one cell moved. A clean clone of 3c5cc39 with an empty HOME passed
-.ci/run in 1,592 s (tests branch 888 s, flow branch 1,590 s) beside a
-sign-off run and a kit deck, so not on an idle machine; in R019 the 1.2
-flow took 879 s on an idle one.
+with one cell moved. A clean clone of c41d4c2 with an empty HOME passed
+.ci/run in 3,229 s (tests branch 1,895 s) beside sign-off runs and kit
+decks, so not on an idle machine; in R019 the 1.2 flow took 879 s on an
+idle one. The bench runs twelve runs, as the sign-off allows, and a run
+may list several tests (+test=resets,reset_flush), each started from a
+restart of the bench and both resets.
 
 `make signoff` builds every revision from a clean checkout to GDS, the
 base, the two all-layer late changes and the metal-only change, runs the
