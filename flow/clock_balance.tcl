@@ -125,8 +125,9 @@ proc balance_bounds {below} {
 
 # clock_balance CLOCK SPREAD MACRO LIMIT REFRESH: REFRESH is a command that
 # brings the parasitics up to date after each buffer, LIMIT the most
-# buffers. Returns the buffers added.
-proc clock_balance {clock spread macro limit refresh} {
+# buffers, and ALLOWANCE how far below the latest register a raised branch
+# must end on the estimate. Returns the buffers added.
+proc clock_balance {clock spread macro limit refresh {allowance 0.0}} {
     set block [ord::get_db_block]
     set below [balance_tree $clock]
     lassign [balance_bounds $below] register_min register_max
@@ -163,7 +164,7 @@ proc clock_balance {clock spread macro limit refresh} {
             lassign [dict get $below $cell] cell_register_min cell_register_max cell_macro_min cell_macro_max
             set short [expr {max($floor - $cell_register_min, $macro_floor - $cell_macro_min)}]
             set latest [expr {max($cell_register_max, $cell_macro_max)}]
-            if {$short <= 0.0 || $latest + $::clock_balance_step_ns > $register_max} continue
+            if {$short <= 0.0 || $latest + $::clock_balance_step_ns + $allowance > $register_max} continue
 
             set input [balance_clock_input [get_cells $cell]]
             set inst [$block findInst $cell]
@@ -175,7 +176,7 @@ proc clock_balance {clock spread macro limit refresh} {
             {*}$refresh
             lassign [balance_cell_bounds $cell] new_register_min new_register_max new_macro_min new_macro_max
             set new_latest [expr {max($new_register_max, $new_macro_max)}]
-            if {$new_latest > $register_max + 1e-6} {
+            if {$new_latest > $register_max - $allowance + 1e-6} {
                 # Past the latest register: take the buffer back, leave the branch
                 balance_hook trial_undo
                 {*}$refresh

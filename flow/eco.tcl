@@ -121,7 +121,7 @@ for {set pass 1} {1} {incr pass} {
     }
     global_route -start_incremental
     if {$register_max - $register_min > $clock_touch_spread_ns} {
-        clock_balance clk $clock_touch_spread_ns $clock_touch_macro_ns $clock_touch_limit {}
+        clock_balance clk $clock_touch_spread_ns $clock_touch_macro_ns $clock_touch_limit {} $clock_touch_route_ns
     }
     set resized 0
     dict for {net pins} $slow_sinks {

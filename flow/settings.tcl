@@ -324,6 +324,10 @@ set clock_touch_spread_ns   0.20
 set clock_touch_macro_ns    0.10
 set clock_touch_limit       2000
 set clock_touch_passes      3
+# On the routed extraction a branch raised to the latest register on the
+# estimate ended 0.09 ns past it once its buffer was routed (1.5 base), so
+# the passes after routing stop each branch this far below the latest.
+set clock_touch_route_ns    0.10
 
 # Slew aimed at register clock pins at the slow corner. It comes to 99 ps at
 # the typical corner, under the 150 ps that sign-off allows there.
