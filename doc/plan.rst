@@ -1017,14 +1017,17 @@ The builder sizes the trunk from the clk pin for its wires alone. On the
 shares, and the insertion came to 3.179 ns with OCV (3.009 ns on the same
 netlist without the anchor of section 9.6). The tree stage therefore sizes
 each tree cell of clk that drives one tree cell and nothing else, the
-repeaters of that shared path, to the largest of its kind. On the routed
-1.5 base the insertion is then 2.963 ns and the skew with OCV 0.495 ns at
-the slow corner, but the leaf spread (0.259 ns) and the OCV share (0.229
-ns) miss the split above, and the workload draws 27.06 mW against the
-goal of 27.0 mW, 0.54 mW of it in 474 balance buffers (run R026). The
-touch-up's first pass raises branches to the latest register on its
-estimate, routing then carries one of them about 0.09 ns past it, and
-the next pass fills the rest of the tree behind the new latest.
+repeaters of that shared path, to the largest of its kind.
+
+On the routed extraction the touch-up's estimate of a raised branch falls
+short by up to 0.09 ns: on the 1.5 base one branch raised to the latest
+register ended past it once routed and took the latest with it, and the
+next pass filled the rest of the tree behind it with 225 buffers. The
+passes after routing therefore stop each raised branch 0.10 ns below the
+latest register. The routed 1.5 base then has 2.862 ns of insertion, a
+leaf spread of 0.230 ns, a macro offset of 0.052 ns and 0.501 ns of skew
+with OCV at the slow corner, with 210 balance buffers. Its OCV share,
+0.219 ns, misses the split above (run R026).
 
 10.2 Power of release 1.0
 -------------------------

@@ -45,7 +45,7 @@ that the specification gave; the specification now gives 3,480.
 3. Layout
 =========
 
-Variants A to E were built from synthesis to GDS with the three
+Variants A to E and H were built from synthesis to GDS with the three
 late-change stages, F and G as far as the routed base, and each was read
 on its paths before the next. The figures are the metal
 stage's worst threshold-cone setup, and make check_clock_tree and the
@@ -61,6 +61,7 @@ D   C, touch-up up to three passes             +0.963 ns   2.867 ns  0.273 ns 0.
 E   D, only the four repeaters sized (b59e6e2) +0.908 ns   2.963 ns  0.259 ns 0.229 ns 0.495 ns 27.06 mW
 F   E, 0.1 ns routing allowance in the balance not run     not read  0.315 ns not read not read not read
 G   E, one touch-up pass                       not run     2.962 ns  0.330 ns 0.224 ns 0.601 ns not read
+H   E, allowance after routing only (304cbec)  +0.878 ns   2.862 ns  0.230 ns 0.219 ns 0.501 ns 26.77 mW
 === ========================================== =========== ========= ======== ======== ======== ========
 
 Limits: insertion 3.0 ns, leaf spread 0.25, OCV share 0.2, skew 0.6 ns,
@@ -87,20 +88,59 @@ power 27.0 mW. The cause of each step:
   pass's balance on estimates ended one branch 0.09 ns past the latest
   register once routed (2.731 to 2.821 ns), and the second pass added 225
   buffers behind it.
-- F and G were not kept. F left 1,012 buffers in the first pass and a
-  spread of 0.315 ns; G misses the skew requirement.
+- F and G were not kept. F, with the allowance in the first touch-up on
+  the placed tree as well, left 1,012 buffers there and a spread of 0.315
+  ns; G misses the skew requirement.
+- H keeps the allowance to the passes on the routed extraction, where the
+  estimate's error was read. The first pass adds 3 buffers and the latest
+  register stays (2.731 to 2.725 ns): 210 balance buffers in all, 0.25 mW,
+  and 26.77 mW for the workload (sign-off's power check alone). The OCV
+  share, 0.219 ns between a SISO alpha_lifo entry and u_context_table's
+  clock pin, is the one clock figure left over its limit. The touch-up
+  only delays early branches, so it cannot shorten the late one.
 
 4. Sign-off
 ===========
 
 The whole sign-off ran on the base of D from a clean clone of c41d4c2:
 SIGNOFF FAIL, 28 of 29 checks passed, the goals check failing on 27.582
-mW. Setup +0.141 ns (slow), hold +0.038 ns (fast), shift setup +22.729 ns,
-22,044 registers, 105,446 synthesized and 135,019 placed cells, mutants
-86.7% and 85.0% (limits 85% and 70%), static drop 0.12%. The run was
-stopped before the three late-change configurations. E has had the power
-check alone. Neither npusch_rx-eco1, npusch_rx-eco2 nor npusch_rx-metal
-has been signed off on a 1.5 base.
+mW. The run was stopped before the three late-change configurations.
+
+`make -j 2 signoff` then ran on the base of H in the working checkout at
+304cbec, without --record. npusch_rx gave SIGNOFF FAIL with 29 checks
+passed and one failed, the record: the figures are compared with the 1.4
+record in runs/signoff.csv, and four of them moved beyond its tolerance,
+as a changed design must.
+
+    fail cell_area_um2: 2.4407e+06, recorded as 2.3886e+06 (within 4.78e+04)
+    fail power_mw: 26.773, recorded as 25.817 (within 0.516)
+    fail synth_cells: 1.0545e+05, recorded as 1.0285e+05 (within 2.06e+03)
+    fail wire_length_um: 9.7145e+06, recorded as 9.3377e+06 (within 1.87e+05)
+
+A run with --record writes the 1.5 record and takes the record item out,
+and has not been made. The other figures of the base of H are given in the
+following table.
+
+=========================== ===========================
+Figure                      npusch_rx, H (304cbec)
+=========================== ===========================
+Setup, slow                 +0.219 ns
+Hold, fast                  +0.030 ns
+Shift setup, slow           +22.845 ns
+Power, typical              26.77 mW (goal 27.0)
+Static drop                 0.11% (1.36 mV)
+Cells synthesized, placed   105,446, 134,581
+Registers                   22,044
+Mutants, all and control    86.7%, 85.0%
+bench_drain_cycles          192,887
+=========================== ===========================
+
+Of the own checks of the base only check_clock_tree failed, on the OCV
+share (0.219 ns); the release 1.2 proof with the repairs applied, scan
+shift, reset unknowns, clock gating, idle power, spare check and route
+check passed. The sign-off of npusch_rx-eco1 was running when this record
+was written; npusch_rx-eco2 and npusch_rx-metal have not been signed off
+on a 1.5 base.
 
 Of the 50 mutants of D, 7 survived. Three sit in the new last-RE logic
 (ingress.sv slot_last, allocation_control.sv final_repetition and
@@ -111,5 +151,6 @@ with REPETITIONS above 0 on a shared tone is still to be written.
 5. Not run
 ==========
 
-The sign-off of E and of the three late-change configurations on it, the
-kit decks on any 1.5 GDS, make record and make release for 1.5.
+The sign-off of the three late-change configurations on a 1.5 base, a
+sign-off run with --record, the kit decks on any 1.5 GDS and make release
+for 1.5.

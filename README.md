@@ -23,11 +23,11 @@ activation, REs that followed an allocation's last RE on a shared tone
 were taken by it and lost, and a register reset of the minimum length left
 blocks in the decoder queue (commit ac736b9, section Status). Each has a
 testbench test that fails on the RTL before ac736b9 and passes on it
-(R026). The design was laid out again: route timing closes on the base
-and on all three late changes, and the metal-only stage binds its cones
-to spares as before. The 1.5 base misses the power goal by 0.06 mW and the
-plan's clock split, and no 1.5 configuration has passed sign-off yet
-(R026). The figures below are those of the signed-off releases; the
+(R026). The design was laid out again at 304cbec: route timing closes on
+the base and on all three late changes, the metal-only stage binds its
+cones to spares as before, and the base draws 26.77 mW against the goal of
+27.0 mW. The 1.5 clk tree misses the plan's OCV share, and no 1.5
+configuration has passed sign-off yet (R026). The figures below are those of the signed-off releases; the
 README's statements of the RTL and the specification are those of the
 head.
 
@@ -147,15 +147,18 @@ Open at the head, with the reason:
 
 - No 1.5 configuration is signed off. The whole sign-off of an earlier
   1.5 base (layout D of R026) passed 28 of 29 checks and failed the goals
-  check on power, 27.58 mW against 27.0 mW. The head's base (layout E)
-  draws 27.06 mW (sign-off's power check alone). Against 1.4 the clock
-  group draws about 1.4 mW more, 0.54 mW of it in 474 balance buffers of
-  the touch-up, where 1.4 had 143. npusch_rx-eco1, npusch_rx-eco2 and
-  npusch_rx-metal have not been signed off on a 1.5 base, and the kit
-  decks, `make record` and `make release` have not run on 1.5.
-- The 1.5 clk tree meets the requirement's insertion (2.963 ns with OCV)
-  and skew (0.495 ns), but its leaf spread (0.259 ns) and OCV share (0.229
-  ns) miss the plan's split of 0.25 and 0.2 ns (plan 10.1, R026).
+  check on power, 27.58 mW against 27.0 mW. On the head's base (layout
+  H, 304cbec) the whole sign-off passed 29 checks and failed only the
+  record, because the run compared its figures with the 1.4 record
+  (power 26.77 against 25.82 mW, 105,446 against 102,862 synthesized
+  cells); a run with --record that writes the 1.5 record has not been
+  made. Setup is +0.219 ns and hold +0.030 ns. npusch_rx-eco1,
+  npusch_rx-eco2 and npusch_rx-metal have not been signed off on a 1.5
+  base, and the kit decks and `make release` have not run on 1.5.
+- The 1.5 clk tree meets the requirement's insertion (2.862 ns with OCV)
+  and skew (0.501 ns) and the plan's leaf spread (0.230 ns) and macro
+  offset (0.052 ns), but its OCV share (0.219 ns) misses the plan's 0.2 ns
+  (plan 10.1, R026).
 - Three of the seven mutants that survive on 1.5 sit in the new last-RE
   logic (slot_last, final_repetition, repetition_count). shared_tone sends
   allocations of one repetition only; a test with REPETITIONS above 0 on a
