@@ -138,9 +138,17 @@ bench_drain_cycles          192,887
 Of the own checks of the base only check_clock_tree failed, on the OCV
 share (0.219 ns); the release 1.2 proof with the repairs applied, scan
 shift, reset unknowns, clock gating, idle power, spare check and route
-check passed. The sign-off of npusch_rx-eco1 was running when this record
-was written; npusch_rx-eco2 and npusch_rx-metal have not been signed off
-on a 1.5 base.
+check passed. npusch_rx-eco1 then gave SIGNOFF FAIL with 29 checks passed
+and two failed, the record (as above) and the mutants:
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    survivor 6 (all): rtl/ingress.sv:628: u_ingress.write_select[1] stuck at 1 in 'write_select[n] & is_dmrs', in the logic of u_ingress.slot_last
+    survivor 15 (all): rtl/allocation_control.sv:129: the value after 'if (activate_pulse[n]) begin' inverted, in the logic of u_allocation_control.final_repetition
+
+Both survivors sit in the new last-RE logic, as on the base (below), so
+the mutant bar is a fault of the tests and needs a better test. The run
+was stopped before npusch_rx-eco2 and npusch_rx-metal, which have not been
+signed off on a 1.5 base.
 
 Of the 50 mutants of D, 7 survived. Three sit in the new last-RE logic
 (ingress.sv slot_last, allocation_control.sv final_repetition and

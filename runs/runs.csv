@@ -51,3 +51,4 @@ R025,b3aea75,1,signoff,129711,21753,2388565,0.319,0.0,0.050,0,0,"extra rules on 
 R026,c41d4c2,1,signoff,135019,22044,2446519,0.141,0.0,0.038,0,0,"1.5 repairs, layout D: SIGNOFF FAIL on the base, 28 of 29 checks, goals fail on 27.58 mW against 27.0; clk insertion 2.867 ns, leaf spread 0.273 and OCV share 0.219 over the plan's split; late-change configurations not signed off"
 R026,b59e6e2,1,route,,22044,,,,,0,0,"1.5 layout E (repeater chain sized only): metal stage +0.908 ns, clk insertion 2.963 ns, skew 0.495, leaf spread 0.259, OCV 0.229; signoff --only power 27.056 mW against 27.0"
 R026,304cbec,1,signoff,134581,22044,2440740,0.219,0.0,0.030,0,0,"1.5 layout H (touch-up allowance after routing): base SIGNOFF FAIL on the record item alone (compared with the 1.4 record, no --record), 29 checks pass, 26.77 mW; clk insertion 2.862, spread 0.230, OCV 0.219 over 0.2, skew 0.501"
+R026,304cbec,1,signoff,,22044,,,,,0,0,"npusch_rx-eco1 on layout H: SIGNOFF FAIL, 29 checks pass, record (no --record) and mutants 83.3% against 85% fail; survivors in the new last-RE logic; eco2 and metal not run"

@@ -152,17 +152,20 @@ Open at the head, with the reason:
   record, because the run compared its figures with the 1.4 record
   (power 26.77 against 25.82 mW, 105,446 against 102,862 synthesized
   cells); a run with --record that writes the 1.5 record has not been
-  made. Setup is +0.219 ns and hold +0.030 ns. npusch_rx-eco1,
-  npusch_rx-eco2 and npusch_rx-metal have not been signed off on a 1.5
-  base, and the kit decks and `make release` have not run on 1.5.
+  made. Setup is +0.219 ns and hold +0.030 ns. npusch_rx-eco1 failed the
+  record and the mutant bar, 83.3% against 85%, on two survivors in the
+  new last-RE logic (next item). npusch_rx-eco2 and npusch_rx-metal have
+  not been signed off on a 1.5 base, and the kit decks and `make release`
+  have not run on 1.5.
 - The 1.5 clk tree meets the requirement's insertion (2.862 ns with OCV)
   and skew (0.501 ns) and the plan's leaf spread (0.230 ns) and macro
   offset (0.052 ns), but its OCV share (0.219 ns) misses the plan's 0.2 ns
   (plan 10.1, R026).
-- Three of the seven mutants that survive on 1.5 sit in the new last-RE
-  logic (slot_last, final_repetition, repetition_count). shared_tone sends
-  allocations of one repetition only; a test with REPETITIONS above 0 on a
-  shared tone is still to be written.
+- Three of the seven mutants that survive on the 1.5 base, and two of the
+  five on npusch_rx-eco1, sit in the new last-RE logic (slot_last,
+  final_repetition, repetition_count). shared_tone sends allocations of one
+  repetition only; a test with REPETITIONS above 0 on a shared tone is
+  still to be written, and until then npusch_rx-eco1 misses the mutant bar.
 - The DMRS dispatch keeps the lowest index first. It is bounded only while
   the REs of each allocation arrive in time order (interface
   specification, section 2.3), because each DMRS then comes with six other
