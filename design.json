@@ -68,7 +68,7 @@
       "+test=offsets +seed=1",
       "+test=reuse +seed=1",
       "+test=saturated,zero_order +seed=1",
-      "+test=absent +seed=1",
+      "+test=absent,tone_chains +seed=1",
       "+test=weak128 +seed=1",
       "+test=nco375 +seed=1",
       "+test=backpressure +seed=1",

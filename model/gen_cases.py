@@ -486,6 +486,161 @@ def case_backpressure():
     return case
 
 
+# Two chains of twelve descriptors, each chain on one carrier and tone. The
+# lower index takes every RE until it has taken its last one, the next one the
+# REs that follow (interface specification, sections 2.3 and 3.3). The chains
+# run side by side, symbol by symbol, and the order of their REs inside a
+# symbol is picked slot by slot (chain_order), so that a DMRS of one chain
+# falls between the DMRS and the last data RE of a slot of the other. Lengths
+# differ, so the last slot of a repetition in one chain meets other slots of
+# the other, and every descriptor has more than one repetition or repeated
+# slots. A data RE that a descriptor misses leaves its slot-buffer entry
+# stale (section 2.3), so it shows in the STALE count of DESC_COUNT, read for
+# each descriptor at the end. One more RE on each tone after its chain is
+# dropped.
+CHAIN_TONES  = [(1, 21), (3, 40)]
+CHAIN_OFFSET = [0, 0]
+# (N_slots, SLOT_REPEAT, REPETITIONS) of descriptors 0 to 23, found by a
+# search over lengths with chain_coverage. Every descriptor meets both slot
+# orders of chain_coverage except two: descriptor 3 meets no closing DMRS of
+# the other chain inside its final repetition, and descriptor 23, the last to
+# end, has no other chain in its last slot. Blocks of fewer than eight slots a
+# codeword are not expected to decode at K = 40.
+CHAIN_SHAPES = [(8, 1, 1), (12, 0, 1), (10, 0, 1), (3, 0, 4), (8, 0, 1), (10, 0, 1),
+                (1, 1, 5), (1, 1, 5), (10, 0, 1), (1, 0, 9), (8, 1, 0), (1, 0, 7),
+                (9, 0, 1), (1, 0, 11), (8, 0, 1), (1, 0, 7), (8, 0, 1), (2, 1, 3),
+                (8, 1, 1), (1, 0, 7), (2, 1, 3), (8, 0, 2), (2, 1, 3), (8, 0, 2)]
+CHAIN_MISSES = {3: (False, True), 23: (True, False)}
+
+
+def chain_rounds(chains, offsets):
+    # Per chain, the (allocation, slot) of each round, None before its start
+    rows = []
+    for chain, offset in zip(chains, offsets):
+        row = [None] * offset
+        for allocation in chain:
+            row += [(allocation, s) for s in range(allocation.total_slots)]
+        rows.append(row)
+    return rows
+
+
+def chain_state(row, r):
+    # None before a chain's start and after its end; otherwise whether the
+    # slot of round r ends its descriptor, closes a codeword repetition of
+    # it, and lies in its final repetition
+    if r >= len(row) or row[r] is None:
+        return None
+    allocation, s = row[r]
+    copies = allocation.slots << allocation.slot_repeat
+    return {"index": allocation.index,
+            "ends": s == allocation.total_slots - 1,
+            "closes": s % copies == copies - 1,
+            "final": s >= allocation.total_slots - copies,
+            "single": copies == 1}
+
+
+def chain_order(rows):
+    # The chain whose RE comes first in each symbol of a round, picked round
+    # by round for the slot orders that chain_coverage asks for and that are
+    # not yet met; ties alternate
+    length = max(len(row) for row in rows)
+    early = set()
+    late = set()
+    order = []
+    for r in range(length + 1):
+        states = [chain_state(row, r) for row in rows]
+        gains = []
+        for c in range(2):
+            own, peer = states[c], states[1 - c]
+            gain = 0
+            if own is not None and peer is not None:
+                if own["final"] and not own["ends"] and peer["closes"] and own["index"] not in early:
+                    gain += 1
+                if own["ends"] and not peer["closes"] and own["index"] not in late:
+                    gain += 1
+            gains.append(gain)
+        first = r % 2 if gains[0] == gains[1] else (0 if gains[0] > gains[1] else 1)
+        own, peer = states[first], states[1 - first]
+        if own is not None and peer is not None:
+            if own["final"] and not own["ends"] and peer["closes"]:
+                early.add(own["index"])
+            if own["ends"] and not peer["closes"]:
+                late.add(own["index"])
+        order.append([first, 1 - first])
+    return order
+
+
+def chain_coverage(rows, order):
+    # For each descriptor: whether a DMRS of the other chain that closes a
+    # codeword repetition comes after its own DMRS in a slot of its final
+    # repetition other than the last (with one slot a codeword, every DMRS
+    # closes one, and this holds), and whether a DMRS of the other chain that
+    # closes none comes after its own DMRS in its last slot
+    covered = {}
+    for c, row in enumerate(rows):
+        for r in range(len(row)):
+            own = chain_state(row, r)
+            if own is None:
+                continue
+            peer = chain_state(rows[1 - c], r)
+            early, late = covered.get(own["index"], (own["single"], False))
+            if order[r][0] == c and peer is not None:
+                early |= own["final"] and not own["ends"] and peer["closes"]
+                late |= own["ends"] and not peer["closes"]
+            covered[own["index"]] = (early, late)
+    return covered
+
+
+def case_tone_chains():
+    case = Case("tone_chains")
+    chains = []
+    for c, (carrier, tone) in enumerate(CHAIN_TONES):
+        chain = []
+        for k in range(12):
+            index = 12 * c + k
+            slots, slot_repeat, repetitions = CHAIN_SHAPES[index]
+            chain.append(Allocation(index, 40, slots, seed=1100 + index, carrier=carrier, tone=tone,
+                                    slot_repeat=slot_repeat, repetitions=repetitions, noise=20.0,
+                                    decoded=slots >= 8))
+        chains.append(chain)
+    rows = chain_rounds(chains, CHAIN_OFFSET)
+    order = chain_order(rows)
+    covered = chain_coverage(rows, order)
+    misses = {n: flags for n, flags in covered.items() if not all(flags)}
+    if misses != CHAIN_MISSES:
+        raise AssertionError(f"tone_chains: slot orders missed {misses}, listed {CHAIN_MISSES}")
+
+    for chain in chains:
+        for allocation in chain:
+            case.program(allocation)
+    # every region zeroed before the first RE, so that the blocks keep the
+    # order of their last REs
+    case.idle(4000)
+
+    for r in range(len(order)):
+        for position in range(7):
+            for c in order[r]:
+                row = rows[c]
+                carrier, tone = CHAIN_TONES[c]
+                if r < len(row) and row[r] is not None:
+                    allocation, s = row[r]
+                    case.resource_element(allocation.received[s][position], carrier, tone,
+                                          ((r % 32) << 3) | position)
+                elif r == len(row) and position == 0:
+                    allocation = chains[c][-1]
+                    case.resource_element(allocation.received[0][0], carrier, tone, (r % 32) << 3)
+    case.wait(24)
+    case.settle()
+    for chain in chains:
+        for allocation in chain:
+            case.read(descriptor_address(allocation.index, model.DESC_COUNT))
+    case.read(model.REG_DROP_COUNT)
+    case.read(model.REG_DONE)
+    case.final_checks()
+    case.end()
+    return case
+
+
 DESCRIPTOR_WORDS = [model.DESC_CTRL, model.DESC_BLOCK, model.DESC_LENGTH, model.DESC_SCRAMB,
                     model.DESC_DMRS]
 GLOBAL_WORDS     = [model.REG_CONTROL, model.REG_LOOP_CONTROL, model.REG_ABSENT_MIN]
@@ -618,6 +773,7 @@ def case_registers():
 CASES = {
     "smoke":        case_smoke,
     "workload":     case_workload,
+    "tone_chains":  case_tone_chains,
     "offsets":      case_offsets,
     "reuse":        case_reuse,
     "saturated":    case_saturated,

@@ -10,7 +10,7 @@ diff -ruN -x cases -x __pycache__ eco1/design.json eco2/design.json
 +      "+test=offsets,hold_equal +seed=1",
 +      "+test=reuse,hold_reactivate +seed=1",
        "+test=saturated,zero_order +seed=1",
-       "+test=absent +seed=1",
+       "+test=absent,tone_chains +seed=1",
 -      "+test=weak128 +seed=1",
 -      "+test=nco375 +seed=1",
 +      "+test=weak128,hold_freeze +seed=1",
