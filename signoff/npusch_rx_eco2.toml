@@ -22,8 +22,8 @@ gds   = "build/eco2/final.gds"
 [frozen]
 start  = "build/eco1/final.def"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_register_file.hold_threshold*", "u_register_file.eco_leaf_*"]
-reason = "the integrator hold adds the ten HOLD_THRESHOLD flops of LOOP_CONTROL[21:12] below the clock gate of the other LOOP_CONTROL fields; on the 1.4 base the loop field's spare flops fill the room on that gate's leaves, so the stage copies two leaf buffers (u_register_file.eco_leaf_1 and _2) beside the flops at the same depth, and keeps the rest"
+except = ["u_register_file.hold_threshold*"]
+reason = "the integrator hold adds the ten HOLD_THRESHOLD flops of LOOP_CONTROL[21:12] below the clock gate of the other LOOP_CONTROL fields; on the 1.5 base that gate's leaves have room for them, so the stage adds no leaf buffer (it copies one, named u_register_file.eco_leaf_N, only where the leaves are full) and keeps the rest"
 
 [[goal]]
 figure = "eco_changed"
