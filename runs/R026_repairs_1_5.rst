@@ -150,15 +150,142 @@ the mutant bar is a fault of the tests and needs a better test. The run
 was stopped before npusch_rx-eco2 and npusch_rx-metal, which have not been
 signed off on a 1.5 base.
 
-Of the 50 mutants of D, 7 survived. Three sit in the new last-RE logic
-(ingress.sv slot_last, allocation_control.sv final_repetition and
-repetition_count): shared_tone sends allocations of one repetition only,
-so a flag that marks the first repetition as the last is not seen. A test
-with REPETITIONS above 0 on a shared tone is still to be written.
+Of the 50 mutants of the base of H, 7 survived. Three sit in the new
+last-RE logic (ingress.sv slot_last, allocation_control.sv
+final_repetition and repetition_count): shared_tone sends allocations of
+one repetition only, on one tone, so a flag that marks the first
+repetition as the last, or one allocation's DMRS that sets another's
+slot_last, is not seen.
 
-5. Not run
+5. A test of the last-RE logic
+==============================
+
+The model case tone_chains (ce331aa) puts descriptors 0 to 11 on carrier
+1, tone 21 and descriptors 12 to 23 on carrier 3, tone 40, all Active at
+once, each with more than one repetition or repeated slots. The two
+chains run side by side, symbol by symbol; the order of their REs inside
+a symbol is picked slot by slot so that a DMRS of one chain falls between
+the DMRS and the last data RE of a slot of the other, in the final
+repetition (all but descriptor 3) and in the last slot (all but
+descriptor 23, the last to end). DESC_COUNT of every descriptor is read at
+the end, since a data RE that goes to the wrong descriptor leaves the
+right one's slot-buffer entry stale even where its block still decodes.
+It rides in the absent run (+test=absent,tone_chains).
+
+`signoff run --only lock,design,bench` on copies of the tree gave the
+following results. The two mutants were written into the RTL by hand as
+sign-off's mutant list describes them.
+
+=============================================== ==========================================
+RTL                                             absent,tone_chains
+=============================================== ==========================================
+head (ce331aa)                                  pass; the other eleven runs pass
+before ac736b9                                  fail, 20 errors (packet 3 word 9 first)
+mutant 6: slot_last of descriptor 1 set by any  fail, 20 errors (packet 5 word 15 first)
+allocation's DMRS
+mutant 93: repetition_count and                 fail, 1 error: DESC_COUNT of descriptor 8
+final_repetition of descriptor 7 updated except reads 0x00030014, expected 0x00000014
+when it starts a repetition
+=============================================== ==========================================
+
+Under mutant 93, descriptor 7 took the three data REs ahead of the DMRS
+of descriptor 8's first slot; descriptor 8's block still decoded, and
+only its STALE count shows the loss. A first version of the case, without
+the DESC_COUNT reads, passed on mutant 93.
+
+Mutant 15, the value set at activation in allocation_control.sv inverted
+in the logic of final_repetition, was not written by hand. The clean
+sign-off below caught it, as it did mutants 6 and 93, in the run
+test=absent,tone_chains.
+
+6. Sign-off of 1.5 from a clean clone
+=====================================
+
+A clean clone of ce331aa with an empty build folder ran `make -j 2
+signoff SIGNOFF_FLAGS=--record`: the flow from synthesis, the three
+late-change stages, every own check and the sign-off command whole on
+each configuration. The final DEFs of the base and of the metal-only
+stepping are byte for byte those of the working build of H at 304cbec
+(SHA-256 4408825cfe9e4848 and 848c4d552f93e28c), and the base's figures
+equal section 4's.
+
+- npusch_rx-eco1 and npusch_rx-metal: SIGNOFF PASS, 30 checks each.
+- npusch_rx: SIGNOFF FAIL, 28 checks passed and drc ended in error. Its
+  wells deck got SIGTERM: a command that stopped the kit deck of section 7
+  named its processes by the deck's file name, which the sign-off's wells
+  run shares. The base's sign-off ran again alone with --record (make
+  signoff_base) and gave SIGNOFF PASS, 29 checks; drc passed in 1,780 s.
+- npusch_rx-eco2: SIGNOFF FAIL, 29 checks passed and frozen failed on its
+  exception u_register_file.eco_leaf_*, which matched no change. On the
+  1.5 base the gate of the other LOOP_CONTROL fields has room on its
+  leaves for the ten threshold flops, so the stage copies no leaf buffer.
+  c3b0e56 takes the exception out, and the configuration's sign-off ran
+  again with --record in the same clone pulled to c3b0e56 (make
+  signoff_eco2). The first such run was killed by the kernel for memory
+  at 940 s, while the kit deck of section 7 and four tiles ran beside it;
+  the next, with only tiles beside it, gave SIGNOFF PASS, 30 checks.
+- runs/signoff.csv is the record that the four passing runs wrote.
+- Own checks: only check_clock_tree failed, on each of the four, on the
+  OCV share at the slow corner (0.219 ns against 0.2 ns).
+
+======================== ========== ========== ========== ==========
+Figure                   npusch_rx  eco1       eco2       metal
+======================== ========== ========== ========== ==========
+Setup, slow              +0.219 ns  +0.219 ns  +0.214 ns  +0.222 ns
+Hold, fast               +0.030 ns  +0.030 ns  +0.030 ns  +0.030 ns
+Shift setup, slow        +22.845 ns +22.845 ns +22.793 ns +22.811 ns
+Power, typical           26.77 mW   26.80 mW   26.81 mW   26.85 mW
+Cells synthesized        105,446    105,445    106,415    106,415
+Cells placed             134,581    134,620    134,719    134,581
+Added, removed (frozen)  -          100, 61    99, 0      0, 0
+Nets rerouted            -          180        342        642
+Mutants, all and control 93.3%, 90% 90.0%, 90% 90.0%, 90% 90.0%, 90%
+Static drop              0.11%      0.11%      0.11%      0.11%
+Idle power share         9.6%       9.5%       9.5%       9.5%
+clk OCV share, slow      0.219 ns   0.219 ns   0.219 ns   0.219 ns
+======================== ========== ========== ========== ==========
+
+The surviving mutants are 21 (core_reset never reset), 29 (a bit of
+turbo_load's parity magnitude) and on the late changes 17 (a bit of the
+extrinsic scaler's compare), with 96 and 98 in the control draw; none is
+in the logic of ac736b9. The metal-only stage wires 267 spares (263 on
+1.4) and changes Metal2 to Metal5 and Via1 to Via4 alone (make
+compare_masks); the spare reach left is 327.5 um. The clk tree's touch-up
+added 210 buffers (207, 3 and 0 in its three passes).
+
+The OCV share is five hundredths of the unshared insertion of its two
+sinks: the SISO alpha_lifo entry arrives at 2.726 ns nominal, the
+context table's clock pin at 2.444 ns, and they share 0.40 ns, so 4.37 ns
+is unshared; 0.2 ns needs 4.0 ns. A deeper common trunk adds to both
+arrivals alike and leaves the figure as it is, so it needs a shorter tree
+below the trunk, a change of the tree stage that this run did not make.
+
+7. Kit decks on the 1.5 GDS
+===========================
+
+The kit's extra rules ran with `make kit_drc_extra` on 4x2 tiles of the
+base's GDS of the clean clone, four at a time beside the sign-off runs.
+All 8 tiles ended with exit 0, in 2,856 to 4,356 s each, at most 1.62 GB
+a tile, and gave nine markers, the same as on 1.4 (R025):
+
+    rule                   placed in cells  cells
+    M2.c1                       9        8  RM_IHPSG13_2P_ROWDEC6:m0 RM_IHPSG13_2P_ROWDEC6:m90 RM_IHPSG13_2P_ROWDEC6:r0 RM_IHPSG13_2P_ROWDEC6:r180
+    kit_drc_tiles: 9 markers placed on npusch_rx from 8 tiles (4x2, halo 32.0 um) in 7288 s
+
+The same target on stepping B's GDS (REVISION=metal) was still running
+when this record was written; its first four tiles ended with exit 0.
+
+The main and density rules (`make kit_drc` with --disable_extra_rules,
+two parts) on the base did not finish. The first run was stopped after 16
+minutes so as to leave memory to the sign-off; the second ran for 101
+minutes and was stopped by a memory watchdog at 2 GB available, in the
+minute in which the kernel killed the npusch_rx-eco2 sign-off run. A
+kit deck with every rule, four tiles and a sign-off run do not fit in the
+machine's 47 GB together. They did not run on stepping B.
+
+8. Not run
 ==========
 
-The sign-off of the three late-change configurations on a 1.5 base, a
-sign-off run with --record, the kit decks on any 1.5 GDS and make release
-for 1.5.
+make release, make signoff_paths, make static_report and make
+check_clock_tree_routed on 1.5; the kit's main and density rules on
+either 1.5 stepping; a clean clone's .ci/run after c41d4c2.

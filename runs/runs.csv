@@ -52,3 +52,7 @@ R026,c41d4c2,1,signoff,135019,22044,2446519,0.141,0.0,0.038,0,0,"1.5 repairs, la
 R026,b59e6e2,1,route,,22044,,,,,0,0,"1.5 layout E (repeater chain sized only): metal stage +0.908 ns, clk insertion 2.963 ns, skew 0.495, leaf spread 0.259, OCV 0.229; signoff --only power 27.056 mW against 27.0"
 R026,304cbec,1,signoff,134581,22044,2440740,0.219,0.0,0.030,0,0,"1.5 layout H (touch-up allowance after routing): base SIGNOFF FAIL on the record item alone (compared with the 1.4 record, no --record), 29 checks pass, 26.77 mW; clk insertion 2.862, spread 0.230, OCV 0.219 over 0.2, skew 0.501"
 R026,304cbec,1,signoff,,22044,,,,,0,0,"npusch_rx-eco1 on layout H: SIGNOFF FAIL, 29 checks pass, record (no --record) and mutants 83.3% against 85% fail; survivors in the new last-RE logic; eco2 and metal not run"
+R026,ce331aa,1,tests,,,,,,,,,"tone_chains case: signoff --only bench passes on the head, fails on the RTL before ac736b9 (20 errors), on mutant 6 (20 errors) and on mutant 93 (DESC_COUNT of descriptor 8)"
+R026,ce331aa,1,signoff,134581,22044,2440740,0.219,0.0,0.030,0,0,"clean clone, make -j 2 signoff --record: eco1 and metal SIGNOFF PASS 30; base drc stopped from outside (SIGTERM), eco2 frozen failed on an unmatched exception; only check_clock_tree failed of the own checks (OCV 0.219)"
+R026,ce331aa,1,signoff,134581,22044,2440740,0.219,0.0,0.030,0,0,"npusch_rx again alone with --record (make signoff_base): SIGNOFF PASS 29; mutants 93.3%, 90%; 26.77 mW"
+R026,ce331aa,1,kit_drc,134581,22044,,,,,,9,"kit extra rules on 4x2 tiles of the 1.5 base: 8 tiles exit 0, 9 M2.c1 in the two-port SRAM row decoder, as on 1.4"

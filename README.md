@@ -7,32 +7,38 @@ pi/2-BPSK allocations, combines the antennas, accumulates soft bits over
 repetitions in seven combine banks and turbo-decodes each transport block
 of up to 448 bits (LTE rate 1/3, QPP interleaver, max-log-MAP, CRC-24A
 early termination). Decoded blocks leave on a 32-bit AXI4-Stream port, and
-allocations are configured over AXI4-Lite. The block is flat: 129,711
-cells after routing (102,862 synthesized, SISO_COUNT = 1, and 4,464 spare
+allocations are configured over AXI4-Lite. The block is flat: 134,581
+cells after routing (105,446 synthesized, SISO_COUNT = 1, and 4,464 spare
 and tie cells) and 13 SRAM macros on a die of 3016.80 x 2328.48 um (7.02
 mm2). It ships in two steppings on one set of base masks: stepping A (the
 base, npusch_rx) and stepping B (npusch_rx-metal), which carries both late
 changes (extrinsic scaling by 11/16, integrator hold below a correlation
 threshold) wired to spare cells of the base in metal alone.
 
-**Commits after 1.4 (toward release 1.5): four RTL repairs, not signed
-off.** The RTL at the head of the repository mends four faults seen at the
-ports of both steppings: a cancel answered OKAY could be followed by its
-block, region zeroing took the lowest pending index and could starve an
-activation, REs that followed an allocation's last RE on a shared tone
-were taken by it and lost, and a register reset of the minimum length left
-blocks in the decoder queue (commit ac736b9, section Status). Each has a
-testbench test that fails on the RTL before ac736b9 and passes on it
-(R026). The design was laid out again at 304cbec: route timing closes on
-the base and on all three late changes, the metal-only stage binds its
-cones to spares as before, and the base draws 26.77 mW against the goal of
-27.0 mW. The 1.5 clk tree misses the plan's OCV share, and no 1.5
-configuration has passed sign-off yet (R026). The figures below are those of the signed-off releases; the
-README's statements of the RTL and the specification are those of the
-head.
+**1.5 (four RTL repairs), commits ce331aa and c3b0e56: signed off on all
+four configurations; one own clock check open.** The RTL mends four faults
+seen at the ports of both steppings: a cancel answered OKAY could be
+followed by its block, region zeroing took the lowest pending index and
+could starve an activation, REs that followed an allocation's last RE on
+a shared tone were taken by it and lost, and a register reset of the
+minimum length left blocks in the decoder queue (commit ac736b9, section
+Status). Each has a testbench test that fails on the RTL before ac736b9
+and passes on it (R026). The design was laid out again (layout H of R026,
+304cbec). A clean clone of ce331aa with an empty build folder ran `make -j
+2 signoff SIGNOFF_FLAGS=--record`; npusch_rx-eco1 and npusch_rx-metal gave
+SIGNOFF PASS there, and npusch_rx and npusch_rx-eco2 gave SIGNOFF PASS in
+runs of their own with --record in the same clone, the base after its
+drc run had been stopped from outside and npusch_rx-eco2 after c3b0e56
+took out a frozen exception that matched no change (R026, section 6).
+runs/signoff.csv is that record. Every own check passed on all four but
+check_clock_tree, whose clk OCV share at the slow corner is 0.219 ns
+against the plan's 0.2 ns; the requirement's insertion (3.0 ns) and skew
+(0.6 ns) are met. `make release` has not run on 1.5. The 1.5 columns below
+come from that clone. The integration notes still quote the clock and
+crossing figures of the 1.4 base.
 
 **Release 1.4 (metal-only stepping B), commit b3aea75: signed off on both
-steppings.** Stepping B now changes Metal2 to Metal5 and Via1 to Via4
+steppings, released.** Stepping B now changes Metal2 to Metal5 and Via1 to Via4
 alone, so it needs eight new masks where 1.3 needed a full set. The base
 carries a spare grid with an XOR in each cluster and four fields of richer
 clusters beside the two changes (plan 9.6), on an outline derived again at
@@ -60,35 +66,35 @@ installed `signoff` command, "own" a check of this project (make target in
 brackets). Stepping B is the database that carries both late changes: the
 metal-only change from 1.4, the all-layer changes before.
 
-| Target | Limit | 1.4 base (R024) | 1.4 stepping B, metal (R024) | 1.3 base (R021) | 1.3 stepping B (R021) | 1.2 base (R018) | 1.2 stepping B (R018) | Source |
-|---|---|---|---|---|---|---|---|---|
-| Die area | 7,050,000 um2 | 7,024,558 um2 | 7,024,558 um2 | 6,999,765 um2 | 6,999,765 um2 | 6,912,111 um2 | 6,912,111 um2 | sign-off goals |
-| Cells synthesized, placed | about 103,000 | 102,862, 129,711 | 129,711 placed, none added | 102,862, 128,572 | 128,710 placed | 101,452, 124,502 | 124,702 placed | synthesis, sign-off |
-| Power of the workload (typical corner) | 27.0 mW (1.3) | 25.82 mW | 25.90 mW | 26.31 mW | 26.36 mW | 31.62 mW | 31.71 mW | sign-off power |
-| Idle standard-cell power over full load | 15% | 8.3% (1.80 of 21.53 mW) | 8.3% (1.80 of 21.63 mW) | 9.3% (2.06 of 22.13 mW) | 9.3% (2.07 of 22.13 mW) | 6.7% (1.68 of 24.83 mW) | 6.7% (1.68 of 24.93 mW) | own (idle_power) |
-| Setup at the slow corner, extracted, 5% OCV | 0 ns at 8.0 ns | +0.319 ns | +0.319 ns | +0.262 ns | +0.254 ns | +0.217 ns | +0.094 ns | sign-off slack |
-| Hold at the fast corner | 0 ns | +0.050 ns | +0.050 ns | +0.046 ns | +0.040 ns | +0.058 ns | +0.058 ns | sign-off slack |
-| Scan shift setup, slow | 0 ns at 40 ns | +22.829 ns | +22.801 ns | +23.191 ns | +23.158 ns | +24.123 ns | +24.112 ns | sign-off slack |
-| Delivery of 24 blocks of K = 448 | 250,000 cycles | 192,886 | 192,886 | 192,886 | 192,886 | 192,886 | 192,886 | sign-off bench |
-| clk insertion delay (slow) | 3.0 ns | 2.596 ns | 2.597 ns | 2.760 ns | 2.760 ns | 2.533 ns | 2.539 ns | own (check_clock_tree) |
-| clk skew with OCV (slow) | 0.6 ns | 0.490 ns | 0.491 ns | 0.462 ns | 0.463 ns | 0.479 ns | 0.485 ns | own (check_clock_tree) |
-| clk leaf spread, macro offset, OCV (slow) | 0.25, 0.15, 0.2 ns | 0.197, 0.095, 0.198 ns | 0.198, 0.095, 0.198 ns | 0.198, 0.088, 0.176 ns | 0.199, 0.088, 0.176 ns | 0.205, 0.085, 0.188 ns | 0.211, 0.085, 0.189 ns | own (check_clock_tree) |
-| clk tree as its stage builds it, routed: leaf spread, macro offset, OCV, skew (slow) | 0.25, 0.15, 0.2, 0.6 ns | 0.378, 0.108, 0.188, 0.674 ns | kept from the base | 0.459, 0.157, 0.201, 0.818 ns | not read | 0.339 ns leaf spread (R017), rest not read | not read | own (check_clock_tree_routed, R024, R020) |
-| Buffers of the routed tree's touch-up | 129 (1.1) | 143 | none added | 228 | 228 | 1,258 | 1,258 | ECO stage log |
-| axil_clk skew with OCV, balance to clk | 0.6, 0.3 ns | 0.161, 0.082 ns | 0.158, 0.081 ns | 0.185, 0.159 ns | 0.185, 0.160 ns | 0.208, 0.029 ns | 0.208, 0.029 ns | own (check_clock_tree) |
-| Static IR drop, VDD | 2.5% | 0.07% | 0.07% | 0.06% | 0.06% | 0.06% | 0.06% | sign-off ir |
-| Flops behind clock gates | 90% | 99.9% | 99.9% (10 threshold flops gated) | 99.9% | 99.9% | 99.9% | 99.9% | own (clock_gating) |
-| Utilization at the floorplan, scan flops counted | 55% to 57% | 56.0% with the spares (55.2% without) | 56.0% with the spares (55.2% without) | 56.0% with the spares (55.4% without) | 56.0% with the spares (55.4% without) | 56.0% | 56.0% | own (check_floorplan) |
-| Scan chains | 16, at most 1,400, within 10% | 1,354 to 1,388 | 1,354 to 1,398 | 1,354 to 1,388 | 1,354 to 1,398 | 1,354 to 1,388 | 1,354 to 1,398 | own (check_floorplan, scan_shift) |
-| scan_en and reset trees, depth | 8 | 7, 8 and 5 | 7, 8 and 5 | 6, 8 and 6 | 6, 8 and 6 | 6, 8 and 5 | 6, 8 and 5 | make static_report (R024, R021, R017) |
-| Buffers behind tie cells | 0 | 0 | 0 | 0 | 0 | 0 | 0 | make static_report (R024, R021, R017) |
-| Spare cells, each kind within reach of every point | 350 um along x and y | 192 clusters and 30 field clusters, 328 um | 263 spares taken, 328 um left | 192 clusters, 328 um | 192 clusters, 328 um | none | none | own (check_spares) |
-| Masks changed by stepping B | metal and via only (1.4) | | Metal2 to Metal5, Via1 to Via4 | | all layers | | all layers | own (compare_masks) |
-| Mutants caught, all and control | 85% and 70% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | sign-off mutants |
-| DRC and LVS, kit decks | clean | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | sign-off drc and lvs |
-| Kit DRC, main and density rules | clean | 9,216 off-grid SRAM pins, 140 density (R025) | 9,216 off-grid SRAM pins, 140 density (R025) | 9,216 off-grid SRAM pins, 137 density (R022) | 9,216 off-grid SRAM pins, 137 density (R022) | 9,216 off-grid SRAM pins, 140 density (R019) | 9,216 off-grid SRAM pins, 140 density (R019) | make kit_drc |
-| Kit DRC, extra rules on tiles | clean | 9 M2.c1 in SRAMs (R025) | 9 M2.c1 in SRAMs (R025) | 10 M2.c1 in SRAMs (R021) | 10 M2.c1 in SRAMs (R022) | 10 M2.c1 in SRAMs (R019) | 10 M2.c1 in SRAMs (R019) | make kit_drc_extra |
-| Cells added or resized, and moved, per ECO | 300 and 800 | | 0/0 (both changes, metal only); all layers: 101/0 (ECO 1), 100/0 (ECO 2) | | 99/0 (ECO 1), 98/0 (ECO 2) | | 166/0 (ECO 1), 100/0 (ECO 2) | sign-off goals |
+| Target | Limit | 1.5 base (R026) | 1.5 stepping B, metal (R026) | 1.4 base (R024) | 1.4 stepping B, metal (R024) | 1.3 base (R021) | 1.3 stepping B (R021) | 1.2 base (R018) | 1.2 stepping B (R018) | Source |
+|---|---| --- | --- |---|---|---|---|---|---|---|
+| Die area | 7,050,000 um2 | 7,024,558 um2 | 7,024,558 um2 | 7,024,558 um2 | 7,024,558 um2 | 6,999,765 um2 | 6,999,765 um2 | 6,912,111 um2 | 6,912,111 um2 | sign-off goals |
+| Cells synthesized, placed | about 103,000 | 105,446, 134,581 | 134,581 placed, none added | 102,862, 129,711 | 129,711 placed, none added | 102,862, 128,572 | 128,710 placed | 101,452, 124,502 | 124,702 placed | synthesis, sign-off |
+| Power of the workload (typical corner) | 27.0 mW (1.3) | 26.77 mW | 26.85 mW | 25.82 mW | 25.90 mW | 26.31 mW | 26.36 mW | 31.62 mW | 31.71 mW | sign-off power |
+| Idle standard-cell power over full load | 15% | 9.6% (2.16 of 22.53 mW) | 9.5% (2.16 of 22.63 mW) | 8.3% (1.80 of 21.53 mW) | 8.3% (1.80 of 21.63 mW) | 9.3% (2.06 of 22.13 mW) | 9.3% (2.07 of 22.13 mW) | 6.7% (1.68 of 24.83 mW) | 6.7% (1.68 of 24.93 mW) | own (idle_power) |
+| Setup at the slow corner, extracted, 5% OCV | 0 ns at 8.0 ns | +0.219 ns | +0.222 ns | +0.319 ns | +0.319 ns | +0.262 ns | +0.254 ns | +0.217 ns | +0.094 ns | sign-off slack |
+| Hold at the fast corner | 0 ns | +0.030 ns | +0.030 ns | +0.050 ns | +0.050 ns | +0.046 ns | +0.040 ns | +0.058 ns | +0.058 ns | sign-off slack |
+| Scan shift setup, slow | 0 ns at 40 ns | +22.845 ns | +22.811 ns | +22.829 ns | +22.801 ns | +23.191 ns | +23.158 ns | +24.123 ns | +24.112 ns | sign-off slack |
+| Delivery of 24 blocks of K = 448 | 250,000 cycles | 192,887 | 192,887 | 192,886 | 192,886 | 192,886 | 192,886 | 192,886 | 192,886 | sign-off bench |
+| clk insertion delay (slow) | 3.0 ns | 2.862 ns | 2.865 ns | 2.596 ns | 2.597 ns | 2.760 ns | 2.760 ns | 2.533 ns | 2.539 ns | own (check_clock_tree) |
+| clk skew with OCV (slow) | 0.6 ns | 0.501 ns | 0.499 ns | 0.490 ns | 0.491 ns | 0.462 ns | 0.463 ns | 0.479 ns | 0.485 ns | own (check_clock_tree) |
+| clk leaf spread, macro offset, OCV (slow) | 0.25, 0.15, 0.2 ns | 0.230, 0.052, **0.219** ns (OCV over) | 0.229, 0.050, **0.219** ns (OCV over) | 0.197, 0.095, 0.198 ns | 0.198, 0.095, 0.198 ns | 0.198, 0.088, 0.176 ns | 0.199, 0.088, 0.176 ns | 0.205, 0.085, 0.188 ns | 0.211, 0.085, 0.189 ns | own (check_clock_tree) |
+| clk tree as its stage builds it, routed: leaf spread, macro offset, OCV, skew (slow) | 0.25, 0.15, 0.2, 0.6 ns | not read | kept from the base | 0.378, 0.108, 0.188, 0.674 ns | kept from the base | 0.459, 0.157, 0.201, 0.818 ns | not read | 0.339 ns leaf spread (R017), rest not read | not read | own (check_clock_tree_routed, R024, R020) |
+| Buffers of the routed tree's touch-up | 129 (1.1) | 210 | none added | 143 | none added | 228 | 228 | 1,258 | 1,258 | ECO stage log |
+| axil_clk skew with OCV, balance to clk | 0.6, 0.3 ns | 0.223, 0.141 ns | 0.127, 0.142 ns | 0.161, 0.082 ns | 0.158, 0.081 ns | 0.185, 0.159 ns | 0.185, 0.160 ns | 0.208, 0.029 ns | 0.208, 0.029 ns | own (check_clock_tree) |
+| Static IR drop, VDD | 2.5% | 0.11% | 0.11% | 0.07% | 0.07% | 0.06% | 0.06% | 0.06% | 0.06% | sign-off ir |
+| Flops behind clock gates | 90% | 99.9% | 99.9% | 99.9% | 99.9% (10 threshold flops gated) | 99.9% | 99.9% | 99.9% | 99.9% | own (clock_gating) |
+| Utilization at the floorplan, scan flops counted | 55% to 57% | 55.8% before the spares | 55.8% before the spares | 56.0% with the spares (55.2% without) | 56.0% with the spares (55.2% without) | 56.0% with the spares (55.4% without) | 56.0% with the spares (55.4% without) | 56.0% | 56.0% | own (check_floorplan) |
+| Scan chains | 16, at most 1,400, within 10% | 1,376 to 1,388 | 1,376 to 1,398 | 1,354 to 1,388 | 1,354 to 1,398 | 1,354 to 1,388 | 1,354 to 1,398 | 1,354 to 1,388 | 1,354 to 1,398 | own (check_floorplan, scan_shift) |
+| scan_en and reset trees, depth | 8 | not read | not read | 7, 8 and 5 | 7, 8 and 5 | 6, 8 and 6 | 6, 8 and 6 | 6, 8 and 5 | 6, 8 and 5 | make static_report (R024, R021, R017) |
+| Buffers behind tie cells | 0 | not read | not read | 0 | 0 | 0 | 0 | 0 | 0 | make static_report (R024, R021, R017) |
+| Spare cells, each kind within reach of every point | 350 um along x and y | 192 clusters and 30 field clusters, 327.5 um | 267 spares taken, 327.5 um left | 192 clusters and 30 field clusters, 328 um | 263 spares taken, 328 um left | 192 clusters, 328 um | 192 clusters, 328 um | none | none | own (check_spares) |
+| Masks changed by stepping B | metal and via only (1.4) |  | Metal2 to Metal5, Via1 to Via4 | | Metal2 to Metal5, Via1 to Via4 | | all layers | | all layers | own (compare_masks) |
+| Mutants caught, all and control | 85% and 70% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | sign-off mutants |
+| DRC and LVS, kit decks | clean | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | sign-off drc and lvs |
+| Kit DRC, main and density rules | clean | not finished (R026) | not run | 9,216 off-grid SRAM pins, 140 density (R025) | 9,216 off-grid SRAM pins, 140 density (R025) | 9,216 off-grid SRAM pins, 137 density (R022) | 9,216 off-grid SRAM pins, 137 density (R022) | 9,216 off-grid SRAM pins, 140 density (R019) | 9,216 off-grid SRAM pins, 140 density (R019) | make kit_drc |
+| Kit DRC, extra rules on tiles | clean | 9 M2.c1 in SRAMs (R026) | running at the time of writing (R026) | 9 M2.c1 in SRAMs (R025) | 9 M2.c1 in SRAMs (R025) | 10 M2.c1 in SRAMs (R021) | 10 M2.c1 in SRAMs (R022) | 10 M2.c1 in SRAMs (R019) | 10 M2.c1 in SRAMs (R019) | make kit_drc_extra |
+| Cells added or resized, and moved, per ECO | 300 and 800 |  | 0/0 (both changes, metal only); all layers: 100/0 (ECO 1), 99/0 (ECO 2) | | 0/0 (both changes, metal only); all layers: 101/0 (ECO 1), 100/0 (ECO 2) | | 99/0 (ECO 1), 98/0 (ECO 2) | | 166/0 (ECO 1), 100/0 (ECO 2) | sign-off goals |
 
 The 1.3 and 1.2 stepping B columns are the all-layer changes. The figures
 of the first stepping (npusch_rx-eco1, ECO 1 alone) are in
@@ -137,42 +143,46 @@ b3aea75 built again, `make record` on its own ended with exit 0 on all
 four and wrote the same record, and the kit's extra rules ran on every
 tile of both steppings (R025).
 
-Closed at the head: the four RTL repairs of ac736b9 with their tests
-(cancel_race, reset_flush, zero_order and shared_tone, each in an existing
-bench run), the release pairs and the release 1.2 proof with the repair
-diff applied, and the interface specification's rules for them. A clean
-clone of c41d4c2 passed the test command (R026).
+Closed in 1.5 (ce331aa, with the sign-off configuration of c3b0e56): the
+four RTL repairs of ac736b9 with their tests (cancel_race, reset_flush,
+zero_order, shared_tone and tone_chains, each in an existing bench run),
+the release pairs and the release 1.2 proof with the repair diff applied,
+the interface specification's rules for them, the layout again with the
+three late-change stages, and SIGNOFF PASS with --record on all four
+configurations from a clean clone (R026, section 6). tone_chains runs two
+chains of twelve descriptors, each chain on one shared tone with
+repetitions; it fails on the RTL before ac736b9 and on the two surviving
+mutants of the last-RE logic that it was written for (R026, section 5),
+and the clean sign-off's mutant runs caught all three mutants drawn in
+that logic. A clean clone of c41d4c2 passed the test command (R026).
 
-Open at the head, with the reason:
+Open in 1.5, with the reason:
 
-- No 1.5 configuration is signed off. The whole sign-off of an earlier
-  1.5 base (layout D of R026) passed 28 of 29 checks and failed the goals
-  check on power, 27.58 mW against 27.0 mW. On the head's base (layout
-  H, 304cbec) the whole sign-off passed 29 checks and failed only the
-  record, because the run compared its figures with the 1.4 record
-  (power 26.77 against 25.82 mW, 105,446 against 102,862 synthesized
-  cells); a run with --record that writes the 1.5 record has not been
-  made. Setup is +0.219 ns and hold +0.030 ns. npusch_rx-eco1 failed the
-  record and the mutant bar, 83.3% against 85%, on two survivors in the
-  new last-RE logic (next item). npusch_rx-eco2 and npusch_rx-metal have
-  not been signed off on a 1.5 base, and the kit decks and `make release`
-  have not run on 1.5.
-- The 1.5 clk tree meets the requirement's insertion (2.862 ns with OCV)
-  and skew (0.501 ns) and the plan's leaf spread (0.230 ns) and macro
-  offset (0.052 ns), but its OCV share (0.219 ns) misses the plan's 0.2 ns
-  (plan 10.1, R026).
-- Three of the seven mutants that survive on the 1.5 base, and two of the
-  five on npusch_rx-eco1, sit in the new last-RE logic (slot_last,
-  final_repetition, repetition_count). shared_tone sends allocations of one
-  repetition only; a test with REPETITIONS above 0 on a shared tone is
-  still to be written, and until then npusch_rx-eco1 misses the mutant bar.
+- check_clock_tree fails on all four configurations: the clk tree meets
+  the requirement's insertion (2.862 ns with OCV) and skew (0.501 ns) and
+  the plan's leaf spread (0.230 ns) and macro offset (0.052 ns), but its
+  OCV share (0.219 ns) misses the plan's 0.2 ns (plan 10.1). The share is
+  five hundredths of the unshared insertion of a SISO alpha_lifo entry and
+  u_context_table's clock pin (4.37 ns), so it needs a shorter tree below
+  the trunk (R026, section 6).
+- `make release`, the worst-path extraction (make signoff_paths), make
+  static_report and check_clock_tree_routed have not run on 1.5, and the
+  integration notes quote the clock and crossing figures of the 1.4 base.
+- The kit's main and density rules have not finished on 1.5 (stopped
+  twice for memory beside sign-off runs, R026 section 7). The extra rules
+  on the base's tiles mark the same nine Metal2 spacings (M2.c1) inside the
+  kit's two-port SRAM row decoder as on 1.4, and nothing of the block's
+  own; they are not a pass.
+- tone_chains leaves two orders of REs untried: descriptor 3 meets no
+  closing DMRS of the other chain inside its final repetition, and
+  descriptor 23, the last to end, has no other chain in its last slot.
 - The DMRS dispatch keeps the lowest index first. It is bounded only while
   the REs of each allocation arrive in time order (interface
   specification, section 2.3), because each DMRS then comes with six other
   REs of its slot; input that breaks that order can hold a higher
   descriptor's DMRS back for as long as it lasts.
 
-Open in 1.4, with the reason:
+Open since 1.4 (figures of 1.4 unless said), with the reason:
 
 - The kit's main and density rules mark the kit's SRAM views and the
   missing fill on both 1.4 steppings, rule for rule the same on each, and
@@ -196,7 +206,8 @@ Open in 1.4, with the reason:
   git at run time, with the repair diff of ac736b9 applied, so they need
   the repository's history.
 - The floorplan check reads the utilization at the floorplan, before the
-  spares are placed (0.552), while the outline counts them (0.560).
+  spares are placed (0.552 on 1.4, 0.558 on 1.5), while the outline counts
+  them (0.560 on 1.4).
 - The metal-only stage leaves the old scaler cone of 59 cells in place
   with its outputs cut, so that none of its inputs floats. It toggles with
   the extrinsic values and serves no function.
