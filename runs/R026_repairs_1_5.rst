@@ -272,8 +272,11 @@ a tile, and gave nine markers, the same as on 1.4 (R025):
     M2.c1                       9        8  RM_IHPSG13_2P_ROWDEC6:m0 RM_IHPSG13_2P_ROWDEC6:m90 RM_IHPSG13_2P_ROWDEC6:r0 RM_IHPSG13_2P_ROWDEC6:r180
     kit_drc_tiles: 9 markers placed on npusch_rx from 8 tiles (4x2, halo 32.0 um) in 7288 s
 
-The same target on stepping B's GDS (REVISION=metal) was still running
-when this record was written; its first four tiles ended with exit 0.
+The same target on stepping B's GDS (REVISION=metal) ended the same way:
+8 tiles with exit 0, in 2,691 to 4,206 s each, at most 1.55 GB a tile,
+and the same nine M2.c1 markers, line for line (the marker values of the
+two merged reports are equal). Nothing is marked in the block's own cells
+or wires on either stepping.
 
 The main and density rules (`make kit_drc` with --disable_extra_rules,
 two parts) on the base did not finish. The first run was stopped after 16

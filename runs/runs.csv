@@ -56,3 +56,4 @@ R026,ce331aa,1,tests,,,,,,,,,"tone_chains case: signoff --only bench passes on t
 R026,ce331aa,1,signoff,134581,22044,2440740,0.219,0.0,0.030,0,0,"clean clone, make -j 2 signoff --record: eco1 and metal SIGNOFF PASS 30; base drc stopped from outside (SIGTERM), eco2 frozen failed on an unmatched exception; only check_clock_tree failed of the own checks (OCV 0.219)"
 R026,ce331aa,1,signoff,134581,22044,2440740,0.219,0.0,0.030,0,0,"npusch_rx again alone with --record (make signoff_base): SIGNOFF PASS 29; mutants 93.3%, 90%; 26.77 mW"
 R026,ce331aa,1,kit_drc,134581,22044,,,,,,9,"kit extra rules on 4x2 tiles of the 1.5 base: 8 tiles exit 0, 9 M2.c1 in the two-port SRAM row decoder, as on 1.4"
+R026,ce331aa,1,kit_drc,134581,22054,,,,,,9,"kit extra rules on 4x2 tiles of 1.5 stepping B (metal): 8 tiles exit 0, the same 9 M2.c1 as the base, line for line"

@@ -93,7 +93,7 @@ metal-only change from 1.4, the all-layer changes before.
 | Mutants caught, all and control | 85% and 70% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | 93.3%, 90% | 90.0%, 90% | sign-off mutants |
 | DRC and LVS, kit decks | clean | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | sign-off drc and lvs |
 | Kit DRC, main and density rules | clean | not finished (R026) | not run | 9,216 off-grid SRAM pins, 140 density (R025) | 9,216 off-grid SRAM pins, 140 density (R025) | 9,216 off-grid SRAM pins, 137 density (R022) | 9,216 off-grid SRAM pins, 137 density (R022) | 9,216 off-grid SRAM pins, 140 density (R019) | 9,216 off-grid SRAM pins, 140 density (R019) | make kit_drc |
-| Kit DRC, extra rules on tiles | clean | 9 M2.c1 in SRAMs (R026) | running at the time of writing (R026) | 9 M2.c1 in SRAMs (R025) | 9 M2.c1 in SRAMs (R025) | 10 M2.c1 in SRAMs (R021) | 10 M2.c1 in SRAMs (R022) | 10 M2.c1 in SRAMs (R019) | 10 M2.c1 in SRAMs (R019) | make kit_drc_extra |
+| Kit DRC, extra rules on tiles | clean | 9 M2.c1 in SRAMs (R026) | 9 M2.c1 in SRAMs (R026) | 9 M2.c1 in SRAMs (R025) | 9 M2.c1 in SRAMs (R025) | 10 M2.c1 in SRAMs (R021) | 10 M2.c1 in SRAMs (R022) | 10 M2.c1 in SRAMs (R019) | 10 M2.c1 in SRAMs (R019) | make kit_drc_extra |
 | Cells added or resized, and moved, per ECO | 300 and 800 |  | 0/0 (both changes, metal only); all layers: 100/0 (ECO 1), 99/0 (ECO 2) | | 0/0 (both changes, metal only); all layers: 101/0 (ECO 1), 100/0 (ECO 2) | | 99/0 (ECO 1), 98/0 (ECO 2) | | 166/0 (ECO 1), 100/0 (ECO 2) | sign-off goals |
 
 The 1.3 and 1.2 stepping B columns are the all-layer changes. The figures
@@ -170,9 +170,9 @@ Open in 1.5, with the reason:
   integration notes quote the clock and crossing figures of the 1.4 base.
 - The kit's main and density rules have not finished on 1.5 (stopped
   twice for memory beside sign-off runs, R026 section 7). The extra rules
-  on the base's tiles mark the same nine Metal2 spacings (M2.c1) inside the
-  kit's two-port SRAM row decoder as on 1.4, and nothing of the block's
-  own; they are not a pass.
+  on the tiles of both steppings mark the same nine Metal2 spacings (M2.c1)
+  inside the kit's two-port SRAM row decoder as on 1.4, line for line alike,
+  and nothing of the block's own; they are not a pass.
 - tone_chains leaves two orders of REs untried: descriptor 3 meets no
   closing DMRS of the other chain inside its final repetition, and
   descriptor 23, the last to end, has no other chain in its last slot.
