@@ -292,3 +292,39 @@ machine's 47 GB together. They did not run on stepping B.
 make release, make signoff_paths, make static_report and make
 check_clock_tree_routed on 1.5; the kit's main and density rules on
 either 1.5 stepping; a clean clone's .ci/run after c41d4c2.
+
+9. Figures for the integration notes
+====================================
+
+The integration notes take their power, clock, scan and spare figures
+from the clean clone of section 6: sign-off's ir and power results, make
+idle_power, make check_clock_tree at the slow and fast corners, the scan
+stitching of make scan_shift and make check_spares on each stepping.
+`make crossing_slack` then read the endpoint tables of that clone's four
+passing sign-off folders (npusch_rx, npusch_rx-eco1 and npusch_rx-metal
+at ce331aa, npusch_rx-eco2 at c3b0e56), each with exit 0. Its worst slack
+of each kind over the three corners, in ns:
+
+=================== ============== ========= ======= ======= =======
+Crossing            Check, corner  npusch_rx eco1    metal   eco2
+=================== ============== ========= ======= ======= =======
+axil_clk to clk     hold, fast     +0.103    +0.103  +0.103  +0.105
+clk to axil_clk     hold, fast     +0.279    +0.279  +0.279  +0.277
+axil_clk to clk     setup, slow    +0.624    +0.625  +0.440  +0.442
+clk to axil_clk     setup, slow    +2.012    +2.012  +1.517  +2.020
+=================== ============== ========= ======= ======= =======
+
+On both shipped steppings (npusch_rx and npusch_rx-metal) the script
+gives the same two limits: the clk pin may arrive up to 0.103 ns after
+axil_clk, and axil_clk up to 0.279 ns after clk. The hold paths are the
+same on both, u_register_file.done_clear_strobe[21] to
+u_stream_output.done[21] and u_allocation_control.alloc_active[1] to
+u_register_file.cancel_strobe[1]. The setup slack of axil_clk to clk
+falls on stepping B (ki_shift[3] to finish_frequency[14]) but stays above
+the 0.279 ns that the hold of clk to axil_clk allows. On 1.4 the two limits were 0.052 and 0.321 ns
+(R025), so a chip tree built to the 1.4 figures could let axil_clk arrive
+up to 0.042 ns later than 1.5 allows.
+
+Stepping B's ten threshold flops join scan chain 15 on 1.5 (chain 14 on
+1.4): the metal-only stage joins the chain that holds the loop field's
+flops, and the 1.5 base's stitching put that field on chain 15.

@@ -57,3 +57,4 @@ R026,ce331aa,1,signoff,134581,22044,2440740,0.219,0.0,0.030,0,0,"clean clone, ma
 R026,ce331aa,1,signoff,134581,22044,2440740,0.219,0.0,0.030,0,0,"npusch_rx again alone with --record (make signoff_base): SIGNOFF PASS 29; mutants 93.3%, 90%; 26.77 mW"
 R026,ce331aa,1,kit_drc,134581,22044,,,,,,9,"kit extra rules on 4x2 tiles of the 1.5 base: 8 tiles exit 0, 9 M2.c1 in the two-port SRAM row decoder, as on 1.4"
 R026,ce331aa,1,kit_drc,134581,22054,,,,,,9,"kit extra rules on 4x2 tiles of 1.5 stepping B (metal): 8 tiles exit 0, the same 9 M2.c1 as the base, line for line"
+R026,ce331aa,1,signoff,134581,22044,2440740,0.219,0.0,0.030,0,0,"make crossing_slack on the four 1.5 sign-off folders of the clean clone: clk may arrive 0.103 ns after axil_clk and axil_clk 0.279 ns after clk on both steppings (1.4: 0.052 and 0.321); integration notes take the 1.5 figures"
