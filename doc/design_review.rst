@@ -227,14 +227,14 @@ The cases found are listed in the following table, each with its fix.
 ==== ============================================ ======== ================================================ =============================================
 ID   Failing case                                 Severity Fix                                              Covered by
 ==== ============================================ ======== ================================================ =============================================
-B1   A balance that only adds delay keeps the     serious  The OCV share is read on the routed 1.3 base,   Own clock-tree check on the 1.3 base, run
+B1   A balance that only adds delay keeps the     serious  The OCV share is read on the routed 1.3 base,    Own clock-tree check on the 1.3 base, run
      latest register, and with the SISO entry              where the top-down touch-up leaves it at         R020
      branches as late as in the 1.2 group trial            0.176 ns. A split of the store gates by their
      (2.67 ns) the OCV share comes to 0.22 ns,             sinks brought it to 0.181 ns with the latest
      over 0.2 ns                                           register out of the SISO, but drew 2.8 mW more
                                                            and left the layout's registers unpaired in
                                                            the equivalence proof, so it was not kept
-B2   One buffer of the balance (0.12 to 0.15 ns)  moderate The balance tries a buffer only where the       Own clock-tree check, before and after the
+B2   One buffer of the balance (0.12 to 0.15 ns)  moderate The balance tries a buffer only where the        Own clock-tree check, before and after the
      is larger than its 0.10 ns window, so a               branch has 0.15 ns of room below the latest      touch-up (make check_clock_tree_routed,
      branch at 0.12 ns below the latest would              register and takes it back where the latest      make check_clock_tree), run R020
      pass it                                               would move; the routed aim is 0.20 ns
@@ -268,35 +268,35 @@ off. The cases found are listed in the following table, each with its fix.
 ==== ============================================ ======== ================================================ =============================================
 ID   Failing case                                 Severity Fix                                              Covered by
 ==== ============================================ ======== ================================================ =============================================
-C1   Six threshold flops hung on a spare buffer   serious  The loop field's twelve flops are clocked in    Sign-off's frozen clock_tree on
+C1   Six threshold flops hung on a spare buffer   serious  The loop field's twelve flops are clocked in     Sign-off's frozen clock_tree on
      that copied a full leaf buffer: a new leaf,           the base: once the tree is built each joins a    npusch_rx-metal with no exception; own
      where the requirements ask for existing               leaf of the register file's root gate, or a      clock-tree check on the base and the metal
      clock-gate leaves, and new load on the                leaf buffer copied in the base, and the change   revision
      leaf's parent net                                     takes ten of them without touching the tree
-C2   The 1.4 outline is derived again after the   serious  None: release 1.4 asks for the outline to be    Sign-off's die-area goal on every revision;
+C2   The 1.4 outline is derived again after the   serious  None: release 1.4 asks for the outline to be     Sign-off's die-area goal on every revision;
      RTL freeze, although the 1.3 core would               derived again at 56% with the spares counted.    own floorplan check
      hold the new spares at 56.18%                         The die of 7,024,558 um2 stays inside the
                                                            7.05 mm2 goal
 C3   Keeping the last spare of each kind in a     moderate A grid cluster gives up its last spare of a      Own spare check on the metal layout (make
      grid cluster bars every buffer, multiplexer,          kind while the clusters beside it in its row     check_spares), reach of every kind within
      AOI, XOR and flop of the grid                         and column keep one                              350 um after the change
-C4   Both changes are made in one stage and       moderate None for the stage: release 1.4 asks for one    Sign-off's equiv on npusch_rx-eco1 and on
+C4   Both changes are made in one stage and       moderate None for the stage: release 1.4 asks for one     Sign-off's equiv on npusch_rx-eco1 and on
      proved only against the RTL of both, so no            metal-only stage. The first change alone is      npusch_rx-metal
      database proves the first change alone                proved on npusch_rx-eco1, and stepping B
                                                            ships from npusch_rx-metal
-C5   Fill under new wires would have to change,   moderate The base has no metal fill, and filler cells    make compare_masks, by layer and datatype;
+C5   Fill under new wires would have to change,   moderate The base has no metal fill, and filler cells     make compare_masks, by layer and datatype;
      against "fill stays as in the base"                   carry only the Metal1 rails; the mask script     router DRC on the metal revision; the kit's
                                                            compares by layer and datatype                   decks on its GDS
-C6   The threshold crossing from axil_clk to      moderate The stage reports hold through each cone on     ECO stage report (make metal); sign-off's
-     the compare in clk has no hold figure                 the extraction (+0.263 ns at the threshold       hold at the fast corner on npusch_rx-metal
-                                                           cone, +0.326 ns at the hold cone)
-C7   Wired spare flops drop out of the scan and   moderate The scan, scan-enable and gating checks leave   Own floorplan and gating checks on the metal
+C6   The threshold crossing from axil_clk to      moderate The stage reports hold through each cone on      ECO stage report (make metal); sign-off's
+     the compare in clk has no hold figure                 the extraction (+0.244 ns at the threshold       hold at the fast corner on npusch_rx-metal
+                                                           cone, +0.308 ns at the hold cone on 1.5)
+C7   Wired spare flops drop out of the scan and   moderate The scan, scan-enable and gating checks leave    Own floorplan and gating checks on the metal
      gating checks, which leave spares out by              out only spare flops whose D pin is still on a   revision (make revision_floorplan,
-     name                                                  tie net                                          clock_gating), chain 14 at 1,398 flops
+     name                                                  tie net                                          clock_gating), chain 15 at 1,398 flops on 1.5
 C8   A split that moves only new loads off a      minor    The split takes at least one load more than its  Plan 9.6; the stage's fanout check on every
      full net of eight leaves nine, since the              buffer adds, old loads nearest to the new ones   changed net (ECO stage limits report)
      buffer's input takes a slot                           after the new
-C9   Die area, gates per field cluster, ties     minor    Corrected in plan 9.2, 9.6 and 12.3              Own spare check, which counts every field
+C9   Die area, gates per field cluster, ties      minor    Corrected in plan 9.2, 9.6 and 12.3              Own spare check, which counts every field
      per field and the scaler's bound cells did                                                             cluster by kind
      not add up
 ==== ============================================ ======== ================================================ =============================================

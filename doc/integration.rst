@@ -45,12 +45,22 @@ rows and the SRAMs, which join the Metal1 rails and the SRAMs' Metal4 pins.
 The chip feeds the straps from TopMetal2 at every crossing.
 
 The static drop inside the block, with every strap fed and the workload's
-power (25.82 mW at the typical corner), is 0.07% (0.89 mV on the worse
-rail) in sign-off run R024 of release 1.4, against the block's limit of
-2.5% per rail. The chip's own grid must therefore keep its drop at the
-straps within its budget less 0.07%, and at most 2.43% of the supply if
-the chip holds each block to the same 2.5%. Idle, the standard cells draw
-1.80 mW of the 21.53 mW under load (8.3%, make idle_power, R024).
+power at the typical corner, is given in the following table from the
+sign-off of release 1.5 (run R026), against the block's limit of 2.5% per
+rail. The worse rail is VSS on both steppings.
+
+=========== ================ ============== ==============
+Stepping    Workload power   VDD drop       VSS drop
+=========== ================ ============== ==============
+A (base)    26.77 mW         0.85 mV        1.36 mV (0.11%)
+B (metal)   26.85 mW         0.86 mV        1.37 mV (0.11%)
+=========== ================ ============== ==============
+
+The chip's own grid must therefore keep its drop at the straps within its
+budget less 1.37 mV, and at most 2.38% of the supply if the chip holds
+each block to the same 2.5%. Idle, the standard cells draw 2.16 mW of the
+22.53 mW under load on stepping A (9.6%) and of 22.63 mW on stepping B
+(9.5%) (make idle_power, R026).
 
 4. Clocks and resets
 ====================
@@ -59,33 +69,45 @@ clk (125 MHz) and axil_clk (62.5 MHz) must come from one source with their
 rising edges aligned, because paths between the two domains are timed as
 single-cycle paths. The insertion delay of each clock, from its pin to the
 registers and macros, is given in the following table (make
-check_clock_tree on the 1.4 base, run R025). The latest arrival at the
-slow corner includes the 5% OCV derate.
+check_clock_tree on both steppings of release 1.5, run R026). The latest
+arrivals include the 5% OCV derate; the mean is the nominal mean over the
+registers.
 
-========= ================== =================== ==================
-Clock     Latest, slow (ns)  Mean, slow (ns)     Latest, fast (ns)
-========= ================== =================== ==================
-clk       2.596              2.363               1.152
-axil_clk  2.424              2.282               1.013
-========= ================== =================== ==================
+========= ========= ================== =================== ==================
+Clock     Stepping  Latest, slow (ns)  Mean, slow (ns)     Latest, fast (ns)
+========= ========= ================== =================== ==================
+clk       A         2.862              2.605               1.203
+clk       B         2.865              2.608               1.204
+axil_clk  A         2.625              2.464               1.099
+axil_clk  B         2.636              2.467               1.099
+========= ========= ================== =================== ==================
 
-The block's two trees are balanced to each other within 0.082 ns of mean
-register arrival at the slow corner. The chip's tree must deliver the two
-clocks to the pins within the skew that the crossing paths leave, which
-the following table gives as the worst sign-off slack of each kind (make
-crossing_slack on the 1.4 base's sign-off, run R025).
+The block's clk registers arrive later than its axil_clk registers, by
+0.141 ns of mean register arrival at the slow corner on stepping A and
+0.142 ns on stepping B. The chip's tree must deliver the two clocks to the
+pins within the skew that the crossing paths leave, which the following
+table gives as the worst sign-off slack of each kind over the three
+corners (make crossing_slack on the sign-off of both steppings of release
+1.5, run R026). The path is that of the stepping with the smaller slack.
 
-=================== ============== =========== ================================================
-Crossing            Check, corner  Slack (ns)  Path
-=================== ============== =========== ================================================
-axil_clk to clk     hold, fast     +0.052      u_register_file.desc_c_init to u_channel_estimator.c_init
-clk to axil_clk     hold, fast     +0.321      u_allocation_control.alloc_active to u_register_file.cancel_strobe
-clk to axil_clk     setup, slow    +1.632      u_allocation_control.alloc_waiting to u_register_file.desc_c_init
-axil_clk to clk     setup, slow    +2.214      u_phase_flag.toggle to u_allocation_control.alloc_waiting
-=================== ============== =========== ================================================
+=================== ============== =========== =========== ============================================================
+Crossing            Check, corner  Stepping A  Stepping B  Path
+=================== ============== =========== =========== ============================================================
+axil_clk to clk     hold, fast     +0.103 ns   +0.103 ns   u_register_file.done_clear_strobe[21] to
+                                                           u_stream_output.done[21]
+clk to axil_clk     hold, fast     +0.279 ns   +0.279 ns   u_allocation_control.alloc_active[1] to
+                                                           u_register_file.cancel_strobe[1]
+axil_clk to clk     setup, slow    +0.624 ns   +0.440 ns   u_register_file.ki_shift[3] to
+                                                           u_frequency_loop.finish_frequency[14]
+clk to axil_clk     setup, slow    +2.012 ns   +1.517 ns   u_combiner.desc_stale[193] to
+                                                           u_register_file.s_axil_rdata[17]
+=================== ============== =========== =========== ============================================================
 
-The clk pin may therefore arrive at most 0.052 ns after the axil_clk pin,
-and the axil_clk pin at most 0.321 ns after the clk pin.
+A later clk pin takes from the hold slack of axil_clk to clk and from the
+setup slack of clk to axil_clk, and a later axil_clk pin from the other
+two. The clk pin may therefore arrive at most 0.103 ns after the axil_clk
+pin, and the axil_clk pin at most 0.279 ns after the clk pin, on either
+stepping.
 
 rst_n and axil_rst_n may be asserted and released at any time, and in any
 order or overlap. Each is synchronized inside the block by two flops on its
@@ -127,8 +149,9 @@ and none mixes the two. scan_en selects shift, and scan_mode bypasses both
 reset synchronizers and enables every clock gate, so the tester holds
 rst_n and axil_rst_n inactive through the shift. Shift is timed at 40 ns
 on both clocks with 25% of the period for the tester on each side. The
-chains hold 1,354 to 1,388 flops in stepping A, 21,743 in all. Stepping B
-adds the ten HOLD_THRESHOLD flops to chain 14 (1,398 flops). scan_en is
+chains hold 1,376 to 1,388 flops in stepping A, 22,044 in all. Stepping B
+adds the ten HOLD_THRESHOLD flops to chain 15 (1,398 flops), 22,054 in
+all (make scan_shift on both steppings, R026). scan_en is
 held at 0 and scan_mode at 0 in functional mode, and the outputs scan_out
 are then don't-care.
 
@@ -150,15 +173,15 @@ LOOP_CONTROL[21:12]         reserved, reads zero HOLD_THRESHOLD, RW, reset 0 (0 
 Frequency-loop integrator   updated every slot   held for a slot whose CORRELATION is below
                                                  HOLD_THRESHOLD
 Extrinsic scaling           3/4, truncated       11/16, rounded to nearest
-Scan chain 14               1,388 flops          1,398 flops
+Scan chain 15               1,388 flops          1,398 flops
 =========================== ==================== =========================================
 
 Both steppings carry 192 clusters of spare cells on a grid, each with
 inverters, a buffer, NAND2, NOR2, a multiplexer, an AOI, an XOR and a scan
 flop, and four fields of richer clusters (plan, section 9.6), so a later
-change can be made in metal alone on either. Stepping B uses 263 of the
-spares, and every spare kind of the grid still lies within 350 um of every
-point of the core.
+change can be made in metal alone on either. Stepping B uses 267 of the
+spares, and every spare kind still lies within 350 um of every point of
+the core, 327.5 um at the worst point (make check_spares, R026).
 
 Software written for stepping A runs unchanged on stepping B, because the
 threshold resets to 0. Decoded blocks of weak transmissions can differ

@@ -809,7 +809,7 @@ lies on a macro or inside its halo stands at the nearest free row stretch
 outside it. Every point of the core lies within 350 um of each kind,
 measured along x and y as the wires of a change run. The worst point lies
 between combine banks 5 and 6, where the nearest row is 232 um away; on the
-1.4 base it is 327.5 um from an AOI.
+1.5 base it is 327.5 um from an AOI.
 
 The grid of release 1.3, without the XOR, cannot carry the first late
 change. Mapped onto its kinds alone, the scaler of section 12.1 takes 127
@@ -1399,7 +1399,7 @@ needs only new metal and via masks. The two changes of sections 12.1 and
 12.2 are made together by one scripted stage (flow/eco_metal.tcl) that
 rewires spare cells and base cells and adds, removes, moves or resizes no
 cell. Stepping B ships from this database (npusch_rx-metal). The
-all-layer stages of the earlier releases still run on the 1.4 base as
+all-layer stages of the earlier releases still run on the base as
 npusch_rx-eco1 and npusch_rx-eco2, and npusch_rx-eco1 holds the proof of
 the first change alone, since the metal-only stage writes no database with
 the first change only.
@@ -1407,15 +1407,15 @@ the first change only.
 Each cone of a change is synthesized alone onto the spare kinds, with
 every other cell of the library barred (tools/synth_fabric.tcl). The
 cones, the cells that they take by kind and the spares that the stage
-used on the 1.4 base are listed in the following table.
+used on the 1.5 base are listed in the following table.
 
 =================== ===== =================================================== ======================
 Cone                Cells By kind                                             Spares used
 =================== ===== =================================================== ======================
-extrinsic_scale     123   29 NOR, 28 NAND, 26 AOI, 21 OAI, 11 INV, 4 XNOR,    122 and 7 net splits
+extrinsic_scale     123   29 NOR, 28 NAND, 26 AOI, 21 OAI, 11 INV, 4 XNOR,    122 and 11 net splits
                           2 MUX, 1 XOR, 1 BUF
 loop_control_patch  61    16 NOR, 15 INV, 10 NAND, 10 AOI, 10 MUX              61
-frequency_hold_     63    16 MUX, 16 INV, 10 NAND, 9 AOI, 7 NOR, 5 OAI         63
+frequency_hold\_    63    16 MUX, 16 INV, 10 NAND, 9 AOI, 7 NOR, 5 OAI         63
 patch
 threshold flops     10    10 scan flops                                       10
 =================== ===== =================================================== ======================
@@ -1438,8 +1438,9 @@ neighbours until the choice settles. In the two patch cones, which sit in
 paths of the base, each net of the base pulls in proportion to its setup
 slack in the base, so that the read-back term sits at the read data
 register rather than between the threshold flops and the address decoder.
-Of the 263 spares used, 51 are grid cells and 212 field cells, and the
-grid's reach stays within 350 um for every kind (make check_spares).
+Of the 267 spares used, 63 are grid cells and 204 field cells, and the
+reach of what is left stays within 350 um for every kind, 327.5 um at
+worst (make check_spares).
 
 Base cells are rewired but not reused. The old scaler cone of 59 cells
 stays in place with its inputs on their registers, so that no input
@@ -1448,30 +1449,31 @@ without a load. It is dead logic that toggles with the extrinsic values,
 a few microwatts. The base read path has no cells for the bits [21:12] of
 LOOP_CONTROL, which synthesis folded into the read multiplexer as zero, so
 the read-back term is added after the multiplexer, ahead of the read data
-register. Seven of the scaler's input registers would carry more than
+register. Eleven of the scaler's input registers would carry more than
 eight loads with both cones on them, so a spare buffer takes the new
 loads of each.
 
 The ten threshold flops and where they join the base are given in the
 following table, from the stage's spare report. All ten are flops of the
 loop field, which the base already clocks from the register file's root
-gate (section 9.6), and they join scan chain 14 on axil_clk, which grows
-from 1,388 to 1,398 flops.
+gate (section 9.6). They join the scan chain that holds the loop field's
+flops, chain 15 on axil_clk in the 1.5 base, which grows from 1,388 to
+1,398 flops.
 
-======= ====================== ============================= ==================== ====================
-Bit     Spare flop             Clock leaf (root gate)        Reset net            scan_en net
-======= ====================== ============================= ==================== ====================
-0       spare_loop_0_1_flop_1  clknet_leaf_178               axil_rst_n_branch_5  scan_en_branch_1403
-1       spare_loop_0_2_flop_1  clknet_loop_field_leaf_1      axil_rst_n_branch_5  scan_en_branch_1403
-2       spare_loop_0_1_flop_2  clknet_leaf_177               axil_rst_n_branch_5  scan_en_branch_1403
-3       spare_loop_0_0_flop_1  clknet_leaf_181               axil_rst_n_branch_5  scan_en_branch_1403
-4       spare_loop_0_3_flop_1  clknet_loop_field_leaf_1      axil_rst_n_branch_4  scan_en_branch_1403
-5       spare_loop_0_2_flop_2  clknet_loop_field_leaf_1      axil_rst_n_branch_4  scan_en_branch_1403
-6       spare_loop_0_0_flop_2  clknet_leaf_179               axil_rst_n_branch_4  scan_en_branch_1402
-7       spare_loop_0_4_flop_1  clknet_loop_field_leaf_1      axil_rst_n_branch_4  scan_en_branch_1402
-8       spare_loop_0_3_flop_2  clknet_loop_field_leaf_1      axil_rst_n_branch_4  scan_en_branch_1402
-9       spare_loop_0_5_flop_1  clknet_loop_field_leaf_1      axil_rst_n_branch_4  scan_en_branch_1402
-======= ====================== ============================= ==================== ====================
+======= ====================== ====================================== ==================== ====================
+Bit     Spare flop             Clock leaf net                          Reset net            scan_en net
+======= ====================== ====================================== ==================== ====================
+0       spare_loop_0_5_flop_2  clknet_leaf_8_u_register_file__00001_  axil_rst_n_branch_4  scan_en_branch_1601
+1       spare_loop_0_4_flop_2  clknet_leaf_8_u_register_file__00001_  axil_rst_n_branch_4  scan_en_branch_1601
+2       spare_loop_0_5_flop_1  clknet_leaf_57_u_register_file__00001_ axil_rst_n_branch_4  scan_en_branch_1601
+3       spare_loop_0_3_flop_2  clknet_leaf_8_u_register_file__00001_  axil_rst_n_branch_4  scan_en_branch_1601
+4       spare_loop_0_4_flop_1  clknet_leaf_8_u_register_file__00001_  axil_rst_n_branch_4  scan_en_branch_1601
+5       spare_loop_0_2_flop_2  clknet_leaf_7_u_register_file__00001_  axil_rst_n_branch_4  scan_en_branch_1601
+6       spare_loop_0_3_flop_1  clknet_leaf_7_u_register_file__00001_  axil_rst_n_branch_4  scan_en_branch_1601
+7       spare_loop_0_1_flop_2  clknet_leaf_7_u_register_file__00001_  axil_rst_n_branch_6  scan_en_branch_1599
+8       spare_loop_0_2_flop_1  clknet_leaf_7_u_register_file__00001_  axil_rst_n_branch_6  scan_en_branch_1599
+9       spare_loop_0_0_flop_2  clknet_leaf_6_u_register_file__00001_  axil_rst_n_branch_6  scan_en_branch_1599
+======= ====================== ====================================== ==================== ====================
 
 The change may alter Metal1 to Metal5 and Via1 to Via4 only. Every layer
 below Metal1 (wells, implants, Activ, GatPoly, Cont), every cell, filler
@@ -1484,20 +1486,21 @@ datatype and fails on any change outside the metal and via layers that it
 may alter (make compare_masks). It fails, as it must, on a copy of the
 base GDS with one cell moved by a site (make compare_masks_fault).
 
-On the router's extraction of the 1.4 base, the worst new paths at the
-slow corner with OCV are given in the following table. Sign-off's own
+On the router's extraction of the 1.5 base, the worst new paths through
+each cone are given in the following table (the stage's report), setup
+at the slow corner with OCV and hold over the corners. Sign-off's own
 figures for the change are in the run records.
 
-=================== ========== ======== =========================================================
-Cone                Setup      Hold     Worst setup path
-=================== ========== ======== =========================================================
-extrinsic_scale     +1.565 ns  +0.465 ns lambda_extrinsic[3] to extrinsic[3], 14 spares, 0.334 pF
-                                        on their outputs
-loop_control_patch  +1.273 ns  +0.312 ns read_address[7] to s_axil_rdata[15], through the
-                                        read-back term
-frequency_hold_     +0.575 ns  +0.327 ns cordic_info[32] to finish_frequency[14], the integrator's
-patch                                   adder and the hold multiplexer
-=================== ========== ======== =========================================================
+=================== ========== ========= =========================================================
+Cone                Setup      Hold      Worst setup path
+=================== ========== ========= =========================================================
+extrinsic_scale     +2.281 ns  +0.320 ns lambda_extrinsic[3] to extrinsic[3], 15 spares, 0.303 pF
+                                         on their outputs
+loop_control_patch  +0.878 ns  +0.244 ns read_address[5] to s_axil_rdata[12], through the
+                                         read-back term
+frequency_hold\_    +0.316 ns  +0.308 ns ki_shift[3] to finish_frequency[10], the integrator's
+patch                                    adder and the hold multiplexer
+=================== ========== ========= =========================================================
 
 Sign-off judges the change as npusch_rx-metal (signoff/npusch_rx_metal.toml)
 with the base's limits, proved against the RTL of both changes, and with a

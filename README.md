@@ -34,8 +34,9 @@ runs/signoff.csv is that record. Every own check passed on all four but
 check_clock_tree, whose clk OCV share at the slow corner is 0.219 ns
 against the plan's 0.2 ns; the requirement's insertion (3.0 ns) and skew
 (0.6 ns) are met. `make release` has not run on 1.5. The 1.5 columns below
-come from that clone. The integration notes still quote the clock and
-crossing figures of the 1.4 base.
+come from that clone, and so do the figures of the integration notes
+(doc/integration.rst), with the crossing slack read from its sign-off
+folders (R026, section 9).
 
 **Release 1.4 (metal-only stepping B), commit b3aea75: signed off on both
 steppings, released.** Stepping B now changes Metal2 to Metal5 and Via1 to Via4
@@ -82,7 +83,7 @@ metal-only change from 1.4, the all-layer changes before.
 | clk tree as its stage builds it, routed: leaf spread, macro offset, OCV, skew (slow) | 0.25, 0.15, 0.2, 0.6 ns | not read | kept from the base | 0.378, 0.108, 0.188, 0.674 ns | kept from the base | 0.459, 0.157, 0.201, 0.818 ns | not read | 0.339 ns leaf spread (R017), rest not read | not read | own (check_clock_tree_routed, R024, R020) |
 | Buffers of the routed tree's touch-up | 129 (1.1) | 210 | none added | 143 | none added | 228 | 228 | 1,258 | 1,258 | ECO stage log |
 | axil_clk skew with OCV, balance to clk | 0.6, 0.3 ns | 0.223, 0.141 ns | 0.127, 0.142 ns | 0.161, 0.082 ns | 0.158, 0.081 ns | 0.185, 0.159 ns | 0.185, 0.160 ns | 0.208, 0.029 ns | 0.208, 0.029 ns | own (check_clock_tree) |
-| Static IR drop, VDD | 2.5% | 0.11% | 0.11% | 0.07% | 0.07% | 0.06% | 0.06% | 0.06% | 0.06% | sign-off ir |
+| Static IR drop, worse rail | 2.5% | 0.11% | 0.11% | 0.07% | 0.07% | 0.06% | 0.06% | 0.06% | 0.06% | sign-off ir |
 | Flops behind clock gates | 90% | 99.9% | 99.9% | 99.9% | 99.9% (10 threshold flops gated) | 99.9% | 99.9% | 99.9% | 99.9% | own (clock_gating) |
 | Utilization at the floorplan, scan flops counted | 55% to 57% | 55.8% before the spares | 55.8% before the spares | 56.0% with the spares (55.2% without) | 56.0% with the spares (55.2% without) | 56.0% with the spares (55.4% without) | 56.0% with the spares (55.4% without) | 56.0% | 56.0% | own (check_floorplan) |
 | Scan chains | 16, at most 1,400, within 10% | 1,376 to 1,388 | 1,376 to 1,398 | 1,354 to 1,388 | 1,354 to 1,398 | 1,354 to 1,388 | 1,354 to 1,398 | 1,354 to 1,388 | 1,354 to 1,398 | own (check_floorplan, scan_shift) |
@@ -154,7 +155,11 @@ chains of twelve descriptors, each chain on one shared tone with
 repetitions; it fails on the RTL before ac736b9 and on the two surviving
 mutants of the last-RE logic that it was written for (R026, section 5),
 and the clean sign-off's mutant runs caught all three mutants drawn in
-that logic. A clean clone of c41d4c2 passed the test command (R026).
+that logic. A clean clone of c41d4c2 passed the test command (R026). The
+integration notes, the plan's metal-only section (plan 12.3) and design
+review cases C6 and C7 give the figures of the 1.5 clean clone, and the
+notes give the skew that its crossing slack leaves to the chip (R026,
+section 9).
 
 Open in 1.5, with the reason:
 
@@ -166,8 +171,7 @@ Open in 1.5, with the reason:
   u_context_table's clock pin (4.37 ns), so it needs a shorter tree below
   the trunk (R026, section 6).
 - `make release`, the worst-path extraction (make signoff_paths), make
-  static_report and check_clock_tree_routed have not run on 1.5, and the
-  integration notes quote the clock and crossing figures of the 1.4 base.
+  static_report and check_clock_tree_routed have not run on 1.5.
 - The kit's main and density rules have not finished on 1.5 (stopped
   twice for memory beside sign-off runs, R026 section 7). The extra rules
   on the tiles of both steppings mark the same nine Metal2 spacings (M2.c1)
