@@ -6,6 +6,14 @@ SIGNOFF_CONFIG := signoff/npusch_rx.toml
 SIGNOFF_OUT    := build/signoff
 PYTHON         ?= python3
 
+# The model's tests run under pytest, which make installs from PyPI into a
+# folder of the build, beside the machine's Python and its NumPy, so that a
+# clean checkout needs no package of its own (rule below)
+PYTEST_VERSION := 9.2.0
+PYTEST_ENV     := build/pytest
+PYTEST_READY   := $(PYTEST_ENV)/pytest-$(PYTEST_VERSION)
+PYTEST         := $(CURDIR)/$(PYTEST_ENV)/bin/python -m pytest
+
 .PHONY: all cases model-test unit bench ci signoff
 
 all: route
@@ -22,9 +30,17 @@ include eco/eco.mk
 cases:
 	$(PYTHON) model/gen_cases.py
 
-model-test:
+# The lock lets the two branches of make ci ask for it at once
+$(PYTEST_READY):
+	@mkdir -p build
+	flock build/pytest.lock sh -c 'test -f $@ || { rm -rf $(PYTEST_ENV) && \
+	    $(PYTHON) -m venv --system-site-packages $(PYTEST_ENV) && \
+	    $(PYTEST_ENV)/bin/python -m pip install --quiet --disable-pip-version-check pytest==$(PYTEST_VERSION) && \
+	    touch $@; }'
+
+model-test: | $(PYTEST_READY)
 	$(PYTHON) model/gen_cases.py --check
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTEST) -q tests/model
 
 # ------------------------------------------------------------------------------
 # Unit testbenches

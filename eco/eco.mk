@@ -120,8 +120,8 @@ $(1): build/$(1)/design.json build/$(1)/synth.v build/$(1)/final.gds $(1)_route_
 # Model tests and unit benches of the changed copy. The store benches hold
 # the base's gated units to release 1.0, whose function a late change alters
 # on purpose, so they run on the base alone.
-$(1)_tests: build/$(1)/design.json
-	cd build/$(1)/src && $(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+$(1)_tests: build/$(1)/design.json | $(PYTEST_READY)
+	cd build/$(1)/src && $(PYTEST) -q -p no:cacheprovider tests/model
 	$(MAKE) --no-print-directory unit UNIT_ROOT=build/$(1)/src/tests/unit UNIT_BUILD=build/$(1)/unit \
 	    UNIT_SKIP='stores_*'
 endef

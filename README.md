@@ -288,8 +288,9 @@ and fast corners.
 The project needs the installed `signoff` command, the IHP SG13G2 kit in
 $PDK_ROOT, the ORFS platform in $FLOW_HOME, Verilator, OpenROAD, KLayout,
 ImageMagick (for the picture), Magic, Netgen and Python 3 with NumPy and
-pytest. The synthesis, layout, simulation and equivalence tools and their
-versions are listed in tools/README.rst.
+its venv module; make installs pytest 9.2.0 from PyPI into build/pytest
+for the model's tests. The synthesis, layout, simulation and equivalence
+tools and their versions are listed in tools/README.rst.
 
 ## Repository
 
