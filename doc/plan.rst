@@ -492,7 +492,9 @@ register next to its pin edge with no logic in between. That leaves about
 shared as 0.15 ns of macro offset (macro clock pins tapped ahead of or
 behind the register leaves), 0.25 ns of leaf spread and 0.2 ns of OCV on
 unshared branches. The OCV share is the 5% early and 5% late derate on the
-delay that the worst pair of sinks does not share. A tree that reaches
+delay that the worst pair of sinks does not share; the shared delay ends
+at the output of the last cell that drives both, where the timer takes
+back clock reconvergence pessimism. A tree that reaches
 every corner of the 3.1 x 2.4 mm die of 1.0 and 1.1 (2.99 x 2.31 mm at
 1.2) splits about 0.6 ns after the clock pin of a 2.35 ns insertion, so about 1.8 ns stay unshared and the share
 comes to 0.15 to 0.18 ns. A designed trunk that carried the clock to the
@@ -1025,9 +1027,14 @@ register ended past it once routed and took the latest with it, and the
 next pass filled the rest of the tree behind it with 225 buffers. The
 passes after routing therefore stop each raised branch 0.10 ns below the
 latest register. The routed 1.5 base then has 2.862 ns of insertion, a
-leaf spread of 0.230 ns, a macro offset of 0.052 ns and 0.501 ns of skew
-with OCV at the slow corner, with 210 balance buffers. Its OCV share,
-0.219 ns, misses the split above (run R026).
+leaf spread of 0.230 ns, a macro offset of 0.052 ns and 0.473 ns of skew
+with OCV at the slow corner, with 210 balance buffers (runs R026 and
+R027). Its OCV share is 0.191 ns, inside the split above by 0.009 ns:
+the latest register, behind a SISO alpha_lifo entry gate, and the
+context table's clock pin part below clkbuf_leaf_0_clk, 0.674 ns after
+the clk pin, so 3.82 ns of their insertion is unshared. Before the
+touch-up the same routed tree has a share of 0.173 ns (run R027), since
+the touch-up delays the early branches, the context table's among them.
 
 10.2 Power of release 1.0
 -------------------------

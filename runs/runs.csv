@@ -58,3 +58,6 @@ R026,ce331aa,1,signoff,134581,22044,2440740,0.219,0.0,0.030,0,0,"npusch_rx again
 R026,ce331aa,1,kit_drc,134581,22044,,,,,,9,"kit extra rules on 4x2 tiles of the 1.5 base: 8 tiles exit 0, 9 M2.c1 in the two-port SRAM row decoder, as on 1.4"
 R026,ce331aa,1,kit_drc,134581,22054,,,,,,9,"kit extra rules on 4x2 tiles of 1.5 stepping B (metal): 8 tiles exit 0, the same 9 M2.c1 as the base, line for line"
 R026,ce331aa,1,signoff,134581,22044,2440740,0.219,0.0,0.030,0,0,"make crossing_slack on the four 1.5 sign-off folders of the clean clone: clk may arrive 0.103 ns after axil_clk and axil_clk 0.279 ns after clk on both steppings (1.4: 0.052 and 0.321); integration notes take the 1.5 figures"
+R027,453baa7,1,final,134581,22044,2440740,0.219,0.0,0.030,0,0,"clean clone on a newly installed machine, base and late changes rebuilt: final DEFs of base and stepping B equal R026; check_clock_tree with the shared tree taken back at the last shared cell's output (bf7c7eb): clk OCV share 0.191 ns (0.219 at its input), skew with OCV 0.473 ns; taken-back values equal the timer's CRPR on 40 setup paths; before the touch-up leaf spread 0.485 and skew 0.789 fail"
+R027,bf7c7eb,1,signoff,134581,22044,2440740,0.219,0.0,0.030,0,0,"clean clone, make -j 2 signoff: checks_base exit 0; checks_eco1 exit 2 at No module named pytest (no pytest on the machine); stopped"
+R027,1c40468,1,signoff,134581,22044,2440740,0.219,0.0,0.030,0,0,"clean clone on a newly installed machine without pytest, make -j 2 signoff exit 0 in 3 h 32 min: SIGNOFF PASS on all four (29, 30, 30, 30), every own check exit 0; clk OCV share 0.191 ns and skew with OCV 0.471 to 0.473 ns on all four; pytest 9.2.0 installed by make into build/pytest"
